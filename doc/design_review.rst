@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second reading of the plan found four
+more cases. Each finding below held for the plan. The table gives the failing
+case, its severity, the fix that the specification now carries and the bench
+run or flow run that covers it.
+
+Bench runs are named by their plusargs (``test=framing``). Flow runs are
+listed in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A second descriptor for slot 5 is accepted while the first is in
+       flight. Its Gram pass reads the first subband's channel and its
+       weights can overwrite unread ones.
+     - high
+     - Channel slots are claimed and weight slots reserved at acceptance. A
+       descriptor waits for full, unclaimed channel slots and empty weight
+       slots.
+     - ``test=slotreuse``
+   * - DR2
+     - G = diag(1, 2^-9, 2^-9, 2^-9). The shared exponent rounds the
+       remaining diagonals to zero after two pivots and the subband fails.
+     - high
+     - G is pre-scaled by the power of two nearest 1/sqrt(dmax x dmin)
+       before the shared exponent is chosen, and the scale is folded into
+       the inverse exponent.
+     - ``test=numeric``, accuracy study
+   * - DR3
+     - The core reset enters the logic one cycle after ``chP_ready`` was
+       still high, so the sender counts a beat that the reset drops.
+     - high
+     - Ready and acknowledge flops are cleared from the reset synchronizer's
+       second and third stages, one cycle ahead of the logic reset.
+     - ``test=resets``
+   * - DR4
+     - A core reset mid-burst. The restarted ingest writes the tail of the
+       burst at the wrong words, or the slot never fills and its descriptor
+       blocks every later subband.
+     - high
+     - Framing errors drop beats up to the next last, mark the slot full
+       with an error bit and deliver the subband as failed.
+     - ``test=framing``, ``test=resets``
+   * - DR5
+     - One lane places nearest 51,000 cells. A subband then takes 632
+       cycles, quarter load carries 41% of full load's work and the carrier
+       load needs 785,000 cycles a slot against 500,000.
+     - high
+     - ``LANES`` is 2 or 3 only.
+     - cell count at first synthesis, quarter-load power
+   * - DR6
+     - With LVT flops and leaf gates only, idle power is 28 to 37% of full
+       load against 15%.
+     - high
+     - RVT by default, one unit gate ahead of each unit's finer gates, at
+       most 3% of flops ungated.
+     - power figures at full load, quarter load and idle
+   * - DR7
+     - A core reset clears the acknowledge and read data in the window
+       before ``reg_clk`` samples them. The host reads garbage, and the
+       access is performed twice.
+     - medium
+     - The core half of the crossing is reset by ``reg_rst_n`` synchronized
+       into ``clk`` and acts only while the core is out of reset. Held fields
+       and read data have no reset.
+     - ``test=resets``
+   * - DR8
+     - A slot flag behind a closed clock gate misses the synchronous reset
+       and reads full afterwards.
+     - medium
+     - Each domain's reset is part of every gate enable, ahead of the enable
+       register. The minimum reset length counts that cycle.
+     - ``test=resets``, four-state simulation after reset
+   * - DR9
+     - At three lanes the weight pass of one port takes eight cycles, 192 a
+       pass.
+     - medium
+     - Outputs are dealt to lanes in turn across port boundaries, 128 cycles
+       a pass at three lanes.
+     - ``test=workload`` (``subband_cycles``)
+   * - DR10
+     - The SRAM's typical view with a 10% derate is about 65 ps optimistic
+       at the slow corner.
+     - low
+     - The SDC derates the SRAM view 1.40 late at SS and 0.75 early at FF.
+       SRAM path figures are estimates.
+     - timing reports at SS and FF
+   * - R2-1
+     - Slot 3's burst misses its last beat. Slot 4's good burst is dropped up
+       to its last beat and slot 4 never fills, so its descriptor and every
+       later one wait forever.
+     - high
+     - An early last ends the dropping by itself. The slot named by the last
+       beat that ends the dropping is marked full with an error bit too,
+       once empty, and is delivered as failed.
+     - ``test=framing``
+   * - R2-2
+     - The reset synchronizer's first stage goes metastable and also drives
+       the ready clear logic. One ready clears while another accepts a
+       beat.
+     - medium
+     - Three-stage synchronizers. Only stage two reads stage one. Ready and
+       acknowledge flops are cleared from stages two and three, the logic
+       from stage three.
+     - clock-domain crossing check, ``test=resets``
+   * - R2-3
+     - Descriptors in a different order from the bursts. The first
+       descriptor waits for slot 1, whose burst is queued behind a burst for
+       a full slot 0 that only a later descriptor frees.
+     - medium
+     - The specification states the descriptor order rule. The testbench
+       asserts it on its own traffic.
+     - ``test=random`` (order assertion)
+   * - R2-4
+     - A descriptor is accepted between the writes of a cluster's phase
+       offsets and takes a mix of old and new values.
+     - medium
+     - Written words are staged and committed to the table together on the
+       write of the entry's last word. The scheduler copies committed
+       entries only.
+     - ``test=regs``

@@ -164,6 +164,9 @@ one exponent E, so that an entry's value is m x 2^E.
 The inverter works on the upper triangle: four real diagonals D[i] and six
 complex entries A[i][j] with i < j. A lower entry reads as the conjugate of
 its mirror. If dmax is zero every mantissa is zero and the first pivot fails.
+Note that a sigma^2 below the mantissa LSB of the hand-off is lost (for
+example sigma^2 = 1 at a diagonal of 2^28), so two equal layers with such a
+sigma^2 still fail.
 
 Gauss-Jordan inversion
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -200,7 +203,8 @@ After the fourth pivot the inverse is unloaded as the negation of the array,
 each component saturated to [-(2^17 - 1), 2^17 - 1] so that negation and
 conjugation stay exact. Its exponent for the weight pass is
 Einv = E + s, which folds the pre-scale back in. Exponents are held in 12
-bits and never leave that range for any input.
+bits and never leave that range for any input. After a failure the inverse
+and its exponent are don't-care.
 
 The row normalization uses the broadcast-operand structure of the
 precompute-reuse nibble multiplier (A Logic-Reuse Approach to Nibble-based
@@ -234,6 +238,9 @@ sine come from a 16-iteration CORDIC:
 * c0 = sat_16(rnd(x, 3)) and s0 = sat_16(rnd(y, 3));
 * by quadrant 0, 1, 2, 3, (c, s) is (c0, s0), (-s0, c0), (-c0, -s0),
   (s0, -c0).
+
+The residual angle after 16 iterations leaves an error of up to 1.6 LSB, so
+theta = 0 gives (32767, -1). x reaches 262146 and needs 20 signed bits.
 
 Each raw weight of the point is rotated by e^(j theta):
 

@@ -1,0 +1,92 @@
+// Row normalization of the pivot row by the broadcast reciprocal, one complex entry a cycle.
+module ngi_gj_rowscale (
+  input  logic         multiples_clk,  // each clock runs only in the cycles its registers load
+  input  logic         operand_clk,
+  input  logic         compute_clk,
+  input  logic [2:0]   slot_clk,
+  input  logic [13:0]  upper,          // q >> 4
+  input  logic [3:0]   lower,          // q & 15, held from the first row product on
+  input  logic [35:0]  entry,          // {Q, I} of the pivot row entry
+  output logic [107:0] slots           // three rows of {Q, I}
+);
+
+  // Precompute-reuse nibble multiplier after "A Logic-Reuse Approach to Nibble-based
+  // Multiplier Design for Low Power Vector Computing", section II.B. The multiples of
+  // the reciprocal are formed once a pivot and shared by all six row products.
+
+  // NIBBLE MULTIPLES
+  logic [13:0] multiple_1;
+  logic [16:0] multiple_3;
+  logic [16:0] multiple_5;
+  logic [16:0] multiple_7;
+  logic [16:0] multiple_9;
+  logic [16:0] multiple_11;
+  logic [16:0] multiple_13;
+  logic [16:0] multiple_15;
+  logic [16:0] upper_wide;
+
+  assign upper_wide = {3'b0, upper};
+
+  always_ff @(posedge multiples_clk) begin
+    multiple_1 <= upper;
+    multiple_3 <= upper_wide + (upper_wide << 1);
+    multiple_5 <= upper_wide + (upper_wide << 2);
+    multiple_7 <= (upper_wide << 3) - upper_wide;
+    multiple_9 <= upper_wide + (upper_wide << 3);
+    multiple_11 <= upper_wide + (upper_wide << 1) + (upper_wide << 3);
+    multiple_13 <= upper_wide + (upper_wide << 2) + (upper_wide << 3);
+    multiple_15 <= (upper_wide << 4) - upper_wide;
+  end
+
+  // LANES
+  logic [17:0] product_real;
+  logic [17:0] product_imag;
+
+  ngi_gj_nibble_lane u_lane_real (
+    .operand_clk(operand_clk),
+    .compute_clk(compute_clk),
+    .operand(entry[17:0]),
+    .multiple_1(multiple_1),
+    .multiple_3(multiple_3),
+    .multiple_5(multiple_5),
+    .multiple_7(multiple_7),
+    .multiple_9(multiple_9),
+    .multiple_11(multiple_11),
+    .multiple_13(multiple_13),
+    .multiple_15(multiple_15),
+    .lower(lower),
+    .product(product_real)
+  );
+
+  ngi_gj_nibble_lane u_lane_imag (
+    .operand_clk(operand_clk),
+    .compute_clk(compute_clk),
+    .operand(entry[35:18]),
+    .multiple_1(multiple_1),
+    .multiple_3(multiple_3),
+    .multiple_5(multiple_5),
+    .multiple_7(multiple_7),
+    .multiple_9(multiple_9),
+    .multiple_11(multiple_11),
+    .multiple_13(multiple_13),
+    .multiple_15(multiple_15),
+    .lower(lower),
+    .product(product_imag)
+  );
+
+  // ROW SLOTS
+  logic [35:0] slot_q [0:2];
+
+  for (genvar k = 0; k < 3; k++) begin : slot
+    logic [35:0] value_q;
+
+    always_ff @(posedge slot_clk[k]) begin
+      value_q <= {product_imag, product_real};
+    end
+
+    assign slot_q[k] = value_q;
+  end
+
+  assign slots = {slot_q[2], slot_q[1], slot_q[0]};
+
+endmodule

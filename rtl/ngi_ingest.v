@@ -1,0 +1,351 @@
+// Channel stream ingest: port entries, framing check, bank write and slot flags.
+module ngi_ingest (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        rdy_clr,
+
+  input  logic        ch_valid,
+  output logic        ch_ready,
+  input  logic [63:0] ch_data,
+  input  logic [3:0]  ch_slot,
+  input  logic        ch_last,
+
+  output logic        wr_req,
+  output logic [7:0]  wr_addr,
+  output logic [63:0] wr_data,
+  input  logic        wr_grant,
+
+  output logic [15:0] slot_full,
+  output logic [15:0] slot_err,
+
+  input  logic        rel_valid,
+  input  logic [3:0]  rel_slot,
+  output logic        ev_frame_err
+);
+
+  // PORT CONTROL (ungated)
+  logic       valid_seen;        // ch_valid a cycle late, wakes the port
+  logic       ready_q;
+  logic       target_q;          // entry that captures at the next edge
+  logic       fresh_q;           // an entry captured at the last edge
+  logic       fresh_target;
+  logic       unit_en;
+  logic       rel_pending;
+  logic [3:0] rel_pending_slot;
+  logic       frame_err_q;
+
+  // PORT ENTRIES
+  logic        entry0_valid;
+  logic [63:0] entry0_data;
+  logic [3:0]  entry0_slot;
+  logic        entry0_last;
+  logic        entry1_valid;
+  logic [63:0] entry1_data;
+  logic [3:0]  entry1_slot;
+  logic        entry1_last;
+
+  // BURST STATE
+  logic [1:0]  occupied;
+  logic        head_ptr;
+  logic [3:0]  count;
+  logic        dropping;
+  logic [3:0]  first_slot;
+  logic [15:0] full;
+  logic [15:0] err;
+
+  // WRITE STAGE
+  logic        w_req;
+  logic        w_mark;
+  logic        w_mark_err;
+  logic [3:0]  w_mark_slot;
+  logic [7:0]  w_addr;
+  logic [63:0] w_data;
+
+  // UNIT CLOCK GATE
+  logic unit_clk;
+  logic unit_en_d;
+
+  ngi_icg u_icg_unit (
+    .clk     (clk),
+    .en      (unit_en),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  // ENTRY CAPTURE
+  // The pins go straight to the entry flops. The entry gate opens only while
+  // ready is high, so a gated edge with ch_valid high is exactly a transfer.
+  logic entry0_clk;
+  logic entry1_clk;
+
+  ngi_icg u_icg_entry0 (
+    .clk     (unit_clk),
+    .en      (ready_q & !target_q),
+    .test_en (scan_en),
+    .gclk    (entry0_clk)
+  );
+
+  ngi_icg u_icg_entry1 (
+    .clk     (unit_clk),
+    .en      (ready_q & target_q),
+    .test_en (scan_en),
+    .gclk    (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk) begin
+    entry0_valid <= ch_valid;
+    entry0_data  <= ch_data;
+    entry0_slot  <= ch_slot;
+    entry0_last  <= ch_last;
+  end
+
+  always_ff @(posedge entry1_clk) begin
+    entry1_valid <= ch_valid;
+    entry1_data  <= ch_data;
+    entry1_slot  <= ch_slot;
+    entry1_last  <= ch_last;
+  end
+
+  // HEAD SELECT
+  logic [1:0]  landed;
+  logic [1:0]  held;
+  logic        head;
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic [3:0]  head_slot;
+  logic        head_last;
+
+  assign landed[0] = fresh_q & !fresh_target & entry0_valid;
+  assign landed[1] = fresh_q & fresh_target & entry1_valid;
+  assign held = occupied | landed;
+  assign head = held[head_ptr] ? head_ptr : !head_ptr;
+  assign head_valid = |held;
+  assign head_data = head ? entry1_data : entry0_data;
+  assign head_slot = head ? entry1_slot : entry0_slot;
+  assign head_last = head ? entry1_last : entry0_last;
+
+  // FRAMING
+  logic        w_free;
+  logic        full_head;
+  logic        act;
+  logic        pop;
+  logic        wait_full;
+  logic        load_w;
+  logic        next_req;
+  logic        next_mark;
+  logic        next_mark_err;
+  logic [3:0]  next_mark_slot;
+  logic        frame_err;
+  logic [3:0]  count_d;
+  logic        dropping_d;
+  logic [3:0]  first_slot_d;
+
+  // A mark still in the write stage counts as full, so a burst cannot reopen it.
+  assign w_free = !w_req | wr_grant;
+  assign full_head = full[head_slot] | (w_mark & (w_mark_slot == head_slot));
+  assign act = head_valid & w_free & unit_en & !rst;
+
+  always_comb begin
+    pop = 1'b0;
+    wait_full = 1'b0;
+    load_w = 1'b0;
+    next_req = 1'b0;
+    next_mark = 1'b0;
+    next_mark_err = 1'b0;
+    next_mark_slot = first_slot;
+    frame_err = 1'b0;
+    count_d = count;
+    dropping_d = dropping;
+    first_slot_d = first_slot;
+
+    if (dropping) begin
+      // closing beat of a dropped burst
+      if (!head_last) begin
+        pop = 1'b1;
+      end else if (head_slot == first_slot) begin
+        pop = 1'b1;
+        dropping_d = 1'b0;
+        count_d = 4'd0;
+      end else if (full_head) begin
+        wait_full = 1'b1;
+      end else begin
+        pop = 1'b1;
+        dropping_d = 1'b0;
+        count_d = 4'd0;
+        load_w = 1'b1;
+        next_mark = 1'b1;
+        next_mark_err = 1'b1;
+        next_mark_slot = head_slot;
+      end
+    end else if (count == 4'd0) begin
+      // first beat
+      if (full_head) begin
+        wait_full = 1'b1;
+      end else if (head_last) begin
+        pop = 1'b1;
+        load_w = 1'b1;
+        next_mark = 1'b1;
+        next_mark_err = 1'b1;
+        next_mark_slot = head_slot;
+        frame_err = 1'b1;
+      end else begin
+        pop = 1'b1;
+        load_w = 1'b1;
+        next_req = 1'b1;
+        first_slot_d = head_slot;
+        count_d = 4'd1;
+      end
+    end else if (head_slot != first_slot) begin
+      // Slot change: the beat stays at the head and is handled by the
+      // dropping rules next, since it may also close the burst.
+      load_w = 1'b1;
+      next_mark = 1'b1;
+      next_mark_err = 1'b1;
+      frame_err = 1'b1;
+      dropping_d = 1'b1;
+    end else if (count == 4'd15) begin
+      pop = 1'b1;
+      load_w = 1'b1;
+      next_mark = 1'b1;
+      count_d = 4'd0;
+      if (head_last) begin
+        next_req = 1'b1;
+      end else begin
+        next_mark_err = 1'b1;
+        frame_err = 1'b1;
+        dropping_d = 1'b1;
+      end
+    end else if (head_last) begin
+      // early last
+      pop = 1'b1;
+      load_w = 1'b1;
+      next_mark = 1'b1;
+      next_mark_err = 1'b1;
+      frame_err = 1'b1;
+      count_d = 4'd0;
+    end else begin
+      pop = 1'b1;
+      load_w = 1'b1;
+      next_req = 1'b1;
+      count_d = count + 4'd1;
+    end
+  end
+
+  // PORT READY
+  // Ready stays low while the stream is quiet and rises two cycles after
+  // ch_valid, so an idle port clocks no entry. An entry is offered only if it
+  // is empty after this edge and is not the entry already offered, whose
+  // capture is seen one cycle late.
+  logic [1:0] remain;
+  logic [1:0] offer;
+  logic       ready_d;
+  logic       stall;
+
+  assign remain[0] = held[0] & !(act & pop & !head);
+  assign remain[1] = held[1] & !(act & pop & head);
+  assign offer[0] = !remain[0] & !(ready_q & !target_q);
+  assign offer[1] = !remain[1] & !(ready_q & target_q);
+  assign ready_d = !rdy_clr & valid_seen & (|offer);
+
+  // A head waiting for its slot to empty changes nothing until a release.
+  assign stall = head_valid & wait_full & !w_req & !w_mark & !rel_pending;
+  assign unit_en_d = rst | ready_d | ready_q | fresh_q | (|occupied & !stall) |
+                     w_req | w_mark | rel_valid | rel_pending;
+
+  always_ff @(posedge clk) begin
+    valid_seen <= ch_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    ready_q <= ready_d;
+    target_q <= !offer[0];
+    unit_en <= unit_en_d;
+    rel_pending_slot <= rel_slot;
+    if (rst) begin
+      fresh_q <= 1'b0;
+      fresh_target <= 1'b0;
+      rel_pending <= 1'b0;
+      frame_err_q <= 1'b0;
+    end else begin
+      fresh_q <= ready_q;
+      fresh_target <= target_q;
+      rel_pending <= rel_valid;
+      frame_err_q <= act & frame_err;
+    end
+  end
+
+  // BURST STATE UPDATE
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      occupied <= 2'b00;
+      head_ptr <= 1'b0;
+      count <= 4'd0;
+      dropping <= 1'b0;
+    end else begin
+      occupied <= remain;
+      if (head_valid)
+        head_ptr <= (act & pop) ? !head : head;
+      if (act) begin
+        count <= count_d;
+        dropping <= dropping_d;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (act)
+      first_slot <= first_slot_d;
+  end
+
+  // WRITE STAGE UPDATE
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      w_req <= 1'b0;
+      w_mark <= 1'b0;
+    end else if (act & load_w) begin
+      w_req <= next_req;
+      w_mark <= next_mark;
+    end else if (w_free) begin
+      w_req <= 1'b0;
+      w_mark <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (act & load_w) begin
+      w_mark_err <= next_mark_err;
+      w_mark_slot <= next_mark_slot;
+      w_addr <= {head_slot, count};
+      w_data <= head_data;
+    end
+  end
+
+  // SLOT FLAGS
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      full <= 16'd0;
+      err <= 16'd0;
+    end else begin
+      if (rel_pending) begin
+        full[rel_pending_slot] <= 1'b0;
+        err[rel_pending_slot] <= 1'b0;
+      end
+      if (w_mark & w_free) begin
+        full[w_mark_slot] <= 1'b1;
+        if (w_mark_err)
+          err[w_mark_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // OUTPUTS
+  assign ch_ready = ready_q;
+  assign wr_req = w_req;
+  assign wr_addr = w_addr;
+  assign wr_data = w_data;
+  assign slot_full = full;
+  assign slot_err = err;
+  assign ev_frame_err = frame_err_q;
+
+endmodule

@@ -1,0 +1,36 @@
+// Behavioural model of the kit's 256 x 64 SRAM for simulation.
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  parameter BITS = 64;
+  parameter WORD_DEPTH = 256;
+  parameter ADDR_WIDTH = 8;
+
+  output reg  [BITS-1:0]       rd_out;
+  input  wire [ADDR_WIDTH-1:0] addr_in;
+  input  wire                  we_in;
+  input  wire [BITS-1:0]       wd_in;
+  input  wire                  clk;
+  input  wire                  ce_in;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+  // A write replaces the word and the read returns the old contents. Without a
+  // chip enable the output is all ones, so a read taken in the wrong cycle shows.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {BITS{1'b1}};
+    end
+  end
+
+endmodule

@@ -1,0 +1,2105 @@
+`timescale 1ns/1ps
+
+module nannygai_tb;
+
+  localparam logic [31:0] ID_VALUE = 32'h4E474931;
+  localparam int RECMAX = 512;
+  localparam int CORNER = 100000;              // record numbers of corners.hex start here
+  localparam int SBMAX = 4096;
+  localparam int ITMAX = 4096;
+  localparam int RING = 64;
+  localparam int ORDER_RING = 256;
+
+  // CLOCKS AND RESETS
+
+  real period_ns = 1.0;
+  real reg_period_ns = 4.0;
+  real reg_phase_ns = 1.37;                    // keeps reg_clk edges off clk edges
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  longint cycle = 0;
+
+  initial begin : clock_gen
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin : reg_clock_gen
+    #(reg_phase_ns);
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DUT
+
+  logic [2:0] ch_valid = '0;
+  wire [2:0] ch_ready;
+  logic [191:0] ch_data = '0;
+  logic [11:0] ch_slot = '0;
+  logic [2:0] ch_last = '0;
+  logic desc_valid = 1'b0;
+  wire desc_ready;
+  logic [31:0] desc_data = '0;
+  wire [2:0] wt_valid;
+  logic [2:0] wt_ready = '0;
+  wire [191:0] wt_data;
+  wire [11:0] wt_slot;
+  wire [23:0] wt_exp;
+  wire [2:0] wt_err;
+  wire [2:0] wt_last;
+  logic reg_req = 1'b0;
+  wire reg_ack;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  nannygai dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .ch0_valid (ch_valid[0]),
+    .ch0_ready (ch_ready[0]),
+    .ch0_data  (ch_data[63:0]),
+    .ch0_slot  (ch_slot[3:0]),
+    .ch0_last  (ch_last[0]),
+    .ch1_valid (ch_valid[1]),
+    .ch1_ready (ch_ready[1]),
+    .ch1_data  (ch_data[127:64]),
+    .ch1_slot  (ch_slot[7:4]),
+    .ch1_last  (ch_last[1]),
+    .ch2_valid (ch_valid[2]),
+    .ch2_ready (ch_ready[2]),
+    .ch2_data  (ch_data[191:128]),
+    .ch2_slot  (ch_slot[11:8]),
+    .ch2_last  (ch_last[2]),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data (desc_data),
+    .wt0_valid (wt_valid[0]),
+    .wt0_ready (wt_ready[0]),
+    .wt0_data  (wt_data[63:0]),
+    .wt0_slot  (wt_slot[3:0]),
+    .wt0_exp   (wt_exp[7:0]),
+    .wt0_err   (wt_err[0]),
+    .wt0_last  (wt_last[0]),
+    .wt1_valid (wt_valid[1]),
+    .wt1_ready (wt_ready[1]),
+    .wt1_data  (wt_data[127:64]),
+    .wt1_slot  (wt_slot[7:4]),
+    .wt1_exp   (wt_exp[15:8]),
+    .wt1_err   (wt_err[1]),
+    .wt1_last  (wt_last[1]),
+    .wt2_valid (wt_valid[2]),
+    .wt2_ready (wt_ready[2]),
+    .wt2_data  (wt_data[191:128]),
+    .wt2_slot  (wt_slot[11:8]),
+    .wt2_exp   (wt_exp[23:16]),
+    .wt2_err   (wt_err[2]),
+    .wt2_last  (wt_last[2]),
+    .reg_req   (reg_req),
+    .reg_ack   (reg_ack),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // RESULTS
+
+  int errors = 0;
+  string test_name = "";
+
+  function automatic void fail(input string msg);
+    errors++;
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, msg);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fatal(input string msg);
+    errors++;
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, msg);
+    $finish;
+  endfunction
+
+  // RANDOM NUMBERS
+
+  // Own generators, so that a run does not depend on how the simulator seeds $urandom.
+  longint unsigned rng [16];
+
+  function automatic int unsigned urand(input int which);
+    longint unsigned x;
+    x = rng[which];
+    x ^= x << 13;
+    x ^= x >> 7;
+    x ^= x << 17;
+    rng[which] = x;
+    return x[47:16];
+  endfunction
+
+  function automatic int urange(input int which, input int low, input int high);
+    int unsigned span;
+    span = unsigned'(high - low + 1);
+    return low + int'(urand(which) % span);
+  endfunction
+
+  function automatic bit chance(input int which, input int per256);
+    return (urand(which) & 32'hFF) < unsigned'(per256);
+  endfunction
+
+  localparam int R_MAIN = 0;
+  localparam int R_CH = 1;                     // 1 to 3
+  localparam int R_DESC = 4;
+  localparam int R_WT = 5;                     // 5 to 7
+  localparam int R_REG = 8;
+  localparam int R_JUNK = 9;
+  localparam int R_KNOB = 10;
+  localparam int R_READER = 11;
+  localparam int R_RACE = 12;
+
+  // VECTORS
+
+  logic [63:0] rand_vec [RECMAX * 128];
+  logic [63:0] corner_vec [RECMAX * 128];
+  int n_rand = 0;
+  int n_corner = 0;
+
+  function automatic logic [63:0] vw(input int rec, input int word);
+    if (rec >= CORNER)
+      return corner_vec[(rec - CORNER) * 128 + word];
+    return rand_vec[rec * 128 + word];
+  endfunction
+
+  function automatic logic [31:0] rec_sigma(input int rec);
+    logic [63:0] w;
+    w = vw(rec, 0);
+    return w[31:0];
+  endfunction
+
+  function automatic logic [11:0] rec_phase(input int rec, input int point);
+    logic [63:0] w;
+    w = vw(rec, 1);
+    return w[12 * point +: 12];
+  endfunction
+
+  function automatic int rec_cluster(input int rec);
+    logic [63:0] w;
+    w = vw(rec, 1);
+    return int'(w[44:40]);
+  endfunction
+
+  function automatic logic [7:0] rec_exp(input int rec, input int point);
+    logic [63:0] w;
+    w = vw(rec, 98);
+    return w[8 * point +: 8];
+  endfunction
+
+  function automatic bit rec_err(input int rec);
+    logic [63:0] w;
+    w = vw(rec, 98);
+    return w[24];
+  endfunction
+
+  function automatic string rec_name(input int rec);
+    if (rec >= CORNER)
+      return $sformatf("corners.hex record %0d", rec - CORNER);
+    return $sformatf("random.hex record %0d", rec);
+  endfunction
+
+  function automatic int count_records(input bit corners, input string path);
+    int n;
+    logic [63:0] w;
+    n = 0;
+    while (n < RECMAX) begin
+      w = corners ? corner_vec[n * 128 + 1] : rand_vec[n * 128 + 1];
+      if (w == '1)
+        break;
+      n++;
+    end
+    if (n == 0)
+      fatal($sformatf("no records read from %s", path));
+    for (int r = 0; r < n; r++) begin
+      int rec;
+      logic [63:0] w0;
+      logic [63:0] w1;
+      logic [63:0] w98;
+      rec = corners ? CORNER + r : r;
+      w0 = vw(rec, 0);
+      w1 = vw(rec, 1);
+      w98 = vw(rec, 98);
+      if (w0[63:32] != 0 || w1[63:45] != 0 || w1[39:36] != 0 || w98[63:25] != 0)
+        fatal($sformatf("%s has bits set outside its fields", rec_name(rec)));
+      for (int k = 99; k < 128; k++)
+        if (vw(rec, k) != 0)
+          fatal($sformatf("%s word %0d is not zero", rec_name(rec), k));
+    end
+    return n;
+  endfunction
+
+  task automatic load_vectors();
+    string random_path;
+    string corner_path;
+    random_path = "tests/cases/random.hex";
+    corner_path = "tests/cases/corners.hex";
+    void'($value$plusargs("random_hex=%s", random_path));
+    void'($value$plusargs("corners_hex=%s", corner_path));
+    for (int i = 0; i < RECMAX * 128; i++) begin
+      rand_vec[i] = '1;
+      corner_vec[i] = '1;
+    end
+    $readmemh(random_path, rand_vec);
+    $readmemh(corner_path, corner_vec);
+    n_rand = count_records(1'b0, random_path);
+    n_corner = count_records(1'b1, corner_path);
+    $display("vectors: %0d records in %s, %0d in %s", n_rand, random_path, n_corner, corner_path);
+  endtask
+
+  // EXPECTED WEIGHTS
+
+  // A quarter turn added to a point's phase turns that point's weights by j exactly, because
+  // rounding is symmetric. Only a component that saturated at 32767 is ambiguous when negated,
+  // since its unsaturated value may have been 32768, so -32767 and -32768 are both accepted.
+  function automatic logic [15:0] negate16(input logic [15:0] value, output bit ambiguous);
+    ambiguous = 1'b0;
+    if (value == 16'h8000)
+      return 16'h7FFF;
+    if (value == 16'h7FFF)
+      ambiguous = 1'b1;
+    return -value;
+  endfunction
+
+  function automatic void expected_beat(input int rec, input int rot, input bit failed, input int point,
+                                        input int beat, output logic [63:0] word, output logic [3:0] ambiguous,
+                                        output logic [7:0] exponent, output logic err);
+    logic [63:0] source;
+    logic [15:0] re;
+    logic [15:0] im;
+    logic [15:0] new_re;
+    logic [15:0] new_im;
+    bit amb_re;
+    bit amb_im;
+    int turns;
+    word = '0;
+    ambiguous = '0;
+    exponent = '0;
+    err = 1'b1;
+    if (failed || rec_err(rec))
+      return;
+    err = 1'b0;
+    exponent = rec_exp(rec, point);
+    source = vw(rec, 50 + 16 * point + beat);
+    turns = (rot >> (2 * point)) & 3;
+    for (int h = 0; h < 2; h++) begin
+      re = source[32 * h +: 16];
+      im = source[32 * h + 16 +: 16];
+      amb_re = 1'b0;
+      amb_im = 1'b0;
+      case (turns)
+        0: begin
+          new_re = re;
+          new_im = im;
+        end
+        1: begin
+          new_re = negate16(im, amb_re);
+          new_im = re;
+        end
+        2: begin
+          new_re = negate16(re, amb_re);
+          new_im = negate16(im, amb_im);
+        end
+        default: begin
+          new_re = im;
+          new_im = negate16(re, amb_im);
+        end
+      endcase
+      word[32 * h +: 16] = new_re;
+      word[32 * h + 16 +: 16] = new_im;
+      ambiguous[2 * h] = amb_re;
+      ambiguous[2 * h + 1] = amb_im;
+    end
+  endfunction
+
+  function automatic bit beat_matches(input logic [63:0] got, input logic [63:0] want, input logic [3:0] ambiguous);
+    for (int c = 0; c < 4; c++)
+      if (got[16 * c +: 16] != want[16 * c +: 16] && !(ambiguous[c] && got[16 * c +: 16] == 16'h8000))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // SUBBANDS, BURSTS AND DESCRIPTORS
+
+  int sb_n = 0;
+  int sb_slot [SBMAX];
+  int sb_cluster [SBMAX];
+  int sb_rot_req [SBMAX];                      // rotation to program, or -1 for random
+  bit sb_fail [SBMAX];                         // framing error expected
+  bit sb_race [SBMAX];                         // cluster committed by the race thread
+  bit sb_after_bursts [SBMAX];                 // descriptor waits for the bursts
+  int sb_ncand [SBMAX];
+  int sb_crec [SBMAX][2];
+  int sb_crot [SBMAX][2];
+  bit [1:0] sb_alive [SBMAX];
+  bit sb_reported [SBMAX];
+  bit sb_sent [SBMAX];
+  bit sb_started [SBMAX];                      // a beat has left, so it was accepted
+  bit [2:0] sb_done [SBMAX];
+  longint sb_done_cycle [SBMAX];
+  int sb_item [3][SBMAX];
+
+  int it_n [3];
+  int it_cur [3];
+  int it_beat [3];
+  int it_sb [3][ITMAX];
+  int it_slot [3][ITMAX];
+  int it_kind [3][ITMAX];                      // 0 good, 1 early last, 2 missing last, 3 slot change, 4 change and return
+  int it_arg [3][ITMAX];
+  int it_slot2 [3][ITMAX];
+
+  int dl_n = 0;
+  int dl_cur = 0;
+  int dl_sb [SBMAX];
+
+  function automatic int new_subband(input int rec, input int slot, input int cluster, input int rot, input bit failed);
+    int id;
+    id = sb_n;
+    if (id >= SBMAX)
+      fatal("subband table full");
+    sb_n++;
+    sb_slot[id] = slot;
+    sb_cluster[id] = cluster;
+    sb_rot_req[id] = rot;
+    sb_fail[id] = failed;
+    sb_race[id] = 1'b0;
+    sb_after_bursts[id] = 1'b0;
+    sb_ncand[id] = 1;
+    sb_crec[id][0] = rec;
+    sb_crec[id][1] = rec;
+    sb_crot[id][0] = 0;
+    sb_crot[id][1] = 0;
+    sb_alive[id] = 2'b01;
+    sb_reported[id] = 1'b0;
+    sb_sent[id] = 1'b0;
+    sb_started[id] = 1'b0;
+    sb_done[id] = 3'b000;
+    sb_done_cycle[id] = 0;
+    for (int p = 0; p < 3; p++)
+      sb_item[p][id] = -1;
+    return id;
+  endfunction
+
+  function automatic void add_item(input int point, input int id, input int slot, input int kind,
+                                   input int arg, input int slot2);
+    int k;
+    k = it_n[point];
+    if (k >= ITMAX)
+      fatal("burst table full");
+    it_sb[point][k] = id;
+    it_slot[point][k] = slot;
+    it_kind[point][k] = kind;
+    it_arg[point][k] = arg;
+    it_slot2[point][k] = slot2;
+    sb_item[point][id] = k;
+    it_n[point] = k + 1;
+  endfunction
+
+  function automatic void add_desc(input int id);
+    dl_sb[dl_n] = id;
+    dl_n++;
+  endfunction
+
+  function automatic int plan_subband(input int rec, input int slot, input int cluster, input int rot);
+    int id;
+    id = new_subband(rec, slot, cluster, rot, 1'b0);
+    for (int p = 0; p < 3; p++)
+      add_item(p, id, slot, 0, 0, 0);
+    add_desc(id);
+    return id;
+  endfunction
+
+  function automatic int item_length(input int point, input int k);
+    return it_kind[point][k] == 1 ? it_arg[point][k] + 1 : 16;
+  endfunction
+
+  function automatic bit bursts_done(input int id);
+    for (int p = 0; p < 3; p++)
+      if (sb_item[p][id] >= it_cur[p])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // CLUSTER TABLE MODEL
+
+  bit tab_known [32];
+  int tab_rec [32];                            // record whose parameters the entry holds, or -1
+  logic [31:0] tab_sigma [32];
+  logic [11:0] tab_phase [32][3];
+  bit cluster_reserved [32];
+
+  // RACE CLUSTER
+
+  // One cluster that a separate thread recommits while descriptors for it are in flight.
+  int race_c = 31;
+  int race_rec [2];
+  int race_rot [2];
+  int race_committed = 0;
+  int race_pending = -1;
+  int race_used [3];                           // race subbands that took entry 0, entry 1, either
+
+  // SCOREBOARD
+
+  int sq_id [16][RING];
+  int sq_tail [16];
+  int sq_base [16];
+  int sq_head [3][16];
+  int cur_id [3];
+  int cur_beat [3];
+  int ord_id [3][ORDER_RING];
+  int ord_n [3];
+  bit wt_ignore = 1'b1;
+  int outstanding = 0;
+  int sent_count = 0;                          // since the last core reset
+  int sent_pivot = 0;
+  int done_count = 0;
+  int m_completed = 0;
+  int m_pivot = 0;
+  int m_framing = 0;
+  int m_frame [3];
+  longint last_progress = 0;
+  int beats_out [3];
+
+  // An earlier burst blocks a later one either by waiting at the port or by holding its slot
+  // until its own descriptor comes, so every earlier burst needs its descriptor first.
+  int order_ptr [3];
+
+  function automatic void on_desc_sent(input int id);
+    int s;
+    for (int p = 0; p < 3; p++) begin
+      while (order_ptr[p] < it_n[p] && sb_sent[it_sb[p][order_ptr[p]]])
+        order_ptr[p]++;
+      if (order_ptr[p] < sb_item[p][id])
+        fail($sformatf("bench traffic breaks the descriptor order rule: subband %0d (slot %0d) sent before subband %0d, whose burst is ahead of it on stream %0d",
+                       id, sb_slot[id], it_sb[p][order_ptr[p]], p));
+    end
+    sb_sent[id] = 1'b1;
+    s = sb_slot[id];
+    for (int p = 0; p < 3; p++)
+      if (sq_tail[s] - sq_head[p][s] >= RING)
+        fatal("slot queue overflow in the bench");
+    sq_id[s][sq_tail[s] % RING] = id;
+    sq_tail[s]++;
+    outstanding++;
+    sent_count++;
+    if (!sb_fail[id] && rec_err(sb_crec[id][0]))
+      sent_pivot++;
+  endfunction
+
+
+  function automatic void on_subband_done(input int id);
+    sb_done_cycle[id] = cycle;
+    if (sb_race[id]) begin
+      if (sb_alive[id] == 2'b11)
+        race_used[2]++;
+      else if (sb_crec[id][sb_alive[id][0] ? 0 : 1] == race_rec[0] &&
+               sb_crot[id][sb_alive[id][0] ? 0 : 1] == race_rot[0])
+        race_used[0]++;
+      else
+        race_used[1]++;
+    end
+    outstanding--;
+    done_count++;
+    m_completed++;
+    if (sb_fail[id])
+      m_framing++;
+    else if (rec_err(sb_crec[id][sb_alive[id][0] ? 0 : 1]))
+      m_pivot++;
+  endfunction
+
+  function automatic string subband_notes(input int id);
+    string notes;
+    notes = "";
+    if (sb_fail[id])
+      notes = {notes, ", framing error"};
+    if (sb_ncand[id] > 1)
+      notes = {notes, ", or its second entry"};
+    return notes;
+  endfunction
+
+  function automatic void take_beat(input int p);
+    logic [63:0] data;
+    int slot;
+    logic [7:0] exponent;
+    bit err;
+    bit last;
+    int id;
+    int b;
+    bit [1:0] alive;
+    logic [63:0] want;
+    logic [3:0] amb;
+    logic [7:0] want_exp;
+    logic want_err;
+    data = wt_data[64 * p +: 64];
+    slot = int'(wt_slot[4 * p +: 4]);
+    exponent = wt_exp[8 * p +: 8];
+    err = wt_err[p];
+    last = wt_last[p];
+    beats_out[p]++;
+
+    // first beat of a slot
+    if (cur_id[p] < 0) begin
+      int k;
+      if (sq_head[p][slot] >= sq_tail[slot]) begin
+        fail($sformatf("stream %0d sent a beat for slot %0d, for which no subband is expected", p, slot));
+        return;
+      end
+      id = sq_id[slot][sq_head[p][slot] % RING];
+      if (sq_head[p][slot] > sq_base[slot]) begin
+        int previous;
+        previous = sq_id[slot][(sq_head[p][slot] - 1) % RING];
+        if (sb_done[previous] != 3'b111)
+          fail($sformatf("stream %0d began subband %0d on slot %0d before subband %0d on that slot had left all three streams",
+                         p, id, slot, previous));
+      end
+      k = ord_n[p];
+      for (int q = 0; q < 3; q++)
+        if (q != p && ord_n[q] > k && ord_id[q][k % ORDER_RING] != id)
+          fail($sformatf("stream %0d sent subband %0d (slot %0d) as its subband number %0d, stream %0d sent subband %0d there",
+                         p, id, slot, k, q, ord_id[q][k % ORDER_RING]));
+      ord_id[p][k % ORDER_RING] = id;
+      ord_n[p] = k + 1;
+      sb_started[id] = 1'b1;
+      cur_id[p] = id;
+      cur_beat[p] = 0;
+    end
+
+    id = cur_id[p];
+    b = cur_beat[p];
+    if (slot != sb_slot[id])
+      fail($sformatf("stream %0d beat %0d of subband %0d shows slot %0d, expected %0d", p, b, id, slot, sb_slot[id]));
+    if (last != (b == 15))
+      fail($sformatf("stream %0d beat %0d of subband %0d (slot %0d) has last = %0d", p, b, id, sb_slot[id], last));
+
+    alive = sb_alive[id];
+    for (int c = 0; c < sb_ncand[id]; c++) begin
+      if (alive[c]) begin
+        expected_beat(sb_crec[id][c], sb_crot[id][c], sb_fail[id], p, b, want, amb, want_exp, want_err);
+        if (!beat_matches(data, want, amb) || exponent != want_exp || err != want_err)
+          alive[c] = 1'b0;
+      end
+    end
+    if (alive == 0 && !sb_reported[id]) begin
+      sb_reported[id] = 1'b1;
+      expected_beat(sb_crec[id][0], sb_crot[id][0], sb_fail[id], p, b, want, amb, want_exp, want_err);
+      fail($sformatf("stream %0d subband %0d (slot %0d, %s, quarter turns %0d %0d %0d%s) beat %0d: got data %016h exp %0d err %0d, expected data %016h exp %0d err %0d",
+                     p, id, sb_slot[id], rec_name(sb_crec[id][0]), sb_crot[id][0] & 3, (sb_crot[id][0] >> 2) & 3,
+                     sb_crot[id][0] >> 4, subband_notes(id), b, data, $signed(exponent), err, want, $signed(want_exp), want_err));
+    end
+    if (alive != 0)
+      sb_alive[id] = alive;
+
+    cur_beat[p] = b + 1;
+    if (b == 15) begin
+      cur_id[p] = -1;
+      sq_head[p][slot]++;
+      sb_done[id][p] = 1'b1;
+      if (sb_done[id] == 3'b111)
+        on_subband_done(id);
+    end
+  endfunction
+
+  // WEIGHT STREAMS
+
+  int wt_rate [3];                             // chance of ready, out of 256
+  longint wt_stall_until [3];
+
+  always @(posedge clk) begin : weight_side
+    for (int p = 0; p < 3; p++) begin
+      if (wt_valid[p] && wt_ready[p]) begin
+        last_progress <= cycle;
+        if (!wt_ignore)
+          take_beat(p);
+      end
+      if (cycle < wt_stall_until[p])
+        wt_ready[p] <= 1'b0;
+      else
+        wt_ready[p] <= chance(R_WT + p, wt_rate[p]);
+    end
+  end
+
+  // CHANNEL STREAMS
+
+  int ch_rate [3];                             // chance of presenting a beat, out of 256
+  bit ch_hold_off = 1'b1;
+  bit junk_on = 1'b0;
+
+  always @(posedge clk) begin : channel_side
+    for (int p = 0; p < 3; p++) begin
+      if (ch_valid[p] && ch_ready[p] && !ch_hold_off) begin
+        last_progress <= cycle;
+        it_beat[p]++;
+        if (it_beat[p] == item_length(p, it_cur[p])) begin
+          it_beat[p] = 0;
+          it_cur[p]++;
+        end
+      end
+      if (ch_valid[p] && !ch_ready[p] && !ch_hold_off) begin
+        // hold the beat until it moves
+      end else if (!ch_hold_off && it_cur[p] < it_n[p] && chance(R_CH + p, ch_rate[p])) begin
+        int k;
+        int b;
+        int id;
+        k = it_cur[p];
+        b = it_beat[p];
+        id = it_sb[p][k];
+        ch_valid[p] <= 1'b1;
+        ch_data[64 * p +: 64] <= vw(sb_crec[id][0], 2 + 16 * p + b);
+        if ((it_kind[p][k] == 3 && b >= it_arg[p][k]) || (it_kind[p][k] == 4 && b >= it_arg[p][k] && b < it_arg[p][k] + 5))
+          ch_slot[4 * p +: 4] <= 4'(it_slot2[p][k]);
+        else
+          ch_slot[4 * p +: 4] <= 4'(it_slot[p][k]);
+        case (it_kind[p][k])
+          1: ch_last[p] <= (b == it_arg[p][k]);
+          2: ch_last[p] <= 1'b0;
+          default: ch_last[p] <= (b == 15);
+        endcase
+      end else begin
+        ch_valid[p] <= 1'b0;
+        if (junk_on) begin
+          ch_data[64 * p +: 64] <= {urand(R_JUNK), urand(R_JUNK)};
+          ch_slot[4 * p +: 4] <= 4'(urand(R_JUNK));
+          ch_last[p] <= 1'(urand(R_JUNK));
+        end
+      end
+    end
+  end
+
+  // CORE RESET WINDOW AND DESCRIPTOR ACCEPTANCE
+
+  logic [5:1] core_stage = '0;
+  int pend_id = -1;                            // descriptor taken but not yet seen accepted
+  int desc_cur_id = -1;
+
+  // Ready high again, or a beat of the subband, shows that the held descriptor was accepted.
+  // The block may keep desc_ready low until it sees the next valid, so ready alone can wait forever.
+  function automatic bit held_descriptor(output int id);
+    id = pend_id;
+    return pend_id >= 0 && !sb_started[pend_id];
+  endfunction
+
+  always @(posedge clk) begin : core_reset_check
+    core_stage <= {core_stage[4:1], !rst_n};
+    if ((core_stage[3] || core_stage[4]) && (ch_ready != 0 || desc_ready))
+      fail($sformatf("ready high during core reset (ch_ready %b, desc_ready %b)", ch_ready, desc_ready));
+
+    // A gated valid flop sees the reset one edge late through its registered gate enable.
+    if (core_stage[4] && core_stage[5] && wt_valid != 0)
+      fail($sformatf("weight valid high during core reset (%b)", wt_valid));
+    if (desc_valid && desc_ready && !ch_hold_off)
+      pend_id <= desc_cur_id;
+    else if (desc_ready)
+      pend_id <= -1;
+  end
+
+  // REGISTER PORT
+
+  bit reg_lock = 1'b0;
+  int reg_gen = 0;
+  bit reg_checks_on = 1'b0;
+  logic [4:1] reg_stage = '0;
+  logic ack_q = 1'b0;
+
+  always @(posedge reg_clk) begin : reg_check
+    reg_stage <= {reg_stage[3:1], !reg_rst_n};
+    ack_q <= reg_ack;
+    if ((reg_stage[3] || reg_stage[4]) && reg_ack)
+      fail("reg_ack high during register port reset");
+    if (reg_checks_on && reg_stage == 0 && reg_rst_n) begin
+      if (reg_ack && !ack_q && !reg_req)
+        fail("reg_ack rose without a request");
+      if (!reg_ack && ack_q && reg_req)
+        fail("reg_ack fell while reg_req was high");
+    end
+  end
+
+  // One access. ok is low when a register port reset abandoned it. An acknowledge seen while
+  // a register port reset is on its way in belongs to the abandoned access, so it is ignored.
+  task automatic reg_raw(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                         output logic [31:0] rdata, output bit ok);
+    int gen;
+    int waited;
+    gen = reg_gen;
+    waited = 0;
+    ok = 1'b0;
+    rdata = '0;
+
+    // an access abandoned by a reset may leave reg_ack high until the reset reaches it
+    @(posedge reg_clk);
+    while (reg_ack) begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > 1000)
+        fatal("reg_ack stayed high before a new request");
+    end
+    @(negedge reg_clk);
+    if (gen != reg_gen)
+      return;
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    do begin
+      @(posedge reg_clk);
+      if (gen != reg_gen)
+        return;
+      waited++;
+      if (waited > 1000)
+        fatal($sformatf("register %s of 0x%03h got no acknowledge", we ? "write" : "read", addr));
+    end while (!(reg_ack && reg_rst_n && reg_stage == 0));
+    rdata = reg_rdata;
+    @(negedge reg_clk);
+    if (gen != reg_gen)
+      return;
+    reg_req = 1'b0;
+    do begin
+      @(posedge reg_clk);
+      if (gen != reg_gen)
+        return;
+      waited++;
+      if (waited > 2000)
+        fatal($sformatf("reg_ack stayed high after the %s of 0x%03h", we ? "write" : "read", addr));
+    end while (reg_ack);
+    ok = 1'b1;
+    if (junk_on) begin
+      @(negedge reg_clk);
+      if (gen == reg_gen) begin
+        reg_we = 1'(urand(R_JUNK));
+        reg_addr = 12'(urand(R_JUNK));
+        reg_wdata = urand(R_JUNK);
+      end
+    end
+  endtask
+
+  task automatic reg_acquire();
+    while (reg_lock)
+      @(posedge reg_clk);
+    reg_lock = 1'b1;
+  endtask
+
+  task automatic reg_release();
+    reg_lock = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit ok;
+    reg_acquire();
+    reg_raw(1'b1, addr, data, unused, ok);
+    reg_release();
+  endtask
+
+  task automatic reg_read_ok(input logic [11:0] addr, output logic [31:0] data, output bit ok);
+    reg_acquire();
+    reg_raw(1'b0, addr, '0, data, ok);
+    reg_release();
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    bit ok;
+    reg_read_ok(addr, data, ok);
+    if (!ok)
+      fail($sformatf("read of 0x%03h abandoned by a register port reset", addr));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] got;
+    reg_read(addr, got);
+    if (got !== want)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, addr, got, want));
+  endtask
+
+  function automatic logic [31:0] phases01(input logic [11:0] p0, input logic [11:0] p1);
+    return {4'h0, p1, 4'h0, p0};
+  endfunction
+
+  // Writes one cluster entry. Returns low when a register port reset cut it short.
+  task automatic program_cluster(input int c, input logic [31:0] sigma2, input logic [11:0] p0,
+                                 input logic [11:0] p1, input logic [11:0] p2, output bit ok);
+    logic [31:0] unused;
+    int gen;
+    int port_gen;
+    reg_acquire();
+    tab_known[c] = 1'b0;
+    gen = flush_gen;
+    port_gen = reg_gen;
+    reg_raw(1'b1, 12'h100 + 12'(4 * c), sigma2, unused, ok);
+    if (ok)
+      reg_raw(1'b1, 12'h101 + 12'(4 * c), phases01(p0, p1), unused, ok);
+    if (ok)
+      reg_raw(1'b1, 12'h102 + 12'(4 * c), {20'h0, p2}, unused, ok);
+
+    // either reset may clear the staged words, so the entry is written again
+    if (gen != flush_gen || port_gen != reg_gen || !rst_n)
+      ok = 1'b0;
+    tab_rec[c] = -1;
+    if (ok) begin
+      tab_known[c] = 1'b1;
+      tab_sigma[c] = sigma2;
+      tab_phase[c][0] = p0;
+      tab_phase[c][1] = p1;
+      tab_phase[c][2] = p2;
+    end
+    reg_release();
+  endtask
+
+  function automatic bit cluster_fits(input int c, input int rec, output int rot);
+    rot = 0;
+    if (!tab_known[c] || tab_sigma[c] != rec_sigma(rec))
+      return 1'b0;
+    for (int p = 0; p < 3; p++) begin
+      logic [11:0] delta;
+      delta = tab_phase[c][p] - rec_phase(rec, p);
+      if (delta[9:0] != 0)
+        return 1'b0;
+      rot |= int'(delta[11:10]) << (2 * p);
+    end
+    return 1'b1;
+  endfunction
+
+  // Makes the subband's cluster hold its record's sigma^2 and phases, turned by whole quarters.
+  task automatic ensure_cluster(input int id);
+    int c;
+    int rec;
+    int rot;
+    int held;
+    bit ok;
+    c = sb_cluster[id];
+    rec = sb_crec[id][0];
+    if (sb_race[id])
+      return;
+    if (cluster_fits(c, rec, rot) && (sb_rot_req[id] < 0 || sb_rot_req[id] == rot)) begin
+      sb_crot[id][0] = rot;
+      return;
+    end
+    rot = sb_rot_req[id] >= 0 ? sb_rot_req[id] : urange(R_DESC, 0, 63);
+    ok = 1'b0;
+    while (!ok) begin
+      while (held_descriptor(held) && sb_cluster[held] == c)
+        @(posedge clk);
+      program_cluster(c, rec_sigma(rec), rec_phase(rec, 0) + 12'((rot & 3) << 10),
+                      rec_phase(rec, 1) + 12'(((rot >> 2) & 3) << 10), rec_phase(rec, 2) + 12'(((rot >> 4) & 3) << 10), ok);
+    end
+    tab_rec[c] = rec;
+    sb_crot[id][0] = rot;
+  endtask
+
+  // RACE CANDIDATES
+
+  function automatic void race_candidates(input int id);
+    sb_crec[id][0] = race_rec[race_committed];
+    sb_crot[id][0] = race_rot[race_committed];
+    sb_ncand[id] = 1;
+    sb_alive[id] = 2'b01;
+    if (race_pending >= 0) begin
+      sb_crec[id][1] = race_rec[race_pending];
+      sb_crot[id][1] = race_rot[race_pending];
+      sb_ncand[id] = 2;
+      sb_alive[id] = 2'b11;
+    end
+  endfunction
+
+  // DESCRIPTORS
+
+  int desc_gap_max = 0;
+  bit desc_programming = 1'b0;
+  int desc_long_gap = 0;                       // chance of a long gap, out of 256
+  int flush_gen = 0;
+
+  task automatic desc_engine();
+    forever begin
+      int gen;
+      int id;
+      int gap;
+      bit moved;
+      gen = flush_gen;
+      while (dl_cur >= dl_n || ch_hold_off)
+        @(posedge clk);
+      id = dl_sb[dl_cur];
+      while (sb_after_bursts[id] && !bursts_done(id) && gen == flush_gen)
+        @(posedge clk);
+      if (gen != flush_gen)
+        continue;
+      desc_programming = 1'b1;
+      ensure_cluster(id);
+      desc_programming = 1'b0;
+      gap = desc_gap_max > 0 ? urange(R_DESC, 0, desc_gap_max) : 0;
+      if (desc_long_gap > 0 && chance(R_DESC, desc_long_gap))
+        gap += urange(R_DESC, 200, 800);
+      for (int n = 0; n < gap && gen == flush_gen; n++)
+        @(posedge clk);
+      while (ch_hold_off)
+        @(posedge clk);
+      @(negedge clk);
+      if (gen != flush_gen || ch_hold_off)
+        continue;
+      if (sb_race[id])
+        race_candidates(id);
+      desc_cur_id = id;
+      desc_valid = 1'b1;
+      desc_data = {junk_on ? 23'(urand(R_JUNK)) : 23'h0, 5'(sb_cluster[id]), 4'(sb_slot[id])};
+      moved = 1'b0;
+      while (!moved) begin
+        @(posedge clk);
+        if (gen != flush_gen || ch_hold_off)
+          break;
+        if (sb_race[id] && race_pending >= 0 && sb_ncand[id] == 1)
+          race_candidates(id);
+        if (desc_ready)
+          moved = 1'b1;
+      end
+      if (moved) begin
+        on_desc_sent(id);
+        dl_cur++;
+      end
+      @(negedge clk);
+      desc_valid = 1'b0;
+      if (junk_on)
+        desc_data = urand(R_JUNK);
+    end
+  endtask
+
+  // RESETS
+
+  int wt_ignore_count = 0;
+
+  function automatic void flush_core();
+    flush_gen++;
+    for (int p = 0; p < 3; p++) begin
+      it_cur[p] = it_n[p];
+      order_ptr[p] = it_n[p];
+      it_beat[p] = 0;
+      cur_id[p] = -1;
+      ord_n[p] = 0;
+      m_frame[p] = 0;
+    end
+    dl_cur = dl_n;
+    for (int s = 0; s < 16; s++) begin
+      sq_base[s] = sq_tail[s];
+      for (int p = 0; p < 3; p++)
+        sq_head[p][s] = sq_tail[s];
+    end
+    outstanding = 0;
+    sent_count = 0;
+    sent_pivot = 0;
+    m_completed = 0;
+    m_pivot = 0;
+    m_framing = 0;
+  endfunction
+
+  // Core reset of the given length in clk cycles. The streams stop at once and may present new
+  // traffic from the fifth edge on, so that it waits across the end of the reset.
+  task automatic core_reset_start(input bit wait_for_descriptors);
+    do
+      @(negedge clk);
+    while (wait_for_descriptors && desc_programming);
+    rst_n = 1'b0;
+    ch_hold_off = 1'b1;
+    wt_ignore = 1'b1;
+    flush_core();
+  endtask
+
+  task automatic core_reset(input int length, input bit refill, input int refill_count);
+    int saved_rate [3];
+    int saved_gap;
+    core_reset_start(refill);
+    repeat (5)
+      @(posedge clk);
+    ch_hold_off = 1'b0;
+    saved_gap = desc_gap_max;
+    for (int p = 0; p < 3; p++)
+      saved_rate[p] = ch_rate[p];
+    if (refill) begin
+      int first;
+      int c;
+
+      // the first new subband uses a cluster that already fits, so its descriptor goes at once
+      c = urange(R_MAIN, 0, 31);
+      for (int n = 0; n < 32 && (!tab_known[c] || tab_rec[c] < 0 || cluster_reserved[c]); n++)
+        c = (c + 1) % 32;
+      if (!tab_known[c] || tab_rec[c] < 0)
+        fatal("no programmed cluster for the traffic across a core reset");
+      first = plan_subband(tab_rec[c], urange(R_MAIN, 0, 15), c, -1);
+      sb_after_bursts[first] = 1'b0;
+      plan_random(refill_count - 1, 1'b0);
+      desc_gap_max = 0;
+      for (int p = 0; p < 3; p++)
+        ch_rate[p] = 256;
+    end
+    @(negedge clk);
+    repeat (length - 5)
+      @(negedge clk);
+    if (refill && (ch_valid != 3'b111 || !desc_valid))
+      fail($sformatf("bench did not present traffic across the end of a core reset (ch_valid %b, desc_valid %b)", ch_valid, desc_valid));
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge clk);
+    @(negedge clk);
+    for (int p = 0; p < 3; p++) begin
+      cur_id[p] = -1;
+      ch_rate[p] = saved_rate[p];
+    end
+    desc_gap_max = saved_gap;
+    wt_ignore = 1'b0;
+  endtask
+
+  // Descriptors wait while the cluster of the next one is written, which takes longer than a
+  // reset. A reset that must find a descriptor waiting across its end therefore starts when
+  // no cluster write is under way.
+
+  // Register port reset of the given length in reg_clk cycles, starting now.
+  task automatic reg_reset(input int length);
+    reg_rst_n = 1'b0;
+    reg_gen++;
+    reg_req = 1'b0;
+    repeat (length)
+      @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // PLANNING
+
+  int corner_share = 0;                        // out of 256
+  bit rot_random = 1'b1;
+  int cluster_mode = 0;                        // 0 random, 1 record's own, 2 round robin
+  int after_bursts_share = 128;
+
+  function automatic int pick_record();
+    if (n_corner > 0 && chance(R_MAIN, corner_share))
+      return CORNER + urange(R_MAIN, 0, n_corner - 1);
+    return urange(R_MAIN, 0, n_rand - 1);
+  endfunction
+
+  function automatic int pick_cluster(input int rec, input int n);
+    int c;
+    case (cluster_mode)
+      1: c = rec_cluster(rec);
+      2: c = n % 32;
+      default: c = urange(R_MAIN, 0, 31);
+    endcase
+    while (cluster_reserved[c])
+      c = (c + 1) % 32;
+    return c;
+  endfunction
+
+  function automatic void plan_random(input int count, input bit round_robin);
+    for (int n = 0; n < count; n++) begin
+      int rec;
+      int slot;
+      int id;
+      rec = pick_record();
+      slot = round_robin ? (sb_n % 16) : urange(R_MAIN, 0, 15);
+      id = plan_subband(rec, slot, pick_cluster(rec, sb_n), rot_random ? -1 : 0);
+      sb_after_bursts[id] = chance(R_MAIN, after_bursts_share);
+    end
+  endfunction
+
+  // WAITING
+
+  function automatic bit drained();
+    if (dl_cur < dl_n || outstanding != 0)
+      return 1'b0;
+    for (int p = 0; p < 3; p++)
+      if (it_cur[p] < it_n[p] || cur_id[p] >= 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void show_state();
+    $display("state: descriptors %0d of %0d sent, %0d subbands outstanding, bursts %0d/%0d %0d/%0d %0d/%0d (beat %0d %0d %0d), pending descriptor %0d",
+             dl_cur, dl_n, outstanding, it_cur[0], it_n[0], it_cur[1], it_n[1], it_cur[2], it_n[2],
+             it_beat[0], it_beat[1], it_beat[2], pend_id);
+    $display("state: ch_valid %b ch_ready %b desc_valid %b desc_ready %b wt_valid %b wt_ready %b, streams in subbands %0d %0d %0d",
+             ch_valid, ch_ready, desc_valid, desc_ready, wt_valid, wt_ready, cur_id[0], cur_id[1], cur_id[2]);
+    for (int s = 0; s < 16; s++)
+      if (sq_tail[s] != sq_head[0][s] || sq_tail[s] != sq_head[1][s] || sq_tail[s] != sq_head[2][s])
+        $display("state: slot %0d waits for subband %0d on stream 0, %0d on 1, %0d on 2", s,
+                 sq_head[0][s] < sq_tail[s] ? sq_id[s][sq_head[0][s] % RING] : -1,
+                 sq_head[1][s] < sq_tail[s] ? sq_id[s][sq_head[1][s] % RING] : -1,
+                 sq_head[2][s] < sq_tail[s] ? sq_id[s][sq_head[2][s] % RING] : -1);
+  endfunction
+
+  task automatic wait_drain(input longint limit, input string what);
+    longint start;
+    start = cycle;
+    while (!drained()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        show_state();
+        fatal($sformatf("hang: %s did not drain within %0d cycles", what, limit));
+      end
+    end
+    repeat (300)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n)
+      @(posedge clk);
+  endtask
+
+  // Progress watchdog for every wait in the tests.
+  longint idle_since = 0;
+
+  always @(posedge clk)
+    if (drained() || wt_ignore)
+      idle_since <= cycle;
+    else if (cycle - last_progress > 40000 && cycle - idle_since > 40000) begin
+      show_state();
+      fatal("hang: no transfer on any port for 40000 cycles while work is outstanding");
+    end
+
+  // CHECKS OVER REGISTERS
+
+  task automatic check_counters(input string what);
+    reg_expect(12'h001, 32'h0, {what, ", status"});
+    reg_expect(12'h002, 32'(m_completed), {what, ", subbands completed"});
+    reg_expect(12'h003, 32'(m_pivot), {what, ", subbands failed by a pivot"});
+    reg_expect(12'h004, 32'(m_framing), {what, ", subbands failed by framing"});
+    for (int p = 0; p < 3; p++)
+      reg_expect(12'h005 + 12'(p), 32'(m_frame[p]), $sformatf("%s, framing errors on stream %0d", what, p));
+  endtask
+
+  task automatic check_table(input string what);
+    for (int c = 0; c < 32; c++) begin
+      if (tab_known[c]) begin
+        reg_expect(12'h100 + 12'(4 * c), tab_sigma[c], what);
+        reg_expect(12'h101 + 12'(4 * c), phases01(tab_phase[c][0], tab_phase[c][1]), what);
+        reg_expect(12'h102 + 12'(4 * c), {20'h0, tab_phase[c][2]}, what);
+      end
+    end
+  endtask
+
+  // Reads ID, status and counters while traffic runs, and holds each counter between the
+  // subbands delivered before the request and those sent by the acknowledge.
+  bit reader_on = 1'b0;
+  int reader_reads = 0;
+
+  task automatic reader();
+    while (reader_on) begin
+      logic [31:0] value;
+      logic [11:0] addr;
+      int low;
+      int low_pivot;
+      int high;
+      int high_pivot;
+      int pick;
+      int gen;
+      bit ok;
+      pick = urange(R_READER, 0, 5);
+      addr = pick == 0 ? 12'h000 : pick == 1 ? 12'h001 : pick < 4 ? 12'h002 : 12'h003;
+      gen = flush_gen;
+      low = m_completed;
+      low_pivot = m_pivot;
+      reg_read_ok(addr, value, ok);
+      high = sent_count;
+      high_pivot = sent_pivot;
+      reader_reads++;
+      if (ok && gen == flush_gen) begin
+        case (addr)
+          12'h000: if (value != ID_VALUE) fail($sformatf("identification reads 0x%08h", value));
+          12'h001: if (value[31:5] != 0) fail($sformatf("status reads 0x%08h", value));
+          12'h002: if (int'(value) < low || int'(value) > high)
+            fail($sformatf("subbands completed reads %0d, expected %0d to %0d", value, low, high));
+          default: if (int'(value) < low_pivot || int'(value) > high_pivot)
+            fail($sformatf("subbands failed by a pivot reads %0d, expected %0d to %0d", value, low_pivot, high_pivot));
+        endcase
+      end
+      repeat (urange(R_READER, 0, 60))
+        @(posedge reg_clk);
+    end
+  endtask
+
+  // TRAFFIC KNOBS
+
+  bit knobs_on = 1'b0;
+
+  task automatic knobs(input bit long_stalls);
+    while (knobs_on) begin
+      for (int p = 0; p < 3; p++) begin
+        case (urange(R_KNOB, 0, 3))
+          0: ch_rate[p] = 256;
+          1: ch_rate[p] = 200;
+          2: ch_rate[p] = 100;
+          default: ch_rate[p] = 30;
+        endcase
+        case (urange(R_KNOB, 0, 3))
+          0: wt_rate[p] = 256;
+          1: wt_rate[p] = 180;
+          2: wt_rate[p] = 90;
+          default: wt_rate[p] = 25;
+        endcase
+      end
+      desc_gap_max = urange(R_KNOB, 0, 3) == 0 ? 100 : 10;
+      if (long_stalls && chance(R_KNOB, 90))
+        wt_stall_until[urange(R_KNOB, 0, 2)] = cycle + urange(R_KNOB, 300, 3000);
+      wait_cycles(urange(R_KNOB, 500, 2500));
+    end
+  endtask
+
+  function automatic void full_rate();
+    for (int p = 0; p < 3; p++) begin
+      ch_rate[p] = 256;
+      wt_rate[p] = 256;
+      wt_stall_until[p] = 0;
+    end
+    desc_gap_max = 0;
+    desc_long_gap = 0;
+  endfunction
+
+  // TESTS
+
+  // Sustained load: bursts ahead of descriptors, weight streams always ready.
+  task automatic test_workload();
+    int count;
+    int ids [128];
+    longint first;
+    longint final_cycle;
+    real per_subband;
+    real t_start;
+    real t_end;
+    count = 64;
+    void'($value$plusargs("subbands=%d", count));
+    if (count < 49 || count > 128)
+      fatal("workload needs 49 to 128 subbands");
+    full_rate();
+    rot_random = 1'b0;
+    for (int n = 0; n < 32; n++) begin
+      bit ok;
+      int rec;
+      rec = n % n_rand;
+      program_cluster(n, rec_sigma(rec), rec_phase(rec, 0), rec_phase(rec, 1), rec_phase(rec, 2), ok);
+    end
+    for (int n = 0; n < count; n++) begin
+      ids[n] = plan_subband(n % n_rand, n % 16, n % 32, 0);
+      sb_after_bursts[ids[n]] = 1'b1;
+    end
+    wait_drain(400 * count + 20000, "workload");
+    first = sb_done_cycle[ids[16]];
+    final_cycle = sb_done_cycle[ids[48]];
+    per_subband = real'(final_cycle - first) / 32.0;
+    t_start = real'(first) * period_ns;
+    t_end = real'(final_cycle) * period_ns;
+    $display("FIGURE subband_cycles %0.1f", per_subband);
+    $display("FIGURE workload_start_ns %0.1f", t_start);
+    $display("FIGURE workload_end_ns %0.1f", t_end);
+    if (per_subband > 384.0)
+      fail($sformatf("sustained throughput is one subband per %0.1f cycles, the limit is 384", per_subband));
+    check_counters("after the workload");
+  endtask
+
+  // One subband per 1,536 cycles.
+  task automatic test_quarter();
+    int count;
+    int ids [16];
+    longint start;
+    count = 10;
+    full_rate();
+    rot_random = 1'b0;
+    for (int n = 0; n < count; n++) begin
+      int rec;
+      rec = n % n_rand;
+      ids[n] = new_subband(rec, n % 16, n % 32, 0, 1'b0);
+      sb_after_bursts[ids[n]] = 1'b1;
+      ensure_cluster(ids[n]);
+    end
+    wait_cycles(100);
+    start = cycle;
+    for (int n = 0; n < count; n++) begin
+      while (cycle < start + 1536 * n)
+        @(posedge clk);
+      if (n == 1)
+        $display("FIGURE quarter_start_ns %0.1f", real'(cycle) * period_ns);
+      if (n == 9)
+        $display("FIGURE quarter_end_ns %0.1f", real'(cycle) * period_ns);
+      for (int p = 0; p < 3; p++)
+        add_item(p, ids[n], n % 16, 0, 0, 0);
+      add_desc(ids[n]);
+    end
+    wait_drain(4000, "quarter load");
+    check_counters("after the quarter load");
+  endtask
+
+  // Clock running with no traffic: nothing at the outputs may move.
+  task automatic test_idle();
+    logic [191:0] data0;
+    logic [2:0] ready0;
+    logic [78:0] side0;
+    bit ok;
+    full_rate();
+    for (int c = 0; c < 4; c++) begin
+      program_cluster(c, urand(R_MAIN), 12'(urand(R_MAIN)), 12'(urand(R_MAIN)), 12'(urand(R_MAIN)), ok);
+    end
+    reg_expect(12'h000, ID_VALUE, "idle, identification");
+    wait_cycles(200);
+    data0 = wt_data;
+    ready0 = ch_ready;
+    side0 = {wt_valid, wt_slot, wt_exp, wt_err, wt_last, desc_ready, reg_ack, reg_rdata};
+    if (wt_valid != 0)
+      fail("idle: weight valid high");
+    $display("FIGURE idle_start_ns %0.1f", real'(cycle) * period_ns);
+    for (int n = 0; n < 10000; n++) begin
+      @(posedge clk);
+      if (wt_data != data0 || ch_ready != ready0 ||
+          {wt_valid, wt_slot, wt_exp, wt_err, wt_last, desc_ready, reg_ack, reg_rdata} != side0) begin
+        fail($sformatf("idle: an output moved in cycle %0d of the idle window", n));
+        break;
+      end
+    end
+    $display("FIGURE idle_end_ns %0.1f", real'(cycle) * period_ns);
+    check_counters("after idle");
+  endtask
+
+  // Random gaps, backpressure with long stalls, random slots and clusters.
+  task automatic test_random();
+    int count;
+    count = 96;
+    void'($value$plusargs("subbands=%d", count));
+    junk_on = 1'b1;
+    corner_share = 40;
+    full_rate();
+    desc_long_gap = 3;
+    knobs_on = 1'b1;
+    fork
+      knobs(1'b1);
+    join_none
+    reader_on = 1'b1;
+    fork
+      reader();
+    join_none
+    plan_random(count, 1'b0);
+    wait_drain(1500 * count + 40000, "random traffic");
+    knobs_on = 1'b0;
+    reader_on = 1'b0;
+    full_rate();
+    wait_cycles(3000);
+    if (reader_reads < 10)
+      fail("random: too few register reads during traffic");
+    check_counters("after random traffic");
+  endtask
+
+  // Long stalls of one weight stream at a time while the others keep going.
+  task automatic test_backpressure();
+    int count;
+    count = 64;
+    junk_on = 1'b1;
+    full_rate();
+    after_bursts_share = 256;
+    plan_random(count, 1'b1);
+    for (int p = 0; p < 3; p++) begin
+      int beats_before [3];
+      int waiting;
+      wait_cycles(1500);
+      waiting = dl_n - done_count;
+      for (int q = 0; q < 3; q++)
+        beats_before[q] = beats_out[q];
+      wt_stall_until[p] = cycle + 3000;
+      wait_cycles(3000);
+      if (waiting > 8)
+        for (int q = 0; q < 3; q++)
+          if (q != p && beats_out[q] - beats_before[q] < 32)
+            fail($sformatf("stream %0d sent %0d beats while stream %0d stalled for 3000 cycles", q, beats_out[q] - beats_before[q], p));
+      for (int q = 0; q < 3; q++)
+        wt_rate[q] = 60 + 60 * q;
+      wait_cycles(800);
+      full_rate();
+    end
+    wait_drain(1000 * count + 20000, "backpressure");
+    check_counters("after backpressure");
+  endtask
+
+  // Same slot back to back while a weight stream stalls.
+  task automatic test_slotreuse();
+    int ids [8];
+    logic [31:0] status;
+    junk_on = 1'b1;
+    full_rate();
+    for (int round = 0; round < 3; round++) begin
+      int stalled;
+      int slot;
+      stalled = (round + 1) % 3;
+      slot = 5 + round;
+      wt_stall_until[stalled] = cycle + 100000;
+      ids[0] = plan_subband(urange(R_MAIN, 0, n_rand - 1), slot, 3, -1);
+      ids[1] = plan_subband(urange(R_MAIN, 0, n_rand - 1), slot, 4, -1);
+      ids[2] = plan_subband(urange(R_MAIN, 0, n_rand - 1), slot, 3, -1);
+      ids[3] = plan_subband(urange(R_MAIN, 0, n_rand - 1), (slot + 1) % 16, 5, -1);
+      ids[4] = plan_subband(urange(R_MAIN, 0, n_rand - 1), slot, 6, -1);
+      wait_cycles(3000);
+      if ((sb_done[ids[0]] | (3'b001 << stalled)) != 3'b111)
+        fail($sformatf("slot reuse: the first subband did not reach the streams other than stream %0d", stalled));
+      if (sb_done[ids[1]] != 0)
+        fail("slot reuse: the second subband left before the first one's weight slots were empty");
+      reg_read(12'h001, status);
+      if (!status[1])
+        fail($sformatf("slot reuse: status 0x%08h does not show the waiting descriptor", status));
+      wt_stall_until[stalled] = 0;
+      wait_drain(20000, "slot reuse");
+    end
+    for (int n = 0; n < 6; n++)
+      void'(plan_subband(urange(R_MAIN, 0, n_rand - 1), 9, n % 2, -1));
+    wait_drain(20000, "slot reuse without stalls");
+    check_counters("after slot reuse");
+  endtask
+
+  // Every corner record, first as recorded and then with the phases turned.
+  task automatic test_numeric();
+    int failures;
+    full_rate();
+    cluster_mode = 1;
+    failures = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int r = 0; r < n_corner; r++) begin
+        int id;
+        id = plan_subband(CORNER + r, sb_n % 16, rec_cluster(CORNER + r), pass == 0 ? 0 : -1);
+        sb_after_bursts[id] = 1'b1;
+        if (rec_err(CORNER + r))
+          failures++;
+      end
+      wait_drain(1000 * n_corner + 20000, "corner records");
+    end
+    if (failures == 0)
+      fail("corners.hex holds no pivot failure, so that case goes unchecked");
+    check_counters("after the corner records");
+    if (m_pivot != failures)
+      fail($sformatf("bench counted %0d pivot failures, corners.hex holds %0d", m_pivot, failures));
+  endtask
+
+  function automatic int plan_failed(input int slot, input int bad_point, input int kind, input int arg, input int slot2);
+    int id;
+    id = new_subband(urange(R_MAIN, 0, n_rand - 1), slot, 7, -1, 1'b1);
+    for (int p = 0; p < 3; p++)
+      add_item(p, id, slot, p == bad_point ? kind : 0, arg, slot2);
+    add_desc(id);
+    return id;
+  endfunction
+
+  task automatic framing_good(input int count);
+    for (int n = 0; n < count; n++)
+      void'(plan_subband(urange(R_MAIN, 0, n_rand - 1), urange(R_MAIN, 0, 15), urange(R_MAIN, 0, 31), -1));
+  endtask
+
+  task automatic test_framing();
+    int a;
+    int b;
+    junk_on = 1'b1;
+    full_rate();
+    framing_good(3);
+    wait_drain(20000, "traffic before the framing cases");
+
+    // early last on beat 9, then good bursts for the same slot
+    void'(plan_failed(2, 0, 1, 9, 0));
+    m_frame[0]++;
+    void'(plan_subband(0, 2, 8, -1));
+    framing_good(2);
+    wait_drain(20000, "early last");
+    check_counters("after an early last");
+
+    // early last on beat 0
+    void'(plan_failed(9, 2, 1, 0, 0));
+    m_frame[2]++;
+    framing_good(2);
+    wait_drain(20000, "single-beat burst");
+    check_counters("after a single-beat burst");
+
+    // missing last on slot 3: the good burst for slot 4 behind it is dropped, both fail
+    a = new_subband(urange(R_MAIN, 0, n_rand - 1), 3, 9, -1, 1'b1);
+    b = new_subband(urange(R_MAIN, 0, n_rand - 1), 4, 10, -1, 1'b1);
+    for (int p = 0; p < 3; p++)
+      add_item(p, a, 3, p == 1 ? 2 : 0, 0, 0);
+    for (int p = 0; p < 3; p++)
+      add_item(p, b, 4, 0, 0, 0);
+    add_desc(a);
+    add_desc(b);
+    m_frame[1]++;
+    void'(plan_subband(1, 3, 11, -1));
+    void'(plan_subband(2, 4, 12, -1));
+    framing_good(2);
+    wait_drain(20000, "missing last");
+    check_counters("after a missing last");
+
+    // slot changes from 5 to 6 on beat 7: both slots fail
+    a = new_subband(urange(R_MAIN, 0, n_rand - 1), 5, 13, -1, 1'b1);
+    b = new_subband(urange(R_MAIN, 0, n_rand - 1), 6, 14, -1, 1'b1);
+    for (int p = 0; p < 2; p++)
+      add_item(p, a, 5, 0, 0, 0);
+    add_item(2, a, 5, 3, 7, 6);
+    sb_item[2][b] = sb_item[2][a];
+    for (int p = 0; p < 2; p++)
+      add_item(p, b, 6, 0, 0, 0);
+    add_desc(a);
+    add_desc(b);
+    m_frame[2]++;
+    void'(plan_subband(3, 5, 15, -1));
+    void'(plan_subband(4, 6, 16, -1));
+    wait_drain(20000, "slot change");
+    check_counters("after a slot change");
+
+    // slot changes from 7 to 8 and back, last on beat 15 names slot 7: slot 8 is untouched
+    a = new_subband(urange(R_MAIN, 0, n_rand - 1), 7, 17, -1, 1'b1);
+    for (int p = 0; p < 3; p++)
+      add_item(p, a, 7, p == 0 ? 4 : 0, 5, 8);
+    add_desc(a);
+    m_frame[0]++;
+    void'(plan_subband(5, 8, 18, -1));
+    void'(plan_subband(6, 7, 19, -1));
+    wait_drain(20000, "slot change and return");
+    check_counters("after a slot change and return");
+
+    // two streams in error on one subband count once as a failed subband
+    a = new_subband(urange(R_MAIN, 0, n_rand - 1), 10, 20, -1, 1'b1);
+    add_item(0, a, 10, 1, 12, 0);
+    add_item(1, a, 10, 0, 0, 0);
+    add_item(2, a, 10, 1, 5, 0);
+    add_desc(a);
+    m_frame[0]++;
+    m_frame[2]++;
+    framing_good(4);
+    wait_drain(20000, "errors on two streams");
+    check_counters("after errors on two streams");
+  endtask
+
+  // Staging and commits while descriptors for the cluster are in flight.
+  bit race_on = 1'b0;
+  int race_commits = 0;
+
+  task automatic race_thread();
+    bit ok;
+    int held;
+    logic [31:0] unused;
+    while (race_on) begin
+      int next;
+      int rec;
+      int rot;
+      repeat (urange(R_RACE, 20, 150))
+        @(posedge reg_clk);
+
+      // staged words alone must never reach a descriptor
+      reg_acquire();
+      reg_raw(1'b1, 12'h100 + 12'(4 * race_c), urand(R_RACE) | 32'h4000_0000, unused, ok);
+      reg_raw(1'b1, 12'h101 + 12'(4 * race_c), phases01(12'(urand(R_RACE)), 12'(urand(R_RACE))), unused, ok);
+      reg_release();
+      repeat (urange(R_RACE, 20, 150))
+        @(posedge reg_clk);
+
+      next = 1 - race_committed;
+      rec = race_rec[next];
+      rot = race_rot[next];
+      reg_acquire();
+      reg_raw(1'b1, 12'h100 + 12'(4 * race_c), rec_sigma(rec), unused, ok);
+      reg_raw(1'b1, 12'h101 + 12'(4 * race_c), phases01(rec_phase(rec, 0) + 12'((rot & 3) << 10),
+                                                        rec_phase(rec, 1) + 12'(((rot >> 2) & 3) << 10)), unused, ok);
+      race_pending = next;
+      if (held_descriptor(held) && sb_race[held] && sb_ncand[held] == 1)
+        race_candidates(held);
+      reg_raw(1'b1, 12'h102 + 12'(4 * race_c), {20'h0, rec_phase(rec, 2) + 12'(((rot >> 4) & 3) << 10)}, unused, ok);
+      race_committed = next;
+      race_pending = -1;
+      race_commits++;
+      reg_release();
+    end
+  endtask
+
+  function automatic bit same_channel(input int a, input int b);
+    for (int w = 2; w < 50; w++)
+      if (vw(a, w) != vw(b, w))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A record whose weights tell its sigma^2 and phases apart: no failure and no zero point.
+  function automatic bit telling(input int rec);
+    if (rec_err(rec))
+      return 1'b0;
+    for (int p = 0; p < 3; p++) begin
+      bit nonzero;
+      nonzero = 1'b0;
+      for (int b = 0; b < 16; b++)
+        if (vw(rec, 50 + 16 * p + b) != 0)
+          nonzero = 1'b1;
+      if (!nonzero)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit same_weights(input int a, input int b);
+    for (int w = 50; w < 99; w++)
+      if (vw(a, w) != vw(b, w))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] sigma_a;
+    logic [31:0] phases_a;
+    logic [11:0] phase2_a;
+    logic [11:0] unlisted [14];
+    bit ok;
+    bit pair;
+    junk_on = 1'b1;
+    full_rate();
+
+    // after reset
+    reg_expect(12'h000, ID_VALUE, "identification");
+    for (int a = 1; a < 8; a++)
+      reg_expect(12'(a), 32'h0, "register after reset");
+    reg_expect(12'h010, 32'h0, "staged sigma^2 after reset");
+    reg_expect(12'h011, 32'h0, "staged phases after reset");
+
+    // whole table
+    for (int c = 0; c < 32; c++)
+      program_cluster(c, urand(R_MAIN), 12'(urand(R_MAIN)), 12'(urand(R_MAIN)), 12'(urand(R_MAIN)), ok);
+    check_table("table read-back");
+    for (int c = 0; c < 32; c++)
+      reg_expect(12'h103 + 12'(4 * c), 32'h0, "unlisted word of the table");
+
+    // staging through 0x010 and 0x011, commit to any cluster
+    sigma_a = urand(R_MAIN);
+    phases_a = phases01(12'(urand(R_MAIN)), 12'(urand(R_MAIN)));
+    phase2_a = 12'(urand(R_MAIN));
+    reg_write(12'h010, sigma_a);
+    reg_write(12'h011, phases_a);
+    reg_expect(12'h010, sigma_a, "staged sigma^2");
+    reg_expect(12'h011, phases_a, "staged phases");
+    reg_write(12'h102 + 12'(4 * 9), {20'h0, phase2_a});
+    tab_sigma[9] = sigma_a;
+    tab_phase[9][0] = phases_a[11:0];
+    tab_phase[9][1] = phases_a[27:16];
+    tab_phase[9][2] = phase2_a;
+
+    // staging through one cluster's words, commit to another
+    sigma_a = urand(R_MAIN);
+    phases_a = phases01(12'(urand(R_MAIN)), 12'(urand(R_MAIN)));
+    phase2_a = 12'(urand(R_MAIN));
+    reg_write(12'h100 + 12'(4 * 12), sigma_a);
+    reg_write(12'h101 + 12'(4 * 12), phases_a);
+    reg_expect(12'h010, sigma_a, "staged sigma^2 through a cluster word");
+    reg_expect(12'h011, phases_a, "staged phases through a cluster word");
+    reg_write(12'h102 + 12'(4 * 20), {20'h0, phase2_a});
+    tab_sigma[20] = sigma_a;
+    tab_phase[20][0] = phases_a[11:0];
+    tab_phase[20][1] = phases_a[27:16];
+    tab_phase[20][2] = phase2_a;
+    check_table("table after staged commits");
+
+    // unlisted addresses and read-only registers ignore writes
+    unlisted = '{12'h008, 12'h00F, 12'h012, 12'h01F, 12'h020, 12'h0FF, 12'h103, 12'h17F,
+                 12'h180, 12'h1FF, 12'h200, 12'h555, 12'h800, 12'hFFF};
+    foreach (unlisted[i])
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+    for (int a = 0; a < 8; a++)
+      reg_write(12'(a), 32'hFFFF_FFFF);
+    foreach (unlisted[i])
+      reg_expect(unlisted[i], 32'h0, "unlisted address");
+    reg_expect(12'h000, ID_VALUE, "identification after a write");
+    for (int a = 1; a < 8; a++)
+      reg_expect(12'(a), 32'h0, "read-only register after a write");
+    reg_expect(12'h010, sigma_a, "staged sigma^2 after unlisted writes");
+    reg_expect(12'h011, phases_a, "staged phases after unlisted writes");
+    check_table("table after unlisted writes");
+
+    // race entries: one record, every point turned differently, or a record with the same channel
+    race_rec[0] = 0;
+    race_rec[1] = 0;
+    pair = 0;
+    for (int a = 0; a < n_rand + n_corner && !pair; a++) begin
+      int ra;
+      ra = a < n_rand ? a : CORNER + a - n_rand;
+      if (!telling(ra))
+        continue;
+      for (int b = a + 1; b < n_rand + n_corner; b++) begin
+        int rb;
+        rb = b < n_rand ? b : CORNER + b - n_rand;
+        if (telling(rb) && rec_sigma(ra) != rec_sigma(rb) && same_channel(ra, rb) && !same_weights(ra, rb)) begin
+          race_rec[0] = ra;
+          race_rec[1] = rb;
+          pair = 1;
+          break;
+        end
+      end
+    end
+    if (!pair) begin
+      for (int r = 0; r < n_rand; r++)
+        if (telling(r)) begin
+          race_rec[0] = r;
+          race_rec[1] = r;
+          break;
+        end
+      $display("note: no two records share channel data with different sigma^2, so the entry race changes phases only");
+    end else
+      $display("entry race between %s and %s", rec_name(race_rec[0]), rec_name(race_rec[1]));
+    race_rot[0] = urange(R_MAIN, 0, 63);
+    race_rot[1] = race_rot[0] ^ 32'b01_01_01;
+    cluster_reserved[race_c] = 1'b1;
+    program_cluster(race_c, rec_sigma(race_rec[0]), rec_phase(race_rec[0], 0) + 12'((race_rot[0] & 3) << 10),
+                    rec_phase(race_rec[0], 1) + 12'(((race_rot[0] >> 2) & 3) << 10),
+                    rec_phase(race_rec[0], 2) + 12'(((race_rot[0] >> 4) & 3) << 10), ok);
+    tab_known[race_c] = 1'b0;
+    race_committed = 0;
+
+    // traffic with reads and entry commits in flight
+    corner_share = 30;
+    desc_gap_max = 40;
+    for (int n = 0; n < 40; n++) begin
+      int id;
+      if (n % 3 == 1) begin
+        id = plan_subband(race_rec[0], urange(R_MAIN, 0, 15), race_c, -1);
+        sb_race[id] = 1'b1;
+      end else
+        plan_random(1, 1'b0);
+    end
+    race_on = 1'b1;
+    reader_on = 1'b1;
+    fork
+      race_thread();
+      reader();
+    join_none
+    wait_drain(40 * 1500 + 20000, "register traffic");
+    race_on = 1'b0;
+    reader_on = 1'b0;
+    wait_cycles(3000);
+    $display("entry race: %0d commits, subbands on the first entry %0d, on the second %0d, on either %0d",
+             race_commits, race_used[0], race_used[1], race_used[2]);
+    if (race_commits < 3 || race_used[0] == 0 || race_used[1] == 0)
+      fail("the entry race did not use both entries");
+    check_counters("after register traffic");
+    check_table("table after traffic");
+    reg_expect(12'h100 + 12'(4 * race_c), rec_sigma(race_rec[race_committed]), "race cluster sigma^2");
+  endtask
+
+  // Resets alone and together, from traffic and across register accesses.
+  task automatic traffic_for(input int count, input int cycles);
+    plan_random(count, 1'b0);
+    wait_cycles(cycles);
+  endtask
+
+  function automatic void step(input string what);
+    $display("%0.1f ns: %s", $realtime, what);
+  endfunction
+
+  task automatic after_reset_checks(input string what);
+    wait_drain(60000, what);
+    check_counters(what);
+    check_table(what);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] got;
+    bit ok;
+    int c;
+    junk_on = 1'b1;
+    corner_share = 20;
+    full_rate();
+    for (int p = 0; p < 3; p++)
+      wt_rate[p] = 200;
+    ch_rate[1] = 150;
+    desc_gap_max = 20;
+
+    // core reset from random traffic states, new traffic held across its end
+    for (int n = 0; n < 3; n++) begin
+      traffic_for(12, urange(R_MAIN, 200, 3000));
+      core_reset(8, 1'b1, 6);
+      after_reset_checks($sformatf("after core reset %0d", n));
+    end
+
+    // core reset in the middle of a channel burst
+    step("core reset mid-burst");
+    plan_random(6, 1'b0);
+    while (!(ch_valid[1] && it_beat[1] == 7))
+      @(posedge clk);
+    core_reset(8, 1'b1, 4);
+    after_reset_checks("after a core reset mid-burst");
+
+    // core reset while a subband is being computed
+    step("core reset mid-subband");
+    plan_random(6, 1'b0);
+    while (dl_cur < 2)
+      @(posedge clk);
+    wait_cycles(150);
+    core_reset(8, 1'b1, 4);
+    after_reset_checks("after a core reset mid-subband");
+
+    // core reset while a weight burst is on its way out
+    step("core reset mid-readout");
+    plan_random(6, 1'b0);
+    while (!(cur_id[0] >= 0 && cur_beat[0] == 6))
+      @(posedge clk);
+    core_reset(8, 1'b1, 4);
+    after_reset_checks("after a core reset mid-readout");
+
+    // register port reset alone: traffic goes on untouched
+    step("register port resets during traffic");
+    reader_on = 1'b1;
+    fork
+      reader();
+    join_none
+    for (int n = 0; n < 3; n++) begin
+      plan_random(6, 1'b0);
+      wait_cycles(urange(R_MAIN, 100, 1500));
+      @(negedge clk);
+      reg_reset(8);
+      wait_cycles(urange(R_MAIN, 50, 400));
+    end
+    reader_on = 1'b0;
+    wait_drain(60000, "traffic across register port resets");
+    check_counters("after register port resets");
+    check_table("after register port resets");
+
+    // both together
+    step("both resets");
+    for (int n = 0; n < 2; n++) begin
+      traffic_for(10, urange(R_MAIN, 200, 2500));
+      fork
+        core_reset(8, 1'b1, 4);
+        reg_reset(8);
+      join
+      after_reset_checks($sformatf("after both resets %0d", n));
+    end
+
+    // core reset in every cycle of a register read and of a register write
+    step("core reset across register accesses");
+    c = 17;
+    program_cluster(c, urand(R_MAIN), 12'(urand(R_MAIN)), 12'(urand(R_MAIN)), 12'(urand(R_MAIN)), ok);
+    for (bit [1:0] pass = 0; pass < 2; pass++) begin
+      bit we;
+      we = pass[0];
+      for (int offset = 0; offset < 36; offset++) begin
+        logic [31:0] sigma2;
+        logic [31:0] phases;
+        logic [11:0] phase2;
+        logic [11:0] phase2_next;
+        sigma2 = urand(R_MAIN);
+        phases = phases01(12'(urand(R_MAIN)), 12'(urand(R_MAIN)));
+        phase2 = 12'(urand(R_MAIN));
+        phase2_next = phase2 ^ 12'h5A5;
+        if (we) begin
+          reg_write(12'h010, sigma2);
+          reg_write(12'h011, phases);
+        end
+        reg_acquire();
+        fork
+          begin
+            reg_raw(we, we ? 12'h102 + 12'(4 * c) : 12'h100 + 12'(4 * c), {20'h0, phase2}, got, ok);
+          end
+          begin
+            @(posedge reg_clk);
+            repeat (offset)
+              @(posedge clk);
+            core_reset(8, 1'b0, 0);
+          end
+        join
+        reg_release();
+        if (!ok)
+          fail("register access lost across a core reset");
+        if (!we) begin
+          if (tab_known[c] && got != tab_sigma[c])
+            fail($sformatf("read across a core reset (offset %0d) returned 0x%08h, expected 0x%08h", offset, got, tab_sigma[c]));
+        end else begin
+          wait_cycles(40);
+          reg_expect(12'h102 + 12'(4 * c), {20'h0, phase2}, $sformatf("write across a core reset, offset %0d", offset));
+          reg_read(12'h100 + 12'(4 * c), got);
+          if (got != sigma2 && got != 0)
+            fail($sformatf("commit across a core reset (offset %0d) gave sigma^2 0x%08h", offset, got));
+          reg_write(12'h102 + 12'(4 * c), {20'h0, phase2_next});
+          wait_cycles(40);
+          reg_expect(12'h102 + 12'(4 * c), {20'h0, phase2_next}, $sformatf("write after a core reset, offset %0d", offset));
+          reg_write(12'h010, sigma2);
+          reg_write(12'h011, phases);
+          reg_write(12'h102 + 12'(4 * c), {20'h0, phase2});
+          tab_known[c] = 1'b1;
+          tab_rec[c] = -1;
+          tab_sigma[c] = sigma2;
+          tab_phase[c][0] = phases[11:0];
+          tab_phase[c][1] = phases[27:16];
+          tab_phase[c][2] = phase2;
+        end
+      end
+    end
+    check_table("after core resets across register accesses");
+
+    step("register port reset across register accesses");
+
+    // register port reset in every cycle of a register read and of a register write; the next
+    // access is raised during the reset and held across its end
+    c = 18;
+    for (bit [1:0] pass = 0; pass < 2; pass++) begin
+      bit we;
+      we = pass[0];
+      for (int offset = 0; offset < 40; offset++) begin
+        logic [31:0] sigma2;
+        logic [31:0] phases;
+        logic [11:0] phase2_old;
+        logic [11:0] phase2;
+        sigma2 = urand(R_MAIN);
+        phases = phases01(12'(urand(R_MAIN)), 12'(urand(R_MAIN)));
+        phase2 = 12'(urand(R_MAIN));
+        reg_read(12'h102 + 12'(4 * c), got);
+        phase2_old = got[11:0];
+        reg_acquire();
+        fork
+          begin
+            reg_raw(we, we ? 12'h102 + 12'(4 * c) : 12'h100 + 12'(4 * c), {20'h0, phase2}, got, ok);
+          end
+          begin
+            @(posedge reg_clk);
+            repeat (offset)
+              @(posedge clk);
+            @(negedge clk);
+            fork
+              reg_reset(8);
+              begin
+                repeat (5)
+                  @(posedge reg_clk);
+                if (we)
+                  reg_raw(1'b1, 12'h010, sigma2, value, ok);
+                else
+                  reg_raw(1'b0, 12'h000, 32'h0, value, ok);
+                if (!ok)
+                  fail("access held across the end of a register port reset was lost");
+                if (!we && value != ID_VALUE)
+                  fail($sformatf("first read after a register port reset (offset %0d) returned 0x%08h", offset, value));
+              end
+            join
+          end
+        join
+        reg_release();
+        if (we) begin
+          reg_read(12'h102 + 12'(4 * c), got);
+          if (got[11:0] != phase2_old && got[11:0] != phase2)
+            fail($sformatf("write cut by a register port reset (offset %0d) left 0x%08h", offset, got));
+          reg_write(12'h011, phases);
+          reg_write(12'h102 + 12'(4 * c), {20'h0, phase2 ^ 12'hFFF});
+          wait_cycles(60);
+          reg_expect(12'h100 + 12'(4 * c), sigma2, $sformatf("sigma^2 after a register port reset, offset %0d", offset));
+          reg_expect(12'h101 + 12'(4 * c), phases, $sformatf("phases after a register port reset, offset %0d", offset));
+          reg_expect(12'h102 + 12'(4 * c), {20'h0, phase2 ^ 12'hFFF}, $sformatf("phase 2 after a register port reset, offset %0d", offset));
+          tab_known[c] = 1'b1;
+          tab_rec[c] = -1;
+          tab_sigma[c] = sigma2;
+          tab_phase[c][0] = phases[11:0];
+          tab_phase[c][1] = phases[27:16];
+          tab_phase[c][2] = phase2 ^ 12'hFFF;
+        end
+      end
+    end
+    check_table("after register port resets across accesses");
+
+    // traffic after all of it
+    step("traffic after the resets");
+    plan_random(8, 1'b0);
+    after_reset_checks("at the end");
+  endtask
+
+  // MAIN
+
+  initial begin : main
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    for (int i = 0; i < 16; i++)
+      rng[i] = (64'h9E37_79B9_7F4A_7C15 * longint'(seed * 16 + i + 1)) ^ 64'h2545_F491_4F6C_DD1D;
+    for (int p = 0; p < 3; p++) begin
+      it_n[p] = 0;
+      it_cur[p] = 0;
+      order_ptr[p] = 0;
+      it_beat[p] = 0;
+      cur_id[p] = -1;
+      cur_beat[p] = 0;
+      ord_n[p] = 0;
+      m_frame[p] = 0;
+      beats_out[p] = 0;
+      wt_rate[p] = 256;
+      ch_rate[p] = 256;
+      wt_stall_until[p] = 0;
+    end
+    for (int s = 0; s < 16; s++) begin
+      sq_tail[s] = 0;
+      sq_base[s] = 0;
+      for (int p = 0; p < 3; p++)
+        sq_head[p][s] = 0;
+    end
+    for (int n = 0; n < 3; n++)
+      race_used[n] = 0;
+    for (int c = 0; c < 32; c++) begin
+      tab_known[c] = 1'b0;
+      tab_rec[c] = -1;
+      cluster_reserved[c] = 1'b0;
+    end
+    load_vectors();
+
+    // both resets, then every check on
+    repeat (40)
+      @(negedge clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (5)
+      @(posedge clk);
+    @(posedge reg_clk);
+    @(posedge reg_clk);
+    @(negedge clk);
+    ch_hold_off = 1'b0;
+    wt_ignore = 1'b0;
+    reg_checks_on = 1'b1;
+    last_progress = cycle;
+    fork
+      desc_engine();
+    join_none
+
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "quarter": test_quarter();
+      "idle": test_idle();
+      "random": test_random();
+      "backpressure": test_backpressure();
+      "slotreuse": test_slotreuse();
+      "numeric": test_numeric();
+      "framing": test_framing();
+      "regs": test_regs();
+      "resets": test_resets();
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("test %s done at cycle %0d, %0d subbands", test_name, cycle, sb_n);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // Hard limit on simulated time.
+  initial begin : watchdog
+    #(1_000_000.0 * period_ns);
+    fatal("watchdog: simulated time limit reached");
+  end
+
+endmodule

@@ -47,8 +47,11 @@ Streams
 
 All streams use valid and ready. A beat moves on a rising edge of ``clk``
 with both high. Once valid is high the sender holds the beat until it moves.
-The block's ready may depend on nothing but its own state, and is low
-throughout a core reset.
+The block's ready comes from a flop and is low throughout a core reset. An
+input stream's ready may wait for valid: it is low while the stream is idle,
+so the port registers are not clocked, and rises two cycles after valid when
+the beat can be taken. A burst then moves at one beat a cycle. The
+descriptor port takes at most one descriptor every two cycles.
 
 Channel streams
 ~~~~~~~~~~~~~~~
@@ -105,15 +108,20 @@ wrap at 2^32, are cleared by a core reset and ignore writes.
 Address            Access  Reset            Contents
 =================  ======  ===============  ==============================================
 0x000              RO      0x4E474931       identification
-0x001              RO      0                [0] a job is in flight, [1] a descriptor waits,
-                                            [4:2] jobs in flight
+0x001              RO      0                [0] a subband is in flight, [1] a descriptor waits
+                                            in the holding register, [4:2] subbands in
+                                            flight (saturating at 7); a subband is in
+                                            flight from acceptance until its channel slot
+                                            is released
 0x002              RO      0                subbands completed (all three weight slots
                                             written)
 0x003              RO      0                subbands failed by a pivot
 0x004              RO      0                subbands failed by a framing error
 0x005 to 0x007     RO      0                framing errors on stream 0, 1, 2
-0x010              RW      0                staged sigma^2
+0x010              RW      0                staged sigma^2 (cleared by the register
+                                            port reset)
 0x011              RW      0                staged phases: [11:0] point 0, [27:16] point 1
+                                            (cleared by the register port reset)
 0x100 + 4c         RW      none             cluster c sigma^2 (c = 0 to 31)
 0x101 + 4c         RW      none             cluster c phases: [11:0] point 0, [27:16]
                                             point 1
@@ -149,5 +157,7 @@ Counter increment and register read in one    The read returns the value before 
 cycle                                         increment
 Core reset during a register access           The access completes after the reset ends
 Register port reset during an access          The access is abandoned; a write already
-                                              performed stays
+                                              performed stays. The host drops reg_req
+                                              while reg_rst_n is low; a request held high
+                                              across the reset is performed again
 ============================================  =============================================

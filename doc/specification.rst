@@ -374,8 +374,9 @@ register access in flight is delayed, never split: the core half of the
 crossing is reset by ``reg_rst_n`` synchronized into ``clk``, and it performs
 an access only while the core is out of reset. A register port reset alone
 clears ``reg_ack`` and abandons the access in flight. A write that the core
-half had already performed stays written; the core never performs an access
-twice.
+half had already performed stays written. The host must drop ``reg_req``
+while ``reg_rst_n`` is low, because a request still high after the reset is
+taken as a new access.
 
 Test
 ----

@@ -1,0 +1,198 @@
+Nannygai-PRC verification
+=========================
+
+The top-level testbench ``nannygai_tb`` checks the block through its ports
+alone. It holds one instance, ``dut``, with its default parameters, and it
+reads nothing inside it. Every expected weight comes from the vectors that the
+reference model writes into ``tests/cases`` (``random.hex`` with 64 records and
+``corners.hex`` with 41). The bench was written from the specification and the
+interface document, not from the RTL.
+
+Testbench
+---------
+
+``clk`` runs at the period given by ``+period_ns`` (1 ns). ``reg_clk`` runs at
+4 ns with its edges 1.37 ns after those of ``clk``, so the two never coincide.
+Inputs that the test threads drive change on falling edges, and outputs are
+sampled on rising edges.
+
+We drive the block with these parts:
+
+* Three channel drivers send bursts from per-stream lists. Each burst is a
+  good one or one of the framing errors below. A driver holds a beat until it
+  moves, and it leaves gaps at a rate that the run sets. Between beats the
+  data, slot and last inputs carry random values, except in the runs that
+  measure power.
+* The descriptor thread sends descriptors in list order, with random values in
+  the reserved bits [31:9]. Before it sends a descriptor, it makes sure that the
+  cluster holds the record's sigma^2 and phases. If the cluster holds something
+  else, the thread waits until no descriptor for that cluster sits untaken in
+  the holding register, then writes the three table words. A descriptor counts
+  as accepted once ``desc_ready`` is high again or a beat of its subband has
+  left. The block may keep ``desc_ready`` low until the next valid arrives.
+* The register host runs the four-phase handshake on ``reg_clk``. It raises a
+  request only after ``reg_ack`` is low. A lock keeps the three writes of a
+  cluster together. An acknowledge that arrives while a register port reset is
+  on its way in belongs to the abandoned access, so the host ignores it.
+* The weight side drives each ``wtP_ready`` at a rate that the run sets, with
+  stalls of a chosen length.
+
+A cluster may hold the record's phases plus whole quarter turns. A quarter
+turn on point P multiplies that point's weights by j exactly, since ``rnd`` is
+symmetric about zero. The exponents are unchanged, so the expected beats are
+the record's beats with I and Q swapped and negated. The one exception is a
+component that saturated at 32767, whose unsaturated value may have been
+2^15. Its negation is therefore either -32767 or -32768, and both are
+accepted. This lets one record serve several cluster entries. It also lets one
+subband be held against two entries that differ in every point.
+
+Checks in every run
+-------------------
+
+* Each weight beat is compared bit for bit with the expected data, exponent,
+  error flag, slot and last flag. A subband whose framing failed expects zero
+  data, exponent 0 and ``wtP_err`` on all three streams. So does a record whose
+  pivot fails.
+* A beat for a slot with no expected subband fails, as do extra beats and a
+  slot that changes within its 16 beats. Subbands for one slot must leave in
+  descriptor order.
+* The three streams must send the same sequence of subbands.
+* Slot interlock: no beat of a subband may appear before the previous subband
+  on the same slot has left all three streams.
+* Core reset: the channel and descriptor ready outputs must be low at every
+  ``clk`` edge from the third edge after the first edge that samples ``rst_n``
+  low, up to and including the third edge after the first edge that samples it
+  high. The weight valid outputs must be low over the same edges, starting one
+  edge later. A gated flop sees the reset one edge late through its
+  registered gate enable.
+* Register port reset: ``reg_ack`` must be low over the same window, counted
+  in ``reg_clk`` edges. Outside resets, ``reg_ack`` may rise only while
+  ``reg_req`` is high and fall only while it is low.
+* Descriptor order, as an assertion on the bench's own traffic. A descriptor
+  may be sent only when every earlier burst on each stream already has its
+  descriptor. That earlier burst blocks the later one either by waiting at the
+  port or by holding its slot.
+* A run that stalls fails. This happens when a wait in the test runs past its
+  limit, when no port moves for 40,000 cycles while work is outstanding, or
+  when simulated time reaches 10^6 clock periods.
+* When a run has drained, the status register must read zero. The counters at
+  0x002 to 0x007 must then equal the bench's own counts since the last core
+  reset.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 34 18
+
+   * - Run
+     - Drives
+     - Checks beyond those of every run
+     - Specification rule
+   * - ``+test=workload``
+     - 64 subbands from ``random.hex``, slots in turn. Each descriptor follows its three bursts, and weight streams are always ready.
+     - ``FIGURE subband_cycles N``: cycles between the last weight beats of subbands 16 and 48, divided by 32. Fails if N > 384. Also prints ``workload_start_ns`` and ``workload_end_ns``.
+     - Schedule, and the required one subband per 384 cycles
+   * - ``+test=quarter``
+     - Ten subbands, with one burst set and one descriptor every 1,536 cycles. There is no register traffic in the window.
+     - Every beat. Prints the window of eight periods as ``quarter_start_ns`` and ``quarter_end_ns``.
+     - Quarter-load activity for power
+   * - ``+test=idle``
+     - Four clusters programmed, then 10,000 cycles without traffic, with inputs held.
+     - Every output except ``scan_out`` holds its value, and no weight valid rises. Counters stay zero. Prints ``idle_start_ns`` and ``idle_end_ns``.
+     - Power (idle)
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - 96 subbands, 15% of them from ``corners.hex``, with random slots, clusters and quarter turns. Gap and ready rates change every 500 to 2,500 cycles, and single weight streams stall for 300 to 3,000 cycles. Descriptors go before and after their bursts. ID, status and counters are read throughout.
+     - Every beat. A counter read during traffic lies between the subbands delivered before the request and those sent by the acknowledge.
+     - Streams, descriptor, weight streams, counters
+   * - ``+test=backpressure +seed=7``
+     - 64 subbands in slot order at full input rate. Each weight stream is stalled in turn for 3,000 cycles.
+     - Each other stream sends at least 32 beats while one is stalled.
+     - Weight streams (a stalled stream blocks the others only through the interlock)
+   * - ``+test=slotreuse``
+     - Three rounds with one weight stream stalled. Each round sends descriptors for slots S, S, S, S+1, S back to back, with different records and clusters. Then six subbands on one slot, unstalled.
+     - After 3,000 cycles the first subband has left the other streams and no beat of the second has appeared. Status bit 1 shows the waiting descriptor. Each subband carries its own weights.
+     - Descriptor, and where requests meet (two descriptors for one slot)
+   * - ``+test=numeric``
+     - Every ``corners.hex`` record, first as written, then with random quarter turns.
+     - Every beat, and the count of pivot failures at 0x003. Fails if the file holds no pivot failure.
+     - Numerics, failed subbands
+   * - ``+test=framing``
+     - Early last on beat 9, early last on beat 0, missing last on slot 3 followed by a good burst for slot 4, slot change from 5 to 6 on beat 7, change from 7 to 8 and back (slot 8 untouched), errors on two streams of one subband.
+     - Failed subbands give zero weights, exponent 0 and ``wtP_err`` on all three streams. Later subbands on the same slots are correct. Counters 0x004 to 0x007 are checked after each case.
+     - Framing, failed subbands
+   * - ``+test=regs``
+     - Reset values, the whole table, staging through 0x010 and 0x011 and through another cluster's words, and writes to unlisted and read-only addresses. Then 40 subbands, every third on a cluster that a second thread stages with junk and recommits between two entries while they are in flight.
+     - Read-back of every word. Unlisted addresses read zero, and a write to a read-only or unlisted address changes nothing. A subband on the changing cluster matches one whole entry, never a mix. If the entry was committed before the descriptor was sent, only that entry is accepted. Both entries must be used.
+     - Registers, and where requests meet (commit against acceptance, staging against a descriptor in flight)
+   * - ``+test=resets +seed=3``
+     - Core reset alone (8 cycles) three times from random traffic, then mid-burst, mid-subband and mid-readout. Register port reset alone (8 ``reg_clk`` cycles) three times during traffic, and both together twice. Core reset at each of 36 ``clk`` offsets into a read and a write, and register port reset at each of 40 offsets. Bursts and a descriptor wait across the end of each core reset from traffic, and a register access waits across the end of each reset in the offset loops.
+     - Ready and acknowledge windows. New traffic is correct after every reset, and the counters restart from zero. The table survives both resets, and traffic across a register port reset alone is untouched. An access across a core reset completes with the right data. An access cut by a register port reset leaves the old value or the new one. The next access returns its own data, and a repeated access would show in the read-back.
+     - Clocks and resets, and where requests meet (core reset during a register access, register port reset during an access)
+
+The runs are deterministic for a given ``+seed`` (1 when absent). The bench
+uses its own random generators, so a simulator's seeding of ``$urandom`` does
+not change them.
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave a choice open, the bench accepts either outcome or
+avoids the case:
+
+* The staged words at 0x010 and 0x011 may or may not be cleared by either
+  reset. The bench writes all three words of a cluster again after any reset
+  that falls inside the sequence. A commit that spans a core reset may
+  therefore take sigma^2 as staged or zero. Its phase of point 2 must be
+  exact.
+* Across a reset, the bench drops its valid inputs at once. It presents new
+  traffic from the fifth edge, when every ready is known to be low.
+* Framing cases use slots that are empty when the errors occur. The
+  specification does not say whether beats being dropped wait for a full
+  slot.
+* No subband has both a framing error and a pivot failure, because which
+  counter counts it is not fixed.
+* Subband order across different slots is not checked against descriptor
+  order. The specification ties it only to the order in which the aligner
+  completes slots.
+* Counter 0x002 is taken to count failed subbands too, since their zero
+  weights are written to all three banks.
+* Ready is not expected at any value outside resets. The block may raise it
+  only after it has seen valid.
+
+What the bench does not check
+-----------------------------
+
+* Weights for sigma^2 or channel values outside the vectors. A cluster entry
+  varies from its record only by quarter turns of the phases.
+* The entry race changes sigma^2 only because ``corners.hex`` holds two
+  records with the same channel and different sigma^2. Without such a pair,
+  it changes phases only, and it prints a note.
+* The exact cycle at which ready rises after a reset, the order of slots
+  between subbands, and the status register during traffic beyond bits
+  [31:5] being zero.
+* That no access is performed twice is seen only where it would change a
+  value that is read back.
+* Counter wrap at 2^32, scan, and ``scan_out``.
+* Clock gating and toggle activity. The idle run checks that the outputs
+  stay still, not the activity inside the block.
+* ``reg_clk`` keeps one phase to ``clk`` in every run. The offsets in the
+  reset run step the resets, not the clock phase.
+
+Running
+-------
+
+The bench is built with Verilator from the repository root and run once for
+each set of plusargs, with ``+period_ns=1`` added:
+
+.. code-block:: text
+
+   verilator --binary --timing -Wno-fatal --top-module nannygai_tb \
+       tb/nannygai_tb.sv tb/fakeram_256x64.v rtl/*.v
+   obj_dir/Vnannygai_tb +test=random +seed=1 +period_ns=1
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints a
+line that starts with ``BENCH FAIL``, and the run stops after 20 of them.
+``+random_hex=`` and ``+corners_hex=`` select other vector files, and
+``+subbands=`` changes the length of the workload and random runs.

@@ -31,9 +31,10 @@ We drive the block with these parts:
   as accepted once ``desc_ready`` is high again or a beat of its subband has
   left. The block may keep ``desc_ready`` low until the next valid arrives.
 * The register host runs the four-phase handshake on ``reg_clk``. It raises a
-  request only after ``reg_ack`` is low. A lock keeps the three writes of a
-  cluster together. An acknowledge that arrives while a register port reset is
-  on its way in belongs to the abandoned access, so the host ignores it.
+  request only after ``reg_ack`` is low, and never while ``reg_rst_n`` is low.
+  A lock keeps the three writes of a cluster together. An acknowledge that
+  arrives while a register port reset is on its way in belongs to the
+  abandoned access, so the host ignores it.
 * The weight side drives each ``wtP_ready`` at a rate that the run sets, with
   stalls of a chosen length.
 
@@ -104,7 +105,7 @@ Runs
      - Power (idle)
    * - ``+test=random +seed=1`` and ``+seed=2``
      - 96 subbands, 15% of them from ``corners.hex``, with random slots, clusters and quarter turns. Gap and ready rates change every 500 to 2,500 cycles, and single weight streams stall for 300 to 3,000 cycles. Descriptors go before and after their bursts. ID, status and counters are read throughout.
-     - Every beat. A counter read during traffic lies between the subbands delivered before the request and those sent by the acknowledge.
+     - Every beat. A counter read during traffic lies between the subbands delivered before the request and those sent by the acknowledge. Status bit 0 agrees with bits [4:2].
      - Streams, descriptor, weight streams, counters
    * - ``+test=backpressure +seed=7``
      - 64 subbands in slot order at full input rate. Each weight stream is stalled in turn for 3,000 cycles.
@@ -112,7 +113,7 @@ Runs
      - Weight streams (a stalled stream blocks the others only through the interlock)
    * - ``+test=slotreuse``
      - Three rounds with one weight stream stalled. Each round sends descriptors for slots S, S, S, S+1, S back to back, with different records and clusters. Then six subbands on one slot, unstalled.
-     - After 3,000 cycles the first subband has left the other streams and no beat of the second has appeared. Status bit 1 shows the waiting descriptor. Each subband carries its own weights.
+     - After 3,000 cycles the first subband has left the other streams and no beat of the second has appeared. Status reads 0x2, with one descriptor held and no subband in flight. Each subband carries its own weights.
      - Descriptor, and where requests meet (two descriptors for one slot)
    * - ``+test=numeric``
      - Every ``corners.hex`` record, first as written, then with random quarter turns.
@@ -127,8 +128,8 @@ Runs
      - Read-back of every word. Unlisted addresses read zero, and a write to a read-only or unlisted address changes nothing. A subband on the changing cluster matches one whole entry, never a mix. If the entry was committed before the descriptor was sent, only that entry is accepted. Both entries must be used.
      - Registers, and where requests meet (commit against acceptance, staging against a descriptor in flight)
    * - ``+test=resets +seed=3``
-     - Core reset alone (8 cycles) three times from random traffic, then mid-burst, mid-subband and mid-readout. Register port reset alone (8 ``reg_clk`` cycles) three times during traffic, and both together twice. Core reset at each of 36 ``clk`` offsets into a read and a write, and register port reset at each of 40 offsets. Bursts and a descriptor wait across the end of each core reset from traffic, and a register access waits across the end of each reset in the offset loops.
-     - Ready and acknowledge windows. New traffic is correct after every reset, and the counters restart from zero. The table survives both resets, and traffic across a register port reset alone is untouched. An access across a core reset completes with the right data. An access cut by a register port reset leaves the old value or the new one. The next access returns its own data, and a repeated access would show in the read-back.
+     - Core reset alone (8 cycles) three times from random traffic, then mid-burst, mid-subband and mid-readout. Register port reset alone (8 ``reg_clk`` cycles) three times during traffic, and both together twice. Core reset at each of 36 ``clk`` offsets into a read and a write, and register port reset at each of 40 offsets. Bursts and a descriptor wait across the end of each core reset from traffic, a register access waits across the end of each core reset in the offset loops, and the next access follows each register port reset in its first cycle.
+     - Ready and acknowledge windows. New traffic is correct after every reset, and the counters restart from zero. The table survives both resets, and traffic across a register port reset alone is untouched. An access across a core reset completes with the right data, and the staged words survive it. An access cut by a register port reset leaves the old value or the new one, and the staged words read zero after it. The next access returns its own data, and a repeated access would show in the read-back.
      - Clocks and resets, and where requests meet (core reset during a register access, register port reset during an access)
 
 The runs are deterministic for a given ``+seed`` (1 when absent). The bench
@@ -141,11 +142,6 @@ Readings of the specification
 Where the documents leave a choice open, the bench accepts either outcome or
 avoids the case:
 
-* The staged words at 0x010 and 0x011 may or may not be cleared by either
-  reset. The bench writes all three words of a cluster again after any reset
-  that falls inside the sequence. A commit that spans a core reset may
-  therefore take sigma^2 as staged or zero. Its phase of point 2 must be
-  exact.
 * Across a reset, the bench drops its valid inputs at once. It presents new
   traffic from the fifth edge, when every ready is known to be low.
 * Framing cases use slots that are empty when the errors occur. The
@@ -158,8 +154,6 @@ avoids the case:
   completes slots.
 * Counter 0x002 is taken to count failed subbands too, since their zero
   weights are written to all three banks.
-* Ready is not expected at any value outside resets. The block may raise it
-  only after it has seen valid.
 
 What the bench does not check
 -----------------------------
@@ -169,9 +163,10 @@ What the bench does not check
 * The entry race changes sigma^2 only because ``corners.hex`` holds two
   records with the same channel and different sigma^2. Without such a pair,
   it changes phases only, and it prints a note.
-* The exact cycle at which ready rises after a reset, the order of slots
-  between subbands, and the status register during traffic beyond bits
-  [31:5] being zero.
+* The cycle at which ready rises, after a reset or after valid. Nor is the
+  rate of one descriptor every two cycles checked, or the order of slots
+  between subbands, or the status register during traffic beyond the
+  agreement of its fields.
 * That no access is performed twice is seen only where it would change a
   value that is read back.
 * Counter wrap at 2^32, scan, and ``scan_out``.
@@ -196,3 +191,6 @@ A run passes when its last line is ``BENCH PASS``. Every failed check prints a
 line that starts with ``BENCH FAIL``, and the run stops after 20 of them.
 ``+random_hex=`` and ``+corners_hex=`` select other vector files, and
 ``+subbands=`` changes the length of the workload and random runs.
+
+With an optimised Verilator build, the eleven runs above take 5 to 7 s
+together on the RTL. The longest, the reset run, takes under 2 s.

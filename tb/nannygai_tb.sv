@@ -746,9 +746,10 @@ module nannygai_tb;
     ok = 1'b0;
     rdata = '0;
 
-    // an access abandoned by a reset may leave reg_ack high until the reset reaches it
+    // the host keeps reg_req low during a register port reset, and an access abandoned by the
+    // reset may leave reg_ack high until the reset reaches it
     @(posedge reg_clk);
-    while (reg_ack) begin
+    while (reg_ack || !reg_rst_n) begin
       @(posedge reg_clk);
       waited++;
       if (waited > 1000)
@@ -839,11 +840,9 @@ module nannygai_tb;
   task automatic program_cluster(input int c, input logic [31:0] sigma2, input logic [11:0] p0,
                                  input logic [11:0] p1, input logic [11:0] p2, output bit ok);
     logic [31:0] unused;
-    int gen;
     int port_gen;
     reg_acquire();
     tab_known[c] = 1'b0;
-    gen = flush_gen;
     port_gen = reg_gen;
     reg_raw(1'b1, 12'h100 + 12'(4 * c), sigma2, unused, ok);
     if (ok)
@@ -851,8 +850,8 @@ module nannygai_tb;
     if (ok)
       reg_raw(1'b1, 12'h102 + 12'(4 * c), {20'h0, p2}, unused, ok);
 
-    // either reset may clear the staged words, so the entry is written again
-    if (gen != flush_gen || port_gen != reg_gen || !rst_n)
+    // a register port reset clears the staged words, so the entry is written again
+    if (port_gen != reg_gen)
       ok = 1'b0;
     tab_rec[c] = -1;
     if (ok) begin
@@ -983,8 +982,6 @@ module nannygai_tb;
 
   // RESETS
 
-  int wt_ignore_count = 0;
-
   function automatic void flush_core();
     flush_gen++;
     for (int p = 0; p < 3; p++) begin
@@ -1009,8 +1006,8 @@ module nannygai_tb;
     m_framing = 0;
   endfunction
 
-  // Core reset of the given length in clk cycles. The streams stop at once and may present new
-  // traffic from the fifth edge on, so that it waits across the end of the reset.
+  // A cluster write takes longer than a reset and holds up the next descriptor, so a reset that
+  // must find a descriptor waiting across its end starts when no cluster write is under way.
   task automatic core_reset_start(input bit wait_for_descriptors);
     do
       @(negedge clk);
@@ -1021,6 +1018,8 @@ module nannygai_tb;
     flush_core();
   endtask
 
+  // Core reset of the given length in clk cycles. The streams stop at once and may present new
+  // traffic from the fifth edge on, so that it waits across the end of the reset.
   task automatic core_reset(input int length, input bit refill, input int refill_count);
     int saved_rate [3];
     int saved_gap;
@@ -1065,10 +1064,6 @@ module nannygai_tb;
     wt_ignore = 1'b0;
   endtask
 
-  // Descriptors wait while the cluster of the next one is written, which takes longer than a
-  // reset. A reset that must find a descriptor waiting across its end therefore starts when
-  // no cluster write is under way.
-
   // Register port reset of the given length in reg_clk cycles, starting now.
   task automatic reg_reset(input int length);
     reg_rst_n = 1'b0;
@@ -1084,7 +1079,6 @@ module nannygai_tb;
 
   int corner_share = 0;                        // out of 256
   bit rot_random = 1'b1;
-  int cluster_mode = 0;                        // 0 random, 1 record's own, 2 round robin
   int after_bursts_share = 128;
 
   function automatic int pick_record();
@@ -1093,13 +1087,9 @@ module nannygai_tb;
     return urange(R_MAIN, 0, n_rand - 1);
   endfunction
 
-  function automatic int pick_cluster(input int rec, input int n);
+  function automatic int pick_cluster();
     int c;
-    case (cluster_mode)
-      1: c = rec_cluster(rec);
-      2: c = n % 32;
-      default: c = urange(R_MAIN, 0, 31);
-    endcase
+    c = urange(R_MAIN, 0, 31);
     while (cluster_reserved[c])
       c = (c + 1) % 32;
     return c;
@@ -1112,7 +1102,7 @@ module nannygai_tb;
       int id;
       rec = pick_record();
       slot = round_robin ? (sb_n % 16) : urange(R_MAIN, 0, 15);
-      id = plan_subband(rec, slot, pick_cluster(rec, sb_n), rot_random ? -1 : 0);
+      id = plan_subband(rec, slot, pick_cluster(), rot_random ? -1 : 0);
       sb_after_bursts[id] = chance(R_MAIN, after_bursts_share);
     end
   endfunction
@@ -1221,7 +1211,7 @@ module nannygai_tb;
       if (ok && gen == flush_gen) begin
         case (addr)
           12'h000: if (value != ID_VALUE) fail($sformatf("identification reads 0x%08h", value));
-          12'h001: if (value[31:5] != 0) fail($sformatf("status reads 0x%08h", value));
+          12'h001: if (value[31:5] != 0 || value[0] != (value[4:2] != 0)) fail($sformatf("status reads 0x%08h", value));
           12'h002: if (int'(value) < low || int'(value) > high)
             fail($sformatf("subbands completed reads %0d, expected %0d to %0d", value, low, high));
           default: if (int'(value) < low_pivot || int'(value) > high_pivot)
@@ -1454,8 +1444,8 @@ module nannygai_tb;
       if (sb_done[ids[1]] != 0)
         fail("slot reuse: the second subband left before the first one's weight slots were empty");
       reg_read(12'h001, status);
-      if (!status[1])
-        fail($sformatf("slot reuse: status 0x%08h does not show the waiting descriptor", status));
+      if (status != 32'h2)
+        fail($sformatf("slot reuse: status reads 0x%08h with one descriptor held and no subband in flight, expected 0x00000002", status));
       wt_stall_until[stalled] = 0;
       wait_drain(20000, "slot reuse");
     end
@@ -1469,7 +1459,6 @@ module nannygai_tb;
   task automatic test_numeric();
     int failures;
     full_rate();
-    cluster_mode = 1;
     failures = 0;
     for (int pass = 0; pass < 2; pass++) begin
       for (int r = 0; r < n_corner; r++) begin
@@ -1922,10 +1911,11 @@ module nannygai_tb;
             fail($sformatf("read across a core reset (offset %0d) returned 0x%08h, expected 0x%08h", offset, got, tab_sigma[c]));
         end else begin
           wait_cycles(40);
+          reg_expect(12'h100 + 12'(4 * c), sigma2, $sformatf("sigma^2 committed across a core reset, offset %0d", offset));
+          reg_expect(12'h101 + 12'(4 * c), phases, $sformatf("phases committed across a core reset, offset %0d", offset));
           reg_expect(12'h102 + 12'(4 * c), {20'h0, phase2}, $sformatf("write across a core reset, offset %0d", offset));
-          reg_read(12'h100 + 12'(4 * c), got);
-          if (got != sigma2 && got != 0)
-            fail($sformatf("commit across a core reset (offset %0d) gave sigma^2 0x%08h", offset, got));
+          reg_expect(12'h010, sigma2, $sformatf("staged sigma^2 after a core reset, offset %0d", offset));
+          reg_expect(12'h011, phases, $sformatf("staged phases after a core reset, offset %0d", offset));
           reg_write(12'h102 + 12'(4 * c), {20'h0, phase2_next});
           wait_cycles(40);
           reg_expect(12'h102 + 12'(4 * c), {20'h0, phase2_next}, $sformatf("write after a core reset, offset %0d", offset));
@@ -1946,7 +1936,7 @@ module nannygai_tb;
     step("register port reset across register accesses");
 
     // register port reset in every cycle of a register read and of a register write; the next
-    // access is raised during the reset and held across its end
+    // access is raised in the first cycle after the reset ends
     c = 18;
     for (bit [1:0] pass = 0; pass < 2; pass++) begin
       bit we;
@@ -1976,6 +1966,7 @@ module nannygai_tb;
               begin
                 repeat (5)
                   @(posedge reg_clk);
+                wait (reg_rst_n);
                 if (we)
                   reg_raw(1'b1, 12'h010, sigma2, value, ok);
                 else
@@ -1989,10 +1980,14 @@ module nannygai_tb;
           end
         join
         reg_release();
-        if (we) begin
+        if (!we) begin
+          reg_expect(12'h010, 32'h0, $sformatf("staged sigma^2 after a register port reset, offset %0d", offset));
+          reg_expect(12'h011, 32'h0, $sformatf("staged phases after a register port reset, offset %0d", offset));
+        end else begin
           reg_read(12'h102 + 12'(4 * c), got);
           if (got[11:0] != phase2_old && got[11:0] != phase2)
             fail($sformatf("write cut by a register port reset (offset %0d) left 0x%08h", offset, got));
+          reg_expect(12'h011, 32'h0, $sformatf("staged phases after a register port reset, offset %0d", offset));
           reg_write(12'h011, phases);
           reg_write(12'h102 + 12'(4 * c), {20'h0, phase2 ^ 12'hFFF});
           wait_cycles(60);

@@ -34,9 +34,10 @@ between them are bounded as described under crossings.
 
 ``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in
 ``shift``, so the scan enable and the reset are each timed in some mode and
-never held at one value everywhere. The flow leaves ``scan_en`` free (it sets
-``::scan_enable_free``), so that placement and hold repair also see the
-shift paths.
+never held at one value everywhere. Before it reads the functional SDC, the
+flow must set ``::scan_enable_free`` to 1. ``scan_en`` then keeps its port
+budget and no constant, so that placement and hold repair also see the shift
+paths.
 
 Port budgets
 ------------
@@ -85,10 +86,10 @@ Derates
   1.40 late at SS and 0.75 early at FF. The other side is held at 10%, the
   least for a typical-only view (0.90 early at SS and 1.10 late at FF and
   TT). The 218 ps read from the view thus becomes 305 ps at SS.
-* The SDC learns the corner from ``SIGNOFF_ROLE`` in sign-off. In the flow,
-  ``::sdc_corner`` (slow, typical or fast) selects it. A flow session that
-  holds both corners leaves it unset and gets 1.40 late and 0.75 early
-  everywhere, which is pessimistic at both corners.
+* The SDC learns the corner from ``SIGNOFF_ROLE`` in sign-off. A flow session
+  with one corner must set ``::sdc_corner`` (slow, typical or fast) before it
+  reads the SDC. A session that holds both corners leaves it unset and gets
+  1.40 late and 0.75 early everywhere, which is pessimistic at both corners.
 
 The SRAM's setup and hold constraints (50 ps in the view) are not scaled.
 Every figure on an SRAM path rests on the typical view and is an estimate.

@@ -1,0 +1,232 @@
+Floorplan and placement
+=======================
+
+The block is an L. Its bounding box is W x H, and the notch at the top right,
+0.4 W wide and 0.45 H tall, holds the channel estimator's buffer macro. The
+notch is not ours: it has no rows, cells, pins, power shapes, wires or fill.
+The data flow wraps around the notch's inside corner, where the fetch and the
+lanes sit, with the channel banks on the notch edges and the weight banks
+along the bottom.
+
+The flow is driven by make. Each stage is one script and writes a checkpoint
+to ``build/nannygai``:
+
+============  ===========================  ======================================
+Target        Script                       Checkpoint
+============  ===========================  ======================================
+``synth``     ``flow/synth.tcl``           ``synth.v``, ``1_synth.odb``
+``floorplan`` ``flow/floorplan.tcl``,      ``2_floorplan.odb``
+              ``flow/pdn.tcl``
+``place``     ``flow/place.tcl``,          ``3_place.odb``, ``3_place.def``
+              ``flow/scan_stitch.tcl``
+============  ===========================  ======================================
+
+A stage reruns only when the checksum of one of its inputs or settings
+changes (``build/nannygai/stamps``). ``THREADS`` (4 by default) sets the
+thread count and ``LANES`` the lane count given to synthesis.
+``make flow-ci`` places a separate copy (``3_place_ci.odb``) without timing
+and without repair, and runs the floorplan check on it.
+``make check-floorplan`` runs the same check on ``3_place.odb``.
+
+Synthesis
+---------
+
+Yosys reads every file in ``rtl/`` with ``read_slang`` and maps at SS with
+the RVT and LVT libraries. The points that differ from a stock run:
+
+* ``ngi_icg`` stays a black box through elaboration and is mapped by
+  ``flow/icg_map.v`` onto ``ICGx2_ASAP7_75t_R`` (``ENA`` = en, ``SE`` =
+  test_en).
+* Every flop is mapped directly onto ``SDFHx1_ASAP7_75t_R`` by
+  ``flow/scan_map.v``, with enables and synchronous resets folded into D,
+  ``SE`` on ``scan_en`` and ``SI`` tied low until stitching. ``QN`` drives an
+  inverter, which ABC absorbs where it can. The kit's ``DFFHQx4`` has no scan
+  twin and ``scan_replace`` fails on this kit, so no swap is needed later.
+* Registers keep their RTL names with ``_reg`` appended (for example
+  ``u_gj.engine[1].u_engine.sum_q[16]_reg``).
+* Adders use the Kogge-Stone carry network and multipliers the Booth
+  mapping. No full-adder map and no early ABC pass are used.
+
+``build/nannygai/synth_report.txt`` gives the cell count and area by kind and
+by threshold flavour.
+
+Outline
+-------
+
+The L's area is set by 54% utilization of cells, taps and macros over the L
+itself, not over the bounding box. ``flow/floorplan.tcl`` derives W and H from
+the synthesized netlist on every run and prints the derivation. The first
+synthesis at two lanes gave:
+
+=====================================  =================
+Item                                   Value
+=====================================  =================
+Standard cells after synthesis         11,315 um2
+Macros, 6 x 16.72 x 42.0 um            4,213 um2
+Taps, estimate                         164 um2
+L area at 54%                          29,060 um2
+Bounding box, L / (1 - 0.4 x 0.45)     35,439 um2
+H = sqrt(box / 1.1), snapped           179.280 um
+W = box / H, snapped                   197.856 um
+Notch, x                               118.800 to 197.856 um
+Notch, y                               99.360 to 179.280 um
+L area as built                        29,154 um2
+Utilization at the floorplan           53.6%
+=====================================  =================
+
+W and the notch's x edge are snapped to 0.432 um, which is 8 sites and a
+whole number of M1, M3 and M5 tracks. H and the notch's y edge are snapped
+to 2.16 um, which is 8 rows and a whole number of M4 tracks. The notch then
+comes to 0.3996 W x 0.4458 H. The aspect ratio is 1.104.
+
+The rows stop 0.432 um inside the vertical edges and 0.54 um inside the
+horizontal edges of the L, the notch edges included. The M1 and M2 rails lie
+on row boundaries and are 18 nm wide, so with this margin no rail reaches
+past the outline or into the notch. The pins sit in the margin. The die area
+in the database is the L itself (a six-point polygon), and a placement
+blockage and a routing obstruction on every layer from M1 to M9 cover the
+notch as well.
+
+The taps are ``TAPCELL_ASAP7_75t_R`` at both ends of every row segment and
+every 25 um along it. The kit's limit is 30 um.
+
+Macros
+------
+
+The six banks are found by their master, ``fakeram_256x64``, and told apart
+by their instance names (``u_chbank0`` to ``u_chbank2``, ``u_wtbank0`` to
+``u_wtbank2``). A bank is 16.72 um wide and 42.0 um tall, and all its signal
+pins are on its west edge on M4. We turn each bank so that its pin edge faces
+the logic that it serves:
+
+==========  ===========  ======  ====================  ====================================
+Bank        Lower left   Orient  Pin edge              Placement
+==========  ===========  ======  ====================  ====================================
+ch0         76.776,      R90     south, toward the     top right of the left arm, flush
+            162.560                inside corner         with the top edge and the notch's
+                                                         vertical edge
+ch1         149.416,     R0      west, toward the      flush with the notch's horizontal
+            57.360                 inside corner         edge, 30.6 um in front of its pins
+ch2         181.136,     R0      west, toward the      flush with the notch's horizontal
+            57.360                 inside corner         edge and the right edge, 15 um in
+                                                         front of its pins
+wt0         23.952, 0    R270    north                 flush with the bottom edge
+wt1         89.904, 0    R270    north                 flush with the bottom edge
+wt2         155.856, 0   R270    north                 flush with the bottom and right edges
+==========  ===========  ======  ====================  ====================================
+
+Each bank is moved by less than one track (at most 48 nm) so that its signal
+pins lie on the M4 tracks (R0) or the M5 tracks (R90, R270). The rows keep a
+2 um halo around every bank, and at least 10 um is free in front of every pin
+edge for the hold buffers that the banks' pins need. A strip under 8 um
+between a bank's halo and the outline or another bank would be blocked, so
+that no short row goes without taps. With the placement above no such strip
+exists. The three weight banks leave gaps of 23.95 um on the bottom edge,
+which take the weight pins.
+
+Pins
+----
+
+The pins are placed by the script on the layer's tracks, two tracks apart at
+least and clear of the supply straps on their layer. Along the upright edges
+they are on M4. Along the level edges they alternate between M5 and M7, so
+that 71 or 80 pins fit in the gaps between banks.
+
+============================  ============================  ===============================
+Pins                          Edge                          Span
+============================  ============================  ===============================
+``ch0_*``                     notch, vertical (x = 118.8)   30 um just below the ch0 bank
+``ch1_*``                     notch, horizontal             from the inside corner to the
+                              (y = 99.36)                   ch1 bank
+``ch2_*``                     notch, horizontal             the gap between ch1 and ch2
+``wt0_*``, ``wt1_*``,         bottom, left to right         the gap left of each weight
+``wt2_*``                                                   bank
+``desc_*``, ``reg_*``         left                          0.58 H to H - 2 um
+``clk``, ``rst_n``,           left                          0.50 H to 0.54 H
+``reg_clk``, ``reg_rst_n``
+``scan_*``                    left, below the others        0.30 H to 0.46 H
+============================  ============================  ===============================
+
+Note that the notch edges lie inside the bounding box. A pin there touches
+the L's outline from inside and is a legal block pin, since the die area is
+the L.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid over the L and one over each bank:
+
+=======  =========  ========  =========  ==========================================
+Layer    Direction  Width     Pitch      Use
+=======  =========  ========  =========  ==========================================
+M1, M2   level      18 nm     0.54 um    rails on the row boundaries
+M5       upright    0.12 um   5.4 um     straps
+M6       level      0.288 um  5.4 um     straps
+M7       upright    0.544 um  21.6 um    joins M6 to M8 only
+M8       level      1.6 um    21.6 um    mesh
+M9       upright    1.6 um    21.6 um    mesh, the block's supply pins
+=======  =========  ========  =========  ==========================================
+
+The banks' supply pins are M4 bars across their short side. The upright
+banks (ch1, ch2) get M5 straps at 2.16 um over them. The turned banks, whose
+bars then run upright, get M6 straps at 2.16 um, joined down to M4 by stacked
+vias. Every bank has 872 or more vias on its supply bars.
+
+The default via arrays of the generator break the cut spacing of V6 and V8
+(seen only at DRC), so the M6 to M7 vias have a cut pitch of 78 nm and the
+M8 to M9 vias one of 114 nm. The kit gives M8 and M9 no resistance, so the
+place stage sets 8.4 and 8.9 mohm per square on them before
+``check_power_grid``. Signals use M2 to M7 and clocks M4 to M7.
+
+Placement
+---------
+
+``flow/place.tcl`` reads the functional SDC with ``::scan_enable_free`` set,
+so that placement and repair also see the shift paths, and with every object
+query required to match. Global placement is timing and routability driven.
+The steps after it are scan stitching, repair of slew, capacitance and
+fanout, setup repair at SS and detailed placement. The stage stops on an
+unconstrained endpoint, an unclocked register, a query in the SDC that
+matches nothing, a macro that is not fixed and a supply pin without a net.
+
+Scan chains
+~~~~~~~~~~~
+
+``flow/scan_stitch.tcl`` stitches the chains from the placed flops. Each
+flop's clock is traced back through buffers and clock gates to its port.
+The ``clk`` flops are cut into seven slabs of equal count from bottom to top,
+and the ``reg_clk`` flops form chain 7. Each chain is ordered as a
+serpentine over an even number of bands, so it starts and ends near the
+left edge where the scan pins are. ``scan_in[i]`` drives the first flop's SI
+and the last flop's QN drives ``scan_out[i]``, each through a buffer. The
+chains invert at every flop, because the kit's scan flop has QN only.
+
+A flop whose D comes straight from a flop of the other clock or from a reset
+port is a synchronizer's first stage. No chain ends on one. The order is
+written to ``build/nannygai/scan_chains.txt``.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the floorplan and placed databases to
+the targets above. It prints every item and exits with 1 if any fails:
+
+* the L, its aspect ratio and the notch's share of W and H;
+* utilization of the L near 54% (within 1.5 points) at the floorplan, and
+  the value after placement;
+* nothing in the notch: no instance, row, pin, supply shape, wire or via,
+  with the blockage and the obstructions on M1 to M9 in place;
+* pin sides and order, pins on M1 to M7, inside the L, on track, spaced and
+  clear of the supply, and the supply pins on M9;
+* each bank's pin edge, flush edges, fixed status, 10 um in front of its
+  pins, halo and overlap;
+* a tap in every row within 25 um of every cell;
+* no signal wire on M8 or M9;
+* eight chains from ``scan_in[i]`` to ``scan_out[i]``, seven on ``clk`` and
+  one on ``reg_clk``, every scan flop on one, their lengths, and no chain
+  ending on a synchronizer's first stage, with ``SE`` of every flop and
+  clock gate on ``scan_en``.
+
+With ``--damage COPY`` the script writes a spoiled copy of the placed
+database (a cell and an M8 wire in the notch, a weight pin on the left edge,
+a weight bank turned) and checks that copy, which must fail.

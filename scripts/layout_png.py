@@ -29,5 +29,14 @@ view.set_config("text-visible", "false")
 view.load_layout(def_path, options, True)
 view.max_hier()
 view.add_missing_layers()
+
+# The M1 and M2 rails and the M8 and M9 mesh hide the cells, so only the middle layers are shown.
+hidden = ("M1", "M2", "V1", "V7", "M8", "V8", "M9")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if properties.source_name in hidden or properties.source_name.split(".")[0] in hidden:
+        properties.visible = False
+    layer.next()
 view.zoom_fit()
 view.save_image(png_path, 800, 730)

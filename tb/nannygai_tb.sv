@@ -737,11 +737,9 @@ module nannygai_tb;
 
   // One access. ok is low when a register port reset abandoned it. An acknowledge seen while
   // a register port reset is on its way in belongs to the abandoned access, so it is ignored.
-  task automatic reg_raw(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
-                         output logic [31:0] rdata, output bit ok);
-    int gen;
+  task automatic reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata, input int gen,
+                            output logic [31:0] rdata, output bit ok);
     int waited;
-    gen = reg_gen;
     waited = 0;
     ok = 1'b0;
     rdata = '0;
@@ -794,6 +792,44 @@ module nannygai_tb;
     end
   endtask
 
+  // Accesses are carried out by two host processes, because Verilator copies a timed task into
+  // every place that calls it. The second host takes an access raised while one that a register
+  // port reset abandoned is still winding down.
+  bit host_busy [2] = '{1'b0, 1'b0};
+  bit host_we [2];
+  logic [11:0] host_addr [2];
+  logic [31:0] host_wdata [2];
+  int host_gen [2];
+  logic [31:0] host_rdata [2];
+  bit host_ok [2];
+  event host_done;
+
+  for (genvar h = 0; h < 2; h++) begin : host
+    always begin
+      wait (host_busy[h]);
+      reg_access(host_we[h], host_addr[h], host_wdata[h], host_gen[h], host_rdata[h], host_ok[h]);
+      host_busy[h] = 1'b0;
+      -> host_done;
+    end
+  end
+
+  task automatic reg_raw(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                         output logic [31:0] rdata, output bit ok);
+    int h;
+    h = host_busy[0] ? 1 : 0;
+    if (host_busy[h])
+      fatal("both register hosts busy");
+    host_we[h] = we;
+    host_addr[h] = addr;
+    host_wdata[h] = wdata;
+    host_gen[h] = reg_gen;
+    host_busy[h] = 1'b1;
+    while (host_busy[h])
+      @(host_done);
+    rdata = host_rdata[h];
+    ok = host_ok[h];
+  endtask
+
   task automatic reg_acquire();
     while (reg_lock)
       @(posedge reg_clk);
@@ -825,7 +861,7 @@ module nannygai_tb;
       fail($sformatf("read of 0x%03h abandoned by a register port reset", addr));
   endtask
 
-  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] want, input string what);
+  task automatic run_expect(input logic [11:0] addr, input logic [31:0] want, input string what);
     logic [31:0] got;
     reg_read(addr, got);
     if (got !== want)
@@ -1137,10 +1173,8 @@ module nannygai_tb;
     start = cycle;
     while (!drained()) begin
       @(posedge clk);
-      if (cycle - start > limit) begin
-        show_state();
-        fatal($sformatf("hang: %s did not drain within %0d cycles", what, limit));
-      end
+      if (cycle - start > limit)
+        report_hang(limit, what);
     end
     repeat (300)
       @(posedge clk);
@@ -1164,23 +1198,82 @@ module nannygai_tb;
 
   // CHECKS OVER REGISTERS
 
-  task automatic check_counters(input string what);
-    reg_expect(12'h001, 32'h0, {what, ", status"});
-    reg_expect(12'h002, 32'(m_completed), {what, ", subbands completed"});
-    reg_expect(12'h003, 32'(m_pivot), {what, ", subbands failed by a pivot"});
-    reg_expect(12'h004, 32'(m_framing), {what, ", subbands failed by framing"});
+  task automatic run_counters(input string what);
+    run_expect(12'h001, 32'h0, {what, ", status"});
+    run_expect(12'h002, 32'(m_completed), {what, ", subbands completed"});
+    run_expect(12'h003, 32'(m_pivot), {what, ", subbands failed by a pivot"});
+    run_expect(12'h004, 32'(m_framing), {what, ", subbands failed by framing"});
     for (int p = 0; p < 3; p++)
-      reg_expect(12'h005 + 12'(p), 32'(m_frame[p]), $sformatf("%s, framing errors on stream %0d", what, p));
+      run_expect(12'h005 + 12'(p), 32'(m_frame[p]), $sformatf("%s, framing errors on stream %0d", what, p));
+  endtask
+
+  task automatic run_table(input string what);
+    for (int c = 0; c < 32; c++) begin
+      if (tab_known[c]) begin
+        run_expect(12'h100 + 12'(4 * c), tab_sigma[c], what);
+        run_expect(12'h101 + 12'(4 * c), phases01(tab_phase[c][0], tab_phase[c][1]), what);
+        run_expect(12'h102 + 12'(4 * c), {20'h0, tab_phase[c][2]}, what);
+      end
+    end
+  endtask
+
+  // SERVICE
+
+  // The long tasks that the tests call again and again run in this one process, and the tests
+  // hand it requests, because Verilator copies a timed task into every place that calls it.
+  localparam int JOB_HANG = 1;
+  localparam int JOB_COUNTERS = 2;
+  localparam int JOB_TABLE = 3;
+  localparam int JOB_EXPECT = 4;
+
+  int job = 0;                                 // request to the service, 0 when it is idle
+  string job_what = "";
+  longint job_limit = 0;
+  logic [11:0] job_addr = '0;
+  logic [31:0] job_want = '0;
+
+  always begin : service
+    wait (job != 0);
+    case (job)
+      JOB_HANG: begin
+        show_state();
+        fatal($sformatf("hang: %s did not drain within %0d cycles", job_what, job_limit));
+      end
+      JOB_COUNTERS: run_counters(job_what);
+      JOB_TABLE: run_table(job_what);
+      default: run_expect(job_addr, job_want, job_what);
+    endcase
+    job = 0;
+  end
+
+  task automatic serve(input int request);
+    if (job != 0)
+      fatal("service called while busy");
+    job = request;
+    wait (job == 0);
+  endtask
+
+  task automatic report_hang(input longint limit, input string what);
+    job_limit = limit;
+    job_what = what;
+    serve(JOB_HANG);
+  endtask
+
+  task automatic check_counters(input string what);
+    job_what = what;
+    serve(JOB_COUNTERS);
   endtask
 
   task automatic check_table(input string what);
-    for (int c = 0; c < 32; c++) begin
-      if (tab_known[c]) begin
-        reg_expect(12'h100 + 12'(4 * c), tab_sigma[c], what);
-        reg_expect(12'h101 + 12'(4 * c), phases01(tab_phase[c][0], tab_phase[c][1]), what);
-        reg_expect(12'h102 + 12'(4 * c), {20'h0, tab_phase[c][2]}, what);
-      end
-    end
+    job_what = what;
+    serve(JOB_TABLE);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] want, input string what);
+    job_addr = addr;
+    job_want = want;
+    job_what = what;
+    serve(JOB_EXPECT);
   endtask
 
   // Reads ID, status and counters while traffic runs, and holds each counter between the
@@ -2013,6 +2106,8 @@ module nannygai_tb;
 
   // MAIN
 
+  bit started = 1'b0;
+
   initial begin : main
     int seed;
     seed = 1;
@@ -2064,31 +2159,110 @@ module nannygai_tb;
     wt_ignore = 1'b0;
     reg_checks_on = 1'b1;
     last_progress = cycle;
-    fork
-      desc_engine();
-    join_none
 
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload": test_workload();
-      "quarter": test_quarter();
-      "idle": test_idle();
-      "random": test_random();
-      "backpressure": test_backpressure();
-      "slotreuse": test_slotreuse();
-      "numeric": test_numeric();
-      "framing": test_framing();
-      "regs": test_regs();
-      "resets": test_resets();
+      "workload", "quarter", "idle", "random", "backpressure", "slotreuse", "numeric", "framing", "regs", "resets":
+        started = 1'b1;
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
+  end
 
+  function automatic void finish_test();
     $display("test %s done at cycle %0d, %0d subbands", test_name, cycle, sb_n);
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d errors", errors);
     $finish;
+  endfunction
+
+  // Every test has its own process, so that no function in the C++ of the bench grows too large
+  // to compile quickly. The descriptor thread comes last, so that it starts after the test has
+  // planned its first subbands.
+  initial begin : workload
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_test();
+    end
+  end
+
+  initial begin : quarter
+    wait (started);
+    if (test_name == "quarter") begin
+      test_quarter();
+      finish_test();
+    end
+  end
+
+  initial begin : idle
+    wait (started);
+    if (test_name == "idle") begin
+      test_idle();
+      finish_test();
+    end
+  end
+
+  initial begin : random
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      finish_test();
+    end
+  end
+
+  initial begin : backpressure
+    wait (started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_test();
+    end
+  end
+
+  initial begin : slotreuse
+    wait (started);
+    if (test_name == "slotreuse") begin
+      test_slotreuse();
+      finish_test();
+    end
+  end
+
+  initial begin : numeric
+    wait (started);
+    if (test_name == "numeric") begin
+      test_numeric();
+      finish_test();
+    end
+  end
+
+  initial begin : framing
+    wait (started);
+    if (test_name == "framing") begin
+      test_framing();
+      finish_test();
+    end
+  end
+
+  initial begin : regs
+    wait (started);
+    if (test_name == "regs") begin
+      test_regs();
+      finish_test();
+    end
+  end
+
+  initial begin : resets
+    wait (started);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_test();
+    end
+  end
+
+  initial begin : descriptors
+    wait (started);
+    desc_engine();
   end
 
   // Hard limit on simulated time.

@@ -1,0 +1,67 @@
+Trial netlist and first placement
+=================================
+
+Synthesis of the full RTL (commit a10730d) with the flow's script, RVT and
+LVT cells at SS, flops mapped to the kit's scan flop and clock gates to its
+ICG:
+
+==========  ========  ================  ======
+``LANES``   Cells     Area (um2)        Flops
+==========  ========  ================  ======
+2           75,102    15,443 (with SRAMs)  12,815
+3           87,313    17,217 (with SRAMs)  not counted
+==========  ========  ================  ======
+
+Both counts are far above the planned 51,000 cells. Two lanes come nearer,
+so ``LANES`` stays at 2, and the planned size is corrected to the measured
+one rather than cutting function. The largest units are the inverter
+(about 20,000 cells after its 16-cycle pivot budget forced four elimination
+multipliers and two row lanes), the aligner (about 14,000) and the two lanes
+(about 6,500 each). 12,815 flops against the plan's 9,900 come mostly from
+the aligner's staging and lane queues and the inverter's array and output
+buffer.
+
+The floorplan sized the L at 54% of cells, taps and macros: a bounding box of
+197.856 x 179.280 um with the notch from x = 118.800 um and y = 99.360 um,
+29,154 um2 of L (floorplan and its derivation in the floorplan notes).
+
+First placement (trial-place-1)
+-------------------------------
+
+Timing-driven global placement, repair_design and repair_timing with RVT and
+LVT cells took 904 s on 4 threads and 2.4 GB. The flow's report:
+
+.. code-block:: text
+
+   wns max -240.5
+   tns max -170935.0
+   Cells 81276, 11925.4 um2 (taps and macros apart)
+   Utilization of the L 55.7% (16235.8 um2 of 29153.5 um2)
+   Vt R   74154 cells  91.2%
+   Vt L    7122 cells   8.8%
+   Vt SL      0 cells   0.0%
+
+Failing endpoints by unit, worst slack in ps (placement parasitics):
+
+=============  =========  ======
+Unit           Endpoints  Worst
+=============  =========  ======
+``u_gram``     122        -240
+``u_gj``       1,050      -229
+``u_align``    562        -204
+lanes          743        -184
+``u_sched``    74         -158
+``u_ingest0``  16         -69
+``u_chbank0``  64         -43
+``u_regs``     257        -28
+=============  =========  ======
+
+The worst paths are single-cycle stages with 25 to 30 gate levels: the
+hand-off conversion in ``ngi_gram`` (sigma^2 add, shift, round and saturate
+in one cycle), the inverter's cycle decode feeding the leading-one search of
+the renormalization, the CORDIC iteration and rounding in the aligner, and
+the Booth stage of the lanes. The repair kept to RVT and LVT and left 8.8%
+LVT, so the SLVT budget (25%) is unused.
+
+Fixes for the next run: the deep stages are split in the RTL, and placement
+may use SLVT cells.

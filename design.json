@@ -65,7 +65,8 @@
       "+test=quarter",
       "+test=idle",
       "+test=random +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=random +seed=2",
+      "+test=backpressure +seed=7",
       "+test=slotreuse",
       "+test=numeric",
       "+test=framing",

@@ -4,7 +4,9 @@ Nannygai-PRC interface
 The block has three channel input streams, one descriptor input, three weight
 output streams, a register port and scan. Streams and the descriptor are on
 ``clk``, the register port on ``reg_clk``. Every input goes to a flop and
-every output comes from a flop.
+every output comes from a flop. The one exception is ``wtP_ready``, which
+selects the next value of the weight stream's output register through one
+level of logic, because a registered ready would let a beat move twice.
 
 Ports
 -----

@@ -411,39 +411,6 @@ module ngi_align #(
     );
   end
 
-  // Prefix forms, written out so that synthesis keeps them log-deep
-  function automatic logic [38:0] increment39(input logic [38:0] value, input logic carry_in);
-    logic [38:0] ones;
-    ones = value;
-    for (int d = 1; d < 39; d = d * 2) begin
-      for (int n = 38; n >= d; n--) begin
-        ones[n] = ones[n] & ones[n - d];
-      end
-    end
-    return value ^ {ones[37:0] & {38{carry_in}}, carry_in};
-  endfunction
-
-  // Bit length from the leading one of the smeared value.
-  function automatic logic [5:0] encode_lead(input logic [39:0] lead);
-    logic [5:0] length;
-    length = '0;
-    for (int n = 0; n < 40; n++) begin
-      length = length | ({6{lead[n]}} & 6'(n + 1));
-    end
-    return length;
-  endfunction
-
-  function automatic logic [39:0] smear(input logic [38:0] value);
-    logic [39:0] filled;
-    filled = {1'b0, value};
-    for (int d = 1; d < 40; d = d * 2) begin
-      for (int n = 0; n < 40 - d; n++) begin
-        filled[n] = filled[n] | filled[n + d];
-      end
-    end
-    return filled;
-  endfunction
-
   genvar unit;
 
   for (unit = 0; unit < UNITS; unit++) begin : g_unit
@@ -469,40 +436,86 @@ module ngi_align #(
       ts_second <= tree_second[unit];
     end
 
-    // Carry propagate, keeping the bits below the rounding bit as a sticky bit
+    // Carry propagate in two halves, keeping the bits below the rounding
+    // bit as a sticky bit
+    logic        low_clk;
+    logic        low_valid;
+    logic        low_second;
+    logic [26:0] low_sum_high;
+    logic [26:0] low_carry_high;
+    logic [12:0] low_total;
+    logic        low_carry;
+    logic        low_sticky;
+    logic [6:0]  low_index;
+    logic [27:0] low_add;
+
+    assign low_add = {1'b0, ts_sum[26:0]} + {1'b0, ts_carry[26:0]};
+
+    ngi_icg u_icg_low (
+      .clk     (unit_clk),
+      .en      (ts_valid),
+      .test_en (scan_en),
+      .gclk    (low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_sum_high   <= ts_sum[53:27];
+      low_carry_high <= ts_carry[53:27];
+      low_total      <= low_add[26:14];
+      low_carry      <= low_add[27];
+      low_sticky     <= |low_add[13:0];
+      low_index      <= ts_index;
+      low_second     <= ts_second;
+    end
+
     logic        sum_clk;
     logic        sum_valid;
     logic        sum_second;
-    logic [39:0] sum_high;
-    logic        sum_sticky;
+    logic [26:0] sum_high;
+    logic [11:0] sum_low;
+    logic [11:0] sum_low_next;
+    logic        sum_low_full;
+    logic [1:0]  sum_high_full;
+    logic        sum_increment;
     logic [6:0]  sum_index;
-    logic [53:0] total;
+    logic [26:0] high_add;
 
-    assign total = ts_sum + ts_carry;
+    assign high_add = low_sum_high + low_carry_high + {26'd0, low_carry};
 
     ngi_icg u_icg_sum (
       .clk     (unit_clk),
-      .en      (ts_valid),
+      .en      (low_valid),
       .test_en (scan_en),
       .gclk    (sum_clk)
     );
 
+    // Round by 15 bits, ties away from zero. The increment and the low
+    // twelve bits of the incremented value are prepared here, and the
+    // upper 27 bits are carried through in groups of nine to keep the
+    // rounding stage shallow.
     always_ff @(posedge sum_clk) begin
-      sum_high   <= total[53:14];
-      sum_sticky <= |total[13:0];
-      sum_index  <= ts_index;
-      sum_second <= ts_second;
+      sum_high      <= high_add;
+      sum_low       <= low_total[12:1];
+      sum_low_next  <= low_total[12:1] + 12'd1;
+      sum_low_full  <= &low_total[12:1];
+      sum_high_full <= {&high_add[17:9], &high_add[8:0]};
+      sum_increment <= low_total[0] & (~high_add[26] | low_sticky);
+      sum_index     <= low_index;
+      sum_second    <= low_second;
     end
 
-    // Round by 15 bits, ties away from zero
     logic        round_clk;
     logic        round_valid;
     logic        round_second;
     logic [38:0] round_value;
     logic [6:0]  round_index;
-    logic        increment;
+    logic [2:0]  group_carry;
 
-    assign increment = sum_high[0] & (~sum_high[39] | sum_sticky);
+    always_comb begin
+      group_carry[0] = sum_increment & sum_low_full;
+      group_carry[1] = group_carry[0] & sum_high_full[0];
+      group_carry[2] = group_carry[1] & sum_high_full[1];
+    end
 
     ngi_icg u_icg_round (
       .clk     (unit_clk),
@@ -512,56 +525,98 @@ module ngi_align #(
     );
 
     always_ff @(posedge round_clk) begin
-      round_value  <= increment39(sum_high[39:1], increment);
-      round_index  <= sum_index;
-      round_second <= sum_second;
+      round_value[38:30] <= sum_high[26:18] + {8'd0, group_carry[2]};
+      round_value[29:21] <= sum_high[17:9] + {8'd0, group_carry[1]};
+      round_value[20:12] <= sum_high[8:0] + {8'd0, group_carry[0]};
+      round_value[11:0]  <= sum_increment ? sum_low_next : sum_low;
+      round_index        <= sum_index;
+      round_second       <= sum_second;
     end
 
-    // Length of the magnitude. For a negative value the length of ~r is
-    // one short exactly when ~r is all ones below its top bit, and the
-    // leading one then moves up a place.
+    // Length of the magnitude, in two stages. For a negative value the
+    // length of ~r is one short exactly when ~r is all ones below its top
+    // bit, so that case adds one. The first stage finds the leading one
+    // within each byte, the second picks the highest byte.
+    logic        mag_clk;
+    logic        mag_valid;
+    logic        mag_second;
+    logic [38:0] mag_value;
+    logic [6:0]  mag_index;
+    logic [4:0]  mag_byte_any;
+    logic [4:0][3:0] mag_byte_length;
+    logic        mag_power;
+    logic [39:0] ones;
+    logic [4:0]  byte_any;
+    logic [4:0][3:0] byte_length;
+
+    always_comb begin
+      ones = {1'b0, round_value[38] ? ~round_value : round_value};
+      for (int g = 0; g < 5; g++) begin
+        byte_any[g]    = |ones[8*g +: 8];
+        byte_length[g] = '0;
+        for (int n = 0; n < 8; n++) begin
+          if (ones[8*g + n])
+            byte_length[g] = 4'(n + 1);
+        end
+      end
+    end
+
+    ngi_icg u_icg_mag (
+      .clk     (unit_clk),
+      .en      (round_valid),
+      .test_en (scan_en),
+      .gclk    (mag_clk)
+    );
+
+    always_ff @(posedge mag_clk) begin
+      mag_value       <= round_value;
+      mag_byte_any    <= byte_any;
+      mag_byte_length <= byte_length;
+      mag_power       <= round_value[38] & ((ones[38:1] & ~ones[37:0]) == 38'd0);
+      mag_index       <= round_index;
+      mag_second      <= round_second;
+    end
+
     logic        abs_clk;
-    logic [38:0] ones;
-    logic [39:0] filled;
-    logic [39:0] lead;
-    logic        power_of_two;
     logic [5:0]  length;
 
     always_comb begin
-      ones         = round_value[38] ? ~round_value : round_value;
-      filled       = smear(ones);
-      power_of_two = round_value[38] & ((ones[38:1] & ~ones[37:0]) == 38'd0);
-      lead         = filled & ~{1'b0, filled[39:1]};
-      if (power_of_two)
-        lead = {lead[38:0], ~filled[0]};
-      length = encode_lead(lead);
+      length = 6'(mag_power);
+      for (int g = 0; g < 5; g++) begin
+        if (mag_byte_any[g])
+          length = 6'(8 * g) + 6'(mag_byte_length[g]) + 6'(mag_power);
+      end
     end
 
     ngi_icg u_icg_abs (
       .clk     (unit_clk),
-      .en      (round_valid),
+      .en      (mag_valid),
       .test_en (scan_en),
       .gclk    (abs_clk)
     );
 
     always_ff @(posedge abs_clk) begin
-      abs_value[unit]  <= round_value;
+      abs_value[unit]  <= mag_value;
       abs_length[unit] <= length;
-      abs_index[unit]  <= round_index;
-      abs_second[unit] <= round_second;
+      abs_index[unit]  <= mag_index;
+      abs_second[unit] <= mag_second;
     end
 
     always_ff @(posedge unit_clk) begin
       if (rst) begin
         ts_valid        <= 1'b0;
+        low_valid       <= 1'b0;
         sum_valid       <= 1'b0;
         round_valid     <= 1'b0;
+        mag_valid       <= 1'b0;
         abs_valid[unit] <= 1'b0;
       end else begin
         ts_valid        <= tree_valid[unit];
-        sum_valid       <= ts_valid;
+        low_valid       <= ts_valid;
+        sum_valid       <= low_valid;
         round_valid     <= sum_valid;
-        abs_valid[unit] <= round_valid;
+        mag_valid       <= round_valid;
+        abs_valid[unit] <= mag_valid;
       end
     end
   end

@@ -47,12 +47,20 @@ module ngi_cordic (
   // DATAPATH
   // Iterations 0 and 1 are folded into the load: iteration 0 always turns
   // by +45 degrees and iteration 1 turns by the sign of theta[9].
+  // Both directions are added in parallel and the sign of z picks the
+  // result after the adders.
   logic               engine_clk;
   logic signed [19:0] x;
   logic signed [19:0] y;
   logic signed [19:0] z;
   logic signed [19:0] x_shifted;
   logic signed [19:0] y_shifted;
+  logic signed [19:0] x_plus;
+  logic signed [19:0] x_minus;
+  logic signed [19:0] y_plus;
+  logic signed [19:0] y_minus;
+  logic signed [19:0] z_plus;
+  logic signed [19:0] z_minus;
   logic signed [19:0] x_next;
   logic signed [19:0] y_next;
   logic signed [19:0] z_next;
@@ -73,15 +81,15 @@ module ngi_cordic (
       x_shifted = x_shifted | ({20{step[i]}} & 20'(x >>> i));
       y_shifted = y_shifted | ({20{step[i]}} & 20'(y >>> i));
     end
-    if (!z[19]) begin
-      x_next = x - y_shifted;
-      y_next = y + x_shifted;
-      z_next = z - $signed(alpha);
-    end else begin
-      x_next = x + y_shifted;
-      y_next = y - x_shifted;
-      z_next = z + $signed(alpha);
-    end
+    x_plus  = x + y_shifted;
+    x_minus = x - y_shifted;
+    y_plus  = y + x_shifted;
+    y_minus = y - x_shifted;
+    z_plus  = z + $signed(alpha);
+    z_minus = z - $signed(alpha);
+    x_next  = z[19] ? x_plus : x_minus;
+    y_next  = z[19] ? y_minus : y_plus;
+    z_next  = z[19] ? z_plus : z_minus;
   end
 
   always_ff @(posedge engine_clk) begin

@@ -416,6 +416,20 @@ module ngi_fetch #(
   logic       half;
   logic       data_ready;
   logic       step_end;
+  logic       high_bit;      // port_high[0]
+  logic       weight_end;    // last outputs of a weight pass
+  logic       gram_end;      // last port of a Gram pass
+
+  // The pointer flags are registered with the pointer to keep the adders
+  // out of the issue decision.
+  function automatic logic [2:0] pointer_flags(input logic [6:0] value);
+    logic [6:0] high;
+    high = value + 7'(LANES - 1);
+    if (high > 7'd95) begin
+      high = 7'd95;
+    end
+    pointer_flags = {value[4:0] == 5'd23, 7'(value + 7'(LANES)) >= 7'd96, high[2]};
+  endfunction
 
   always_comb begin
     output_high = pointer + 7'(LANES - 1);
@@ -429,13 +443,13 @@ module ngi_fetch #(
     half = cycle[1];
 
     if (current_weight) begin
-      data_ready = word_valid[{half, port_low[0]}] & word_valid[{half, port_high[0]}];
+      data_ready = word_valid[{half, pointer[2]}] & word_valid[{half, high_bit}];
       step_end = (cycle == 3'd3);
-      issue_finish = current_valid & data_ready & step_end & (output_next >= 7'd96);
+      issue_finish = current_valid & data_ready & step_end & weight_end;
     end else begin
       data_ready = word_valid[{1'b0, pointer[0]}] & word_valid[{1'b1, pointer[0]}];
       step_end = (cycle == 3'(GRAM_CYCLES - 1));
-      issue_finish = current_valid & data_ready & step_end & (pointer[4:0] == 5'd23);
+      issue_finish = current_valid & data_ready & step_end & gram_end;
     end
     issue = current_valid & data_ready;
 
@@ -461,6 +475,7 @@ module ngi_fetch #(
     if (rst) begin
       pointer <= '0;
       cycle   <= '0;
+      {gram_end, weight_end, high_bit} <= pointer_flags(7'd0);
     end else if (issue) begin
       if (!step_end) begin
         cycle <= cycle + 3'd1;
@@ -468,10 +483,13 @@ module ngi_fetch #(
         cycle <= '0;
         if (issue_finish) begin
           pointer <= '0;
+          {gram_end, weight_end, high_bit} <= pointer_flags(7'd0);
         end else if (current_weight) begin
           pointer <= output_next;
+          {gram_end, weight_end, high_bit} <= pointer_flags(7'(pointer + 7'(LANES)));
         end else begin
           pointer <= pointer + 7'd1;
+          {gram_end, weight_end, high_bit} <= pointer_flags(7'(pointer + 7'd1));
         end
       end
     end
@@ -554,27 +572,46 @@ module ngi_fetch #(
     end
   end
 
-  // Below the diagonal the inverse is the conjugate of its mirror
+  // Below the diagonal the inverse is the conjugate of its mirror. The
+  // negated parts of the off-diagonal entries are registered while no weight
+  // pass runs, which keeps the negation off the operand path. The inverse
+  // holds still from the pass decision to its release.
+  logic        conjugate_clk;
+  logic [17:0] conjugate_q [4:9];
+
+  ngi_icg u_icg_conjugate (
+    .clk     (unit_clk),
+    .en      (inv_valid & ~weight_busy),
+    .test_en (scan_en),
+    .gclk    (conjugate_clk)
+  );
+
+  always_ff @(posedge conjugate_clk) begin
+    for (int k = 4; k < 10; k++) begin
+      conjugate_q[k] <= -inv_data[36*k + 18 +: 18];
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [17:0] value_i;
       logic [17:0] value_q;
-      logic        below;
       value_i = '0;
       value_q = '0;
-      below = 1'b0;
       for (int r = 0; r < 4; r++) begin
+        logic [3:0]  index;
         logic [35:0] entry;
-        entry = inv_data[36*INVERSE_ENTRY[4*(4*c + r) +: 4] +: 36];
+        index = INVERSE_ENTRY[4*(4*c + r) +: 4];
+        entry = inv_data[36*index +: 36];
         value_i = value_i | (entry[17:0] & {18{row_select[r]}});
-        if (r != c) begin
+        if (r < c) begin
           value_q = value_q | (entry[35:18] & {18{row_select[r]}});
         end
         if (r > c) begin
-          below = below | row_select[r];
+          value_q = value_q | (conjugate_q[index] & {18{row_select[r]}});
         end
       end
-      inverse_column[c] = {below ? -value_q : value_q, value_i};
+      inverse_column[c] = {value_q, value_i};
     end
   end
 

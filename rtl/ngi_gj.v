@@ -41,7 +41,8 @@ module ngi_gj (
   localparam int GATE_COMPUTE = 19;
   localparam int GATE_RESULT = 20;
   localparam int GATE_CAPTURE = 25;
-  localparam int GATES = 26;
+  localparam int GATE_STAGE = 26;
+  localparam int GATES = 27;
 
   logic             unit_enable_q;
   logic             unit_clk;
@@ -116,33 +117,53 @@ module ngi_gj (
   endfunction
 
   // PIVOT SEARCH
-  logic [1:0]  low_winner;
-  logic [1:0]  high_winner;
-  logic        low_valid;
-  logic        high_valid;
+  // All six comparisons run side by side. A diagonal wins when it beats every other
+  // unswept diagonal, a tie going to the lower index.
+  logic [3:0]  pivot_hot;
+  logic [3:0]  pivot_bad;
   logic [1:0]  pivot_next;
   logic [17:0] pivot_value;
   logic        fail_now;
 
   always_comb begin
-    if (swept_q[0] || (!swept_q[1] && $signed(diagonal_q[1]) > $signed(diagonal_q[0])))
-      low_winner = 2'd1;
-    else
-      low_winner = 2'd0;
-    if (swept_q[2] || (!swept_q[3] && $signed(diagonal_q[3]) > $signed(diagonal_q[2])))
-      high_winner = 2'd3;
-    else
-      high_winner = 2'd2;
-    low_valid = !(swept_q[0] && swept_q[1]);
-    high_valid = !(swept_q[2] && swept_q[3]);
-    if (!low_valid || (high_valid && $signed(diagonal_q[high_winner]) > $signed(diagonal_q[low_winner])))
-      pivot_next = high_winner;
-    else
-      pivot_next = low_winner;
+    for (int k = 0; k < 4; k++) begin
+      pivot_hot[k] = !swept_q[k];
+      for (int j = 0; j < 4; j++) begin
+        if (j < k)
+          pivot_hot[k] = pivot_hot[k] && (swept_q[j] || $signed(diagonal_q[k]) > $signed(diagonal_q[j]));
+        else if (j > k)
+          pivot_hot[k] = pivot_hot[k] && (swept_q[j] || $signed(diagonal_q[k]) >= $signed(diagonal_q[j]));
+      end
+      pivot_bad[k] = diagonal_q[k][17] || diagonal_q[k] == 18'b0;
+    end
   end
 
-  assign pivot_value = diagonal_q[pivot_next];
-  assign fail_now = running && cycle_q == 4'd0 && (pivot_value[17] || pivot_value == 18'b0);
+  assign pivot_next = {pivot_hot[3] | pivot_hot[2], pivot_hot[3] | pivot_hot[1]};
+  assign pivot_value = ({18{pivot_hot[0]}} & diagonal_q[0])
+                       | ({18{pivot_hot[1]}} & diagonal_q[1])
+                       | ({18{pivot_hot[2]}} & diagonal_q[2])
+                       | ({18{pivot_hot[3]}} & diagonal_q[3]);
+  assign fail_now = running && cycle_q == 4'd0 && (pivot_bad & pivot_hot) != 4'b0;
+
+  // The leading one of every diagonal is found beside the search, so the
+  // normalization cycle starts from a known shift.
+  logic [4:0] diagonal_top [0:3];
+  logic [4:0] pivot_top;
+
+  for (genvar k = 0; k < 4; k++) begin : diagonal_msb
+    ngi_gj_msb #(
+      .WIDTH(32)
+    ) u_msb (
+      .value({15'b0, diagonal_q[k][16:0]}),
+      .index(diagonal_top[k]),
+      .nonzero()
+    );
+  end
+
+  assign pivot_top = ({5{pivot_hot[0]}} & diagonal_top[0])
+                     | ({5{pivot_hot[1]}} & diagonal_top[1])
+                     | ({5{pivot_hot[2]}} & diagonal_top[2])
+                     | ({5{pivot_hot[3]}} & diagonal_top[3]);
 
   // RECIPROCAL
   logic [4:0]  pivot_shift;
@@ -154,6 +175,7 @@ module ngi_gj (
     .clk(gate_clk[GATE_DIVIDER]),
     .load(running && cycle_q == 4'd0),
     .pivot(pivot_value[16:0]),
+    .pivot_top(pivot_top),
     .normalize(running && cycle_q == 4'd1),
     .iterate(running && cycle_q >= 4'd2 && cycle_q <= 4'd5),
     .shift(pivot_shift),
@@ -167,6 +189,7 @@ module ngi_gj (
   logic [1:0]   row_index;
   logic [2:0]   row_pair;
   logic [107:0] row_slots;
+  logic [35:0]  row_product;
 
   assign row_job = cycle_q - 4'd5;
   assign row_index = index_of(2'd2 - row_job[1:0], pivot_q);
@@ -180,6 +203,7 @@ module ngi_gj (
     .upper(upper_early),
     .lower(quotient[3:0]),
     .entry({imag_q[row_pair], real_q[row_pair]}),
+    .product(row_product),
     .slots(row_slots)
   );
 
@@ -289,6 +313,8 @@ module ngi_gj (
       .old(old),
       .swap(imaginary),
       .slot(2'd2 - job_column[e]),
+      .bypass(cycle_q == 4'd7),
+      .product(row_product),
       .old_shift(5'd16 - pivot_shift),
       .slots(row_slots),
       .difference(difference[e]),
@@ -322,12 +348,7 @@ module ngi_gj (
 
   // EXPONENT
   logic [11:0] exponent;
-  logic [5:0]  amount_elimination;
-  logic [5:0]  amount_row;
-  logic [5:0]  amount_pivot;
-  logic [35:0] top_row;
-
-  assign top_row = cycle_q == 4'd8 ? row_slots[35:0] : (cycle_q == 4'd9 ? row_slots[71:36] : row_slots[107:72]);
+  logic [23:0] amount;
 
   ngi_gj_exponent u_exponent (
     .clk(unit_clk),
@@ -335,10 +356,11 @@ module ngi_gj (
     .load(load),
     .exponent_in(gjin_exp),
     .clear(running && cycle_q == 4'd7),
-    .row_top(running && cycle_q >= 4'd8 && cycle_q <= 4'd10),
-    .row_value(top_row),
+    .row_top(running && cycle_q == 4'd10),
+    .row_slots(row_slots),
     .combine(running && cycle_q == 4'd11),
     .prepare(running && cycle_q == 4'd12),
+    .refine(running && cycle_q == 4'd13),
     .capture(result_write),
     .magnitude_0(magnitude[0]),
     .magnitude_valid_0(1'b1),
@@ -347,12 +369,12 @@ module ngi_gj (
     .finish_elimination(running && cycle_q == 4'd14),
     .finish(running && cycle_q == 4'd15),
     .update(renorm_active_q && renorm_phase_q == 2'd0),
+    .stage(renorm_active_q && !diagonal_pass_q),
+    .phase(renorm_phase_q),
     .power_of_two(power_of_two),
     .pivot_shift(pivot_shift),
     .exponent(exponent),
-    .amount_elimination(amount_elimination),
-    .amount_row(amount_row),
-    .amount_pivot(amount_pivot)
+    .amount(amount)
   );
 
   // RENORMALIZATION
@@ -365,7 +387,6 @@ module ngi_gj (
   logic [17:0] renorm_result [0:3];
   logic [36:0] group_real [0:1];
   logic [36:0] group_imag [0:1];
-  logic        group_row [0:1];
   logic [2:0]  group_pair [0:1];
 
   assign diagonal_pass = diagonal_pass_q;
@@ -395,58 +416,58 @@ module ngi_gj (
     widen = {{19{value[17]}}, value};
   endfunction
 
+  // The operands of every renormalization are staged a cycle ahead, so the
+  // selection does not sit in front of the shifter.
+  logic [1:0] stage_phase;
+
+  assign stage_phase = renorm_phase_q + 2'd1;
+
   always_comb begin
-    case (renorm_phase_q)
+    case (stage_phase)
       2'd2: begin
         group_real[0] = result_q[7];
         group_imag[0] = result_q[8];
-        group_row[0] = 1'b0;
         group_real[1] = widen(row_slots[17:0]);
         group_imag[1] = widen(row_slots[35:18]);
-        group_row[1] = 1'b1;
       end
       2'd3: begin
         group_real[0] = widen(row_slots[53:36]);
         group_imag[0] = widen(row_slots[71:54]);
-        group_row[0] = 1'b1;
         group_real[1] = widen(row_slots[89:72]);
         group_imag[1] = widen(row_slots[107:90]);
-        group_row[1] = 1'b1;
       end
       default: begin
         group_real[0] = result_q[3];
         group_imag[0] = result_q[4];
-        group_row[0] = 1'b0;
         group_real[1] = result_q[5];
         group_imag[1] = result_q[6];
-        group_row[1] = 1'b0;
       end
     endcase
   end
 
   for (genvar u = 0; u < 4; u++) begin : unit
-    logic [36:0] value;
-    logic [5:0]  amount;
+    logic [36:0] stage;
+    logic [36:0] value_q;
     logic        negate;
 
     always_comb begin
-      negate = unload_pass;
-      if (diagonal_pass) begin
-        value = result_q[u % 3];
-        amount = amount_elimination;
-      end else if (renorm_phase_q == 2'd0) begin
-        value = {19'b0, quotient};
-        amount = amount_pivot;
-        negate = !unload_pass;
-      end else begin
-        value = u % 2 == 1 ? group_imag[u / 2] : group_real[u / 2];
-        amount = group_row[u / 2] ? amount_row : amount_elimination;
-      end
+      if (running && cycle_q == 4'd14)
+        stage = result_q[u % 3];
+      else if (diagonal_pass)
+        stage = {19'b0, quotient};
+      else
+        stage = u % 2 == 1 ? group_imag[u / 2] : group_real[u / 2];
     end
 
+    always_ff @(posedge gate_clk[GATE_STAGE]) begin
+      value_q <= stage;
+    end
+
+    assign negate = !diagonal_pass && renorm_phase_q == 2'd0 ? !unload_pass : unload_pass;
+
     ngi_gj_renorm u_renorm (
-      .value(value),
-      .amount(amount),
+      .value(value_q),
+      .amount(amount[6*u +: 6]),
       .negate(negate),
       .unload(unload_pass),
       .result(renorm_result[u])
@@ -608,6 +629,9 @@ module ngi_gj (
     for (int g = 0; g < 5; g++)
       gate_next[GATE_RESULT+g] = run_next && cycle_next == 4'd9 + g[3:0];
     gate_next[GATE_CAPTURE] = run_next && cycle_next >= 4'd9 && cycle_next <= 4'd13;
+    gate_next[GATE_STAGE] = (run_next && cycle_next >= 4'd14)
+                            || (renorm_active_next && !diagonal_pass && renorm_phase_q != 2'd2)
+                            || (renorm_active_next && diagonal_pass);
   end
 
   always_ff @(posedge clk) begin

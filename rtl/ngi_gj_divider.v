@@ -1,8 +1,9 @@
-// Restoring divider for the pivot reciprocal, two radix-4 quotient digits a cycle.
+// Restoring divider for the pivot reciprocal, one radix-16 quotient digit a cycle.
 module ngi_gj_divider (
   input  logic        clk,
   input  logic        load,          // pivot value valid
   input  logic [16:0] pivot,
+  input  logic [4:0]  pivot_top,     // index of the leading one of pivot
   input  logic        normalize,
   input  logic        iterate,
   output logic [4:0]  shift,         // n, so that 1/d = q x 2^(n - 33)
@@ -16,82 +17,115 @@ module ngi_gj_divider (
 
   // PIVOT
   logic [16:0] pivot_q;
+  logic [4:0]  pivot_shift_q;
 
   always_ff @(posedge clk) begin
-    if (load)
+    if (load) begin
       pivot_q <= pivot;
+      pivot_shift_q <= 5'd16 - pivot_top;
+    end
   end
 
   // NORMALIZE
-  logic [4:0]  top;
-  logic        top_nonzero;
   logic [4:0]  shift_next;
   logic [16:0] scaled;
   logic [17:0] divisor_next;
-  logic [19:0] triple_next;
+  logic [21:0] divisor_wide;
+  logic [21:0] multiple_3_next;
+  logic [21:0] multiple_5_next;
+  logic [21:0] multiple_7_next;
+  logic [21:0] multiple_9_next;
+  logic [21:0] multiple_15_next;
   logic [17:0] remainder_first;
 
-  ngi_gj_msb #(
-    .WIDTH(32)
-  ) u_msb (
-    .value({15'b0, pivot_q}),
-    .index(top),
-    .nonzero(top_nonzero)
-  );
-
-  assign shift_next = 5'd16 - top;
+  assign shift_next = pivot_shift_q;
   assign scaled = pivot_q << shift_next;
   assign divisor_next = {scaled, 1'b0};
-  assign triple_next = {2'b0, divisor_next} + {1'b0, divisor_next, 1'b0};
+  assign divisor_wide = {4'b0, divisor_next};
+  assign multiple_3_next = divisor_wide + (divisor_wide << 1);
+  assign multiple_5_next = divisor_wide + (divisor_wide << 2);
+  assign multiple_7_next = (divisor_wide << 3) - divisor_wide;
+  assign multiple_9_next = (divisor_wide << 3) + divisor_wide;
+  assign multiple_15_next = (divisor_wide << 4) - divisor_wide;
   assign remainder_first = ~divisor_next + 18'd2;
 
-  logic [17:0] divisor_q;
-  logic [19:0] triple_q;
+  logic [21:0] divisor_q;
+  logic [21:0] multiple_3_q;
+  logic [21:0] multiple_5_q;
+  logic [21:0] multiple_7_q;
+  logic [21:0] multiple_9_q;
+  logic [21:0] multiple_15_q;
   logic [17:0] remainder_q;
   logic [15:0] dividend_q;
   logic [15:0] digits_q;
   logic [4:0]  shift_q;
   logic        power_q;
 
-  // DIGIT STEPS
-  function automatic logic [19:0] radix4_step(input logic [17:0] remainder, input logic [1:0] bits,
-                                             input logic [17:0] divisor, input logic [19:0] triple);
-    logic [19:0] partial;
-    logic [20:0] minus_one;
-    logic [20:0] minus_two;
-    logic [20:0] minus_three;
-    partial = {remainder, bits};
-    minus_one = {1'b0, partial} - {3'b0, divisor};
-    minus_two = {1'b0, partial} - {2'b0, divisor, 1'b0};
-    minus_three = {1'b0, partial} - {1'b0, triple};
-    if (!minus_three[20])
-      radix4_step = {2'd3, minus_three[17:0]};
-    else if (!minus_two[20])
-      radix4_step = {2'd2, minus_two[17:0]};
-    else if (!minus_one[20])
-      radix4_step = {2'd1, minus_one[17:0]};
-    else
-      radix4_step = {2'd0, partial[17:0]};
-  endfunction
+  // DIGIT STEP
+  // All fifteen multiples of the divisor are compared side by side. The odd ones
+  // are registered at normalization and the even ones are shifts. The entries for
+  // 11 and 13 hold 3 and 5 times the divisor, and 8 times it is subtracted as well.
+  logic [21:0] partial;
+  logic [22:0] difference [1:15];
+  logic [15:1] fits;
+  logic [3:0]  digit;
+  logic [17:0] remainder_next;
+  logic [21:0] multiple [1:15];
 
-  logic [19:0] first_step;
-  logic [19:0] second_step;
+  assign partial = {remainder_q, dividend_q[15:12]};
 
-  assign first_step = radix4_step(remainder_q, dividend_q[15:14], divisor_q, triple_q);
-  assign second_step = radix4_step(first_step[17:0], dividend_q[13:12], divisor_q, triple_q);
+  assign multiple[1] = divisor_q;
+  assign multiple[2] = divisor_q << 1;
+  assign multiple[3] = multiple_3_q;
+  assign multiple[4] = divisor_q << 2;
+  assign multiple[5] = multiple_5_q;
+  assign multiple[6] = multiple_3_q << 1;
+  assign multiple[7] = multiple_7_q;
+  assign multiple[8] = divisor_q << 3;
+  assign multiple[9] = multiple_9_q;
+  assign multiple[10] = multiple_5_q << 1;
+  assign multiple[11] = multiple_3_q;
+  assign multiple[12] = multiple_3_q << 2;
+  assign multiple[13] = multiple_5_q;
+  assign multiple[14] = multiple_7_q << 1;
+  assign multiple[15] = multiple_15_q;
+
+  for (genvar m = 1; m < 16; m++) begin : candidate
+    if (m == 11 || m == 13) begin : split
+      assign difference[m] = {1'b0, partial} - {1'b0, multiple[8]} - {1'b0, multiple[m]};
+    end else begin : single
+      assign difference[m] = {1'b0, partial} - {1'b0, multiple[m]};
+    end
+    assign fits[m] = !difference[m][22];
+  end
+
+  always_comb begin
+    digit = 4'd0;
+    remainder_next = partial[17:0];
+    for (int m = 1; m < 16; m++) begin
+      if (fits[m]) begin
+        digit = m[3:0];
+        remainder_next = difference[m][17:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (normalize) begin
-      divisor_q <= divisor_next;
-      triple_q <= triple_next;
+      divisor_q <= divisor_wide;
+      multiple_3_q <= multiple_3_next;
+      multiple_5_q <= multiple_5_next;
+      multiple_7_q <= multiple_7_next;
+      multiple_9_q <= multiple_9_next;
+      multiple_15_q <= multiple_15_next;
       remainder_q <= remainder_first;
       dividend_q <= scaled[15:0];
       shift_q <= shift_next;
       power_q <= scaled[15:0] == 16'b0;
     end else if (iterate) begin
-      remainder_q <= second_step[17:0];
+      remainder_q <= remainder_next;
       dividend_q <= {dividend_q[11:0], 4'b0};
-      digits_q <= {digits_q[11:0], first_step[19:18], second_step[19:18]};
+      digits_q <= {digits_q[11:0], digit};
     end
   end
 

@@ -9,6 +9,8 @@ module ngi_gj_engine (
   input  logic [17:0]  old,
   input  logic         swap,           // b1 = RQ and b2 = RI
   input  logic [1:0]   slot,
+  input  logic         bypass,         // take the row entry that is being written to its slot
+  input  logic [35:0]  product,
   input  logic [4:0]   old_shift,      // 16 - n
   input  logic [107:0] slots,
   output logic [36:0]  difference,
@@ -25,8 +27,7 @@ module ngi_gj_engine (
   logic [8:0]  second_one;
   logic [8:0]  second_two;
   logic [17:0] old_q;
-  logic        swap_q;
-  logic [1:0]  slot_q;
+  logic [35:0] factor_q;
 
   function automatic logic [26:0] booth(input logic [17:0] value, input logic negate);
     logic [18:0] padded;
@@ -48,22 +49,33 @@ module ngi_gj_engine (
   assign first_digits = booth(first, negate_first);
   assign second_digits = booth(second, negate_second);
 
+  // A swap of the row factors is done by swapping the recoded a operands, which
+  // keeps the multiplexer out of the compute cycle.
   always_ff @(posedge prefetch_clk) begin
-    {first_negative, first_one, first_two} <= first_digits;
-    {second_negative, second_one, second_two} <= second_digits;
+    if (swap) begin
+      {first_negative, first_one, first_two} <= second_digits;
+      {second_negative, second_one, second_two} <= first_digits;
+    end else begin
+      {first_negative, first_one, first_two} <= first_digits;
+      {second_negative, second_one, second_two} <= second_digits;
+    end
     old_q <= old;
-    swap_q <= swap;
-    slot_q <= slot;
+    if (bypass)
+      factor_q <= product;
+    else if (slot == 2'd0)
+      factor_q <= slots[35:0];
+    else if (slot == 2'd1)
+      factor_q <= slots[71:36];
+    else
+      factor_q <= slots[107:72];
   end
 
   // PARTIAL PRODUCTS
-  logic [35:0] row_value;
   logic [17:0] first_factor;
   logic [17:0] second_factor;
 
-  assign row_value = slot_q == 2'd0 ? slots[35:0] : (slot_q == 2'd1 ? slots[71:36] : slots[107:72]);
-  assign first_factor = swap_q ? row_value[35:18] : row_value[17:0];
-  assign second_factor = swap_q ? row_value[17:0] : row_value[35:18];
+  assign first_factor = factor_q[17:0];
+  assign second_factor = factor_q[35:18];
 
   logic [37:0] rows [0:20];
 

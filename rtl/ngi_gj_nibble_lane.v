@@ -16,10 +16,15 @@ module ngi_gj_nibble_lane (
 );
 
   // OPERAND REGISTER
+  // The nibbles are decoded to one-hot before the register, which takes the
+  // decoder out of the compute cycle.
   logic [17:0] operand_q;
+  logic [15:0] hot_q [0:3];
 
   always_ff @(posedge operand_clk) begin
     operand_q <= operand;
+    for (int i = 0; i < 4; i++)
+      hot_q[i] <= 16'b1 << operand[4*i +: 4];
   end
 
   // NIBBLE SELECT
@@ -54,18 +59,15 @@ module ngi_gj_nibble_lane (
   assign top_select = operand_q[16] ? {2'b0, multiple_1} : (negative ? {1'b0, multiple_1, 1'b0} : 16'b0);
   assign top_row = top_select ^ {16{negative}};
 
-  // Each nibble is decoded to one-hot and ORs its masked multiples, which maps to
-  // fewer cells than a 16-way multiplexer tree.
+  // Each one-hot nibble ORs its masked multiples, which maps to fewer cells than
+  // a 16-way multiplexer tree.
   for (genvar i = 0; i < 4; i++) begin : nibble
-    logic [15:0] hot;
     logic [16:0] picked;
-
-    assign hot = 16'b1 << operand_q[4*i+3:4*i];
 
     always_comb begin
       picked = 17'b0;
       for (int m = 1; m < 16; m++)
-        picked = picked | (table_entry[m] & {17{hot[m]}});
+        picked = picked | (table_entry[m] & {17{hot_q[i][m]}});
     end
 
     assign rows[i] = {15'b0, picked, 4'b0} << (4 * i);

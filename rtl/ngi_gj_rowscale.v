@@ -7,6 +7,7 @@ module ngi_gj_rowscale (
   input  logic [13:0]  upper,          // q >> 4
   input  logic [3:0]   lower,          // q & 15, held from the first row product on
   input  logic [35:0]  entry,          // {Q, I} of the pivot row entry
+  output logic [35:0]  product,        // {Q, I} of the entry being written to a slot
   output logic [107:0] slots           // three rows of {Q, I}
 );
 
@@ -88,5 +89,6 @@ module ngi_gj_rowscale (
   end
 
   assign slots = {slot_q[2], slot_q[1], slot_q[0]};
+  assign product = {product_imag, product_real};
 
 endmodule

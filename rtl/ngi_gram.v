@@ -75,7 +75,8 @@ module ngi_gram #(
         count         <= '0;
       end
     end else if (state_prepare) begin
-      if (count != 4'd3) begin
+      // The last diagonal reaches the range registers five cycles in
+      if (count != 4'd5) begin
         count <= count + 4'd1;
       end else if (!gjin_valid) begin
         state_prepare <= 1'b0;
@@ -141,22 +142,16 @@ module ngi_gram #(
   end
 
   // ENTRY READ
-  // The rounding constant of the conversion is added together with sigma^2,
-  // so one carry chain serves both.
   logic [39:0] lane_i;
   logic [39:0] lane_q;
-  logic        diagonal;
-  logic [39:0] sigma_term;
-  logic [39:0] mask_term;
-  logic        carry_i;
-  logic        carry_q;
-  logic        entry_clk;
-  logic [40:0] entry_i;
-  logic [40:0] entry_q;
-  logic [3:0]  entry_index;
-  logic        entry_scan;
-  logic        round_right;
-  logic [39:0] round_mask;
+  logic        read_diagonal;
+  logic        pick_clk;
+  logic        pick_valid;
+  logic        pick_convert;
+  logic        pick_diagonal;
+  logic [3:0]  pick_entry;
+  logic [39:0] pick_i;
+  logic [39:0] pick_q;
 
   always_comb begin
     lane_i = '0;
@@ -167,42 +162,110 @@ module ngi_gram #(
     end
   end
 
-  assign diagonal = (read_entry < 4'd4);
-  assign sigma_term = diagonal ? {4'd0, sigma2, 4'd0} : 40'd0;
-  assign mask_term = read_convert ? round_mask : 40'd0;
-  assign carry_i = read_convert & round_right & ~lane_i[39];
-  assign carry_q = read_convert & round_right & ~lane_q[39];
+  assign read_diagonal = (read_entry < 4'd4);
+
+  ngi_icg u_icg_pick (
+    .clk     (unit_clk),
+    .en      (read_valid),
+    .test_en (scan_en),
+    .gclk    (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_i        <= lane_i;
+    pick_q        <= read_diagonal ? 40'd0 : lane_q;
+    pick_convert  <= read_convert;
+    pick_diagonal <= read_diagonal;
+    pick_entry    <= read_entry;
+  end
+
+  // ROUND AND REGULARIZE
+  // The rounding constant of the conversion is added together with sigma^2
+  // in one carry-save step, and the carry-propagate add is split at bit 18
+  // over two stages.
+  localparam int LOW = 18;
+  localparam int HIGH = 41 - LOW;
+
+  logic        round_right;
+  logic [39:0] round_mask;
+  logic [39:0] sigma_term;
+  logic [39:0] mask_i;
+  logic [39:0] mask_q;
+  logic        carry_i;
+  logic        carry_q;
+  logic [40:0] save_i [2];
+  logic [40:0] save_q [2];
+  logic        low_clk;
+  logic        low_valid;
+  logic        low_convert;
+  logic [3:0]  low_entry;
+  logic [LOW-1:0] low_i;
+  logic [LOW-1:0] low_q;
+  logic        low_carry_i;
+  logic        low_carry_q;
+  logic [40:LOW] high_i [2];
+  logic [40:LOW] high_q [2];
+
+  assign sigma_term = pick_diagonal ? {4'd0, sigma2, 4'd0} : 40'd0;
+  assign mask_i = pick_convert ? round_mask : 40'd0;
+  assign mask_q = (pick_convert & ~pick_diagonal) ? round_mask : 40'd0;
+  assign carry_i = pick_convert & round_right & ~pick_i[39];
+  assign carry_q = pick_convert & ~pick_diagonal & round_right & ~pick_q[39];
+
+  // Carry-save step, with the rounding carry in the free low bit
+  always_comb begin
+    save_i[0] = {pick_i[39], pick_i} ^ {1'b0, sigma_term} ^ {1'b0, mask_i};
+    save_i[1] = {(pick_i & sigma_term) | (pick_i & mask_i) | (sigma_term & mask_i), carry_i};
+    save_q[0] = {pick_q[39], pick_q} ^ {1'b0, mask_q};
+    save_q[1] = {pick_q & mask_q, carry_q};
+  end
+
+  ngi_icg u_icg_low (
+    .clk     (unit_clk),
+    .en      (pick_valid),
+    .test_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    {low_carry_i, low_i} <= {1'b0, save_i[0][LOW-1:0]} + {1'b0, save_i[1][LOW-1:0]};
+    {low_carry_q, low_q} <= {1'b0, save_q[0][LOW-1:0]} + {1'b0, save_q[1][LOW-1:0]};
+    high_i[0]   <= save_i[0][40:LOW];
+    high_i[1]   <= save_i[1][40:LOW];
+    high_q[0]   <= save_q[0][40:LOW];
+    high_q[1]   <= save_q[1][40:LOW];
+    low_convert <= pick_convert;
+    low_entry   <= pick_entry;
+  end
+
+  logic        entry_clk;
+  logic [40:0] entry_i;
+  logic [40:0] entry_q;
+  logic [3:0]  entry_index;
+  logic        entry_scan;
 
   ngi_icg u_icg_entry (
     .clk     (unit_clk),
-    .en      (read_valid),
+    .en      (low_valid),
     .test_en (scan_en),
     .gclk    (entry_clk)
   );
 
-  // Carry-save step, with the rounding carry in the free low bit
-  logic [40:0] save_i [2];
-
-  always_comb begin
-    save_i[0] = {lane_i[39], lane_i} ^ {1'b0, sigma_term} ^ {1'b0, mask_term};
-    save_i[1] = {(lane_i & sigma_term) | (lane_i & mask_term) | (sigma_term & mask_term), carry_i};
-  end
-
   always_ff @(posedge entry_clk) begin
-    entry_i     <= save_i[0] + save_i[1];
-    entry_index <= read_entry;
-    if (diagonal) begin
-      entry_q <= '0;
-    end else begin
-      entry_q <= {lane_q[39], lane_q} + {1'b0, mask_term} + {40'd0, carry_q};
-    end
+    entry_i     <= {high_i[0] + high_i[1] + HIGH'(low_carry_i), low_i};
+    entry_q     <= {high_q[0] + high_q[1] + HIGH'(low_carry_q), low_q};
+    entry_index <= low_entry;
   end
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      entry_scan    <= 1'b0;
+      pick_valid <= 1'b0;
+      low_valid  <= 1'b0;
+      entry_scan <= 1'b0;
     end else begin
-      entry_scan    <= read_valid & ~read_convert;
+      pick_valid <= read_valid;
+      low_valid  <= pick_valid;
+      entry_scan <= low_valid & ~low_convert;
     end
   end
 
@@ -270,7 +333,7 @@ module ngi_gram #(
   end
 
   always_ff @(posedge unit_clk) begin
-    if (state_prepare && count == 4'd3 && !gjin_valid) begin
+    if (state_prepare && count == 4'd5 && !gjin_valid) begin
       gjin_scale  <= scale_wide[7:0];
       gjin_exp    <= $signed({6'd0, p_top}) - 12'sd47 + 12'(scale_wide);
       round_right <= (p_top > 6'd17);
@@ -281,33 +344,50 @@ module ngi_gram #(
   // SHIFT
   // shift(v, p - 17) is v x 2^17 shifted right by p, the rounding having been
   // added already. A Gram matrix has no entry above its largest diagonal, so
-  // the only value out of range is +2^17, which saturates.
+  // the only value out of range is +2^17, which saturates a cycle later.
+  logic        entry_convert;
+  logic        shift_clk;
+  logic [5:0]  shift_i;          // copies of p_top
+  logic [5:0]  shift_q;
+  logic [18:0] shifted_i;
+  logic [18:0] shifted_q;
   logic [9:0]  row_write;
   logic [17:0] mantissa_i;
   logic [17:0] mantissa_q;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      row_write <= '0;
+      entry_convert <= 1'b0;
+      row_write     <= '0;
     end else begin
+      entry_convert <= low_valid & low_convert;
       for (int e = 0; e < 10; e++) begin
-        row_write[e] <= read_valid && read_convert && (read_entry == 4'(e));
+        row_write[e] <= entry_convert && (entry_index == 4'(e));
       end
     end
   end
 
-  function automatic logic [17:0] scale_component(input logic [40:0] value, input logic [5:0] amount);
-    logic [18:0] result;
-    result = 19'($signed({value, 17'd0}) >>> amount);
-    if (result == 19'h20000) begin
-      scale_component = 18'h1FFFF;
-    end else begin
-      scale_component = result[17:0];
+  always_ff @(posedge unit_clk) begin
+    if (state_prepare && count == 4'd5 && !gjin_valid) begin
+      shift_i <= p_top;
+      shift_q <= p_top;
     end
-  endfunction
+  end
 
-  assign mantissa_i = scale_component(entry_i, p_top);
-  assign mantissa_q = scale_component(entry_q, p_top);
+  ngi_icg u_icg_shift (
+    .clk     (unit_clk),
+    .en      (entry_convert),
+    .test_en (scan_en),
+    .gclk    (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    shifted_i <= 19'($signed({entry_i, 17'd0}) >>> shift_i);
+    shifted_q <= 19'($signed({entry_q, 17'd0}) >>> shift_q);
+  end
+
+  assign mantissa_i = (shifted_i == 19'h20000) ? 18'h1FFFF : shifted_i[17:0];
+  assign mantissa_q = (shifted_q == 19'h20000) ? 18'h1FFFF : shifted_q[17:0];
 
   for (genvar e = 0; e < 10; e++) begin : g_row
     logic        row_clk;
@@ -338,6 +418,6 @@ module ngi_gram #(
     end
   end
 
-  assign busy = ~gr_ready | read_valid | entry_scan | length_valid | (|row_write) | gjin_valid;
+  assign busy = ~gr_ready | read_valid | pick_valid | low_valid | entry_scan | entry_convert | length_valid | (|row_write) | gjin_valid;
 
 endmodule

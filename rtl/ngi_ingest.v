@@ -36,11 +36,9 @@ module ngi_ingest (
   logic       frame_err_q;
 
   // PORT ENTRIES
-  logic        entry0_valid;
   logic [63:0] entry0_data;
   logic [3:0]  entry0_slot;
   logic        entry0_last;
-  logic        entry1_valid;
   logic [63:0] entry1_data;
   logic [3:0]  entry1_slot;
   logic        entry1_last;
@@ -76,6 +74,7 @@ module ngi_ingest (
   // ENTRY CAPTURE
   // The pins go straight to the entry flops. The entry gate opens only while
   // ready is high, so a gated edge with ch_valid high is exactly a transfer.
+  // The captured ch_valid is the same as valid_seen, which is used instead.
   logic entry0_clk;
   logic entry1_clk;
 
@@ -94,14 +93,12 @@ module ngi_ingest (
   );
 
   always_ff @(posedge entry0_clk) begin
-    entry0_valid <= ch_valid;
     entry0_data  <= ch_data;
     entry0_slot  <= ch_slot;
     entry0_last  <= ch_last;
   end
 
   always_ff @(posedge entry1_clk) begin
-    entry1_valid <= ch_valid;
     entry1_data  <= ch_data;
     entry1_slot  <= ch_slot;
     entry1_last  <= ch_last;
@@ -116,8 +113,8 @@ module ngi_ingest (
   logic [3:0]  head_slot;
   logic        head_last;
 
-  assign landed[0] = fresh_q & !fresh_target & entry0_valid;
-  assign landed[1] = fresh_q & fresh_target & entry1_valid;
+  assign landed[0] = fresh_q & !fresh_target & valid_seen;
+  assign landed[1] = fresh_q & fresh_target & valid_seen;
   assign held = occupied | landed;
   assign head = held[head_ptr] ? head_ptr : !head_ptr;
   assign head_valid = |held;
@@ -125,12 +122,24 @@ module ngi_ingest (
   assign head_slot = head ? entry1_slot : entry0_slot;
   assign head_last = head ? entry1_last : entry0_last;
 
+  // SLOT CHECKS PER ENTRY
+  // Both entries are compared before the head is known, so only a 2:1 mux
+  // follows the head select.
+  logic [1:0] entry_match;
+  logic [1:0] entry_full;
+  logic       head_match;
+
+  assign entry_match[0] = entry0_slot == first_slot;
+  assign entry_match[1] = entry1_slot == first_slot;
+  assign entry_full[0] = full[entry0_slot] | (w_mark & (w_mark_slot == entry0_slot));
+  assign entry_full[1] = full[entry1_slot] | (w_mark & (w_mark_slot == entry1_slot));
+  assign head_match = head ? entry_match[1] : entry_match[0];
+
   // FRAMING
   logic        w_free;
   logic        full_head;
   logic        act;
   logic        pop;
-  logic        wait_full;
   logic        load_w;
   logic        next_req;
   logic        next_mark;
@@ -143,12 +152,11 @@ module ngi_ingest (
 
   // A mark still in the write stage counts as full, so a burst cannot reopen it.
   assign w_free = !w_req | wr_grant;
-  assign full_head = full[head_slot] | (w_mark & (w_mark_slot == head_slot));
+  assign full_head = head ? entry_full[1] : entry_full[0];
   assign act = head_valid & w_free & unit_en & !rst;
 
   always_comb begin
     pop = 1'b0;
-    wait_full = 1'b0;
     load_w = 1'b0;
     next_req = 1'b0;
     next_mark = 1'b0;
@@ -163,12 +171,12 @@ module ngi_ingest (
       // closing beat of a dropped burst
       if (!head_last) begin
         pop = 1'b1;
-      end else if (head_slot == first_slot) begin
+      end else if (head_match) begin
         pop = 1'b1;
         dropping_d = 1'b0;
         count_d = 4'd0;
       end else if (full_head) begin
-        wait_full = 1'b1;
+        // wait for a release
       end else begin
         pop = 1'b1;
         dropping_d = 1'b0;
@@ -181,7 +189,7 @@ module ngi_ingest (
     end else if (count == 4'd0) begin
       // first beat
       if (full_head) begin
-        wait_full = 1'b1;
+        // wait for a release
       end else if (head_last) begin
         pop = 1'b1;
         load_w = 1'b1;
@@ -196,7 +204,7 @@ module ngi_ingest (
         first_slot_d = head_slot;
         count_d = 4'd1;
       end
-    end else if (head_slot != first_slot) begin
+    end else if (!head_match) begin
       // Slot change: the beat stays at the head and is handled by the
       // dropping rules next, since it may also close the burst.
       load_w = 1'b1;
@@ -249,8 +257,25 @@ module ngi_ingest (
   assign ready_d = !rdy_clr & valid_seen & (|offer);
 
   // A head waiting for its slot to empty changes nothing until a release.
-  assign stall = head_valid & wait_full & !w_req & !w_mark & !rel_pending;
-  assign unit_en_d = rst | ready_d | ready_q | fresh_q | (|occupied & !stall) |
+  // The enable only needs the stall and ready terms while no entry is fresh
+  // and ready is low, so they are taken from the occupied entries alone,
+  // which keeps the deep head logic out of the enable.
+  logic stored_head;
+  logic stored_last;
+  logic stored_match;
+  logic stored_full;
+  logic stored_wait;
+  logic ready_idle;
+
+  assign stored_head = occupied[head_ptr] ? head_ptr : !head_ptr;
+  assign stored_last = stored_head ? entry1_last : entry0_last;
+  assign stored_match = stored_head ? entry_match[1] : entry_match[0];
+  assign stored_full = stored_head ? entry_full[1] : entry_full[0];
+  assign stored_wait = dropping ? (stored_last & !stored_match & stored_full) :
+                       ((count == 4'd0) & stored_full);
+  assign stall = stored_wait & !w_req & !w_mark & !rel_pending;
+  assign ready_idle = !rdy_clr & valid_seen & !(occupied[0] & occupied[1]);
+  assign unit_en_d = rst | ready_idle | ready_q | fresh_q | (|occupied & !stall) |
                      w_req | w_mark | rel_valid | rel_pending;
 
   always_ff @(posedge clk) begin
@@ -316,6 +341,13 @@ module ngi_ingest (
     if (act & load_w) begin
       w_mark_err <= next_mark_err;
       w_mark_slot <= next_mark_slot;
+    end
+  end
+
+  // The address and data load whenever the stage frees up, because they are
+  // only used with w_req. This keeps the framing decision off their enables.
+  always_ff @(posedge unit_clk) begin
+    if (w_free & head_valid) begin
       w_addr <= {head_slot, count};
       w_data <= head_data;
     end

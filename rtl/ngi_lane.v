@@ -29,12 +29,13 @@ module ngi_lane #(
   // UNIT CLOCK GATE
   logic        valid0;
   logic        valid1;
-  logic [ENTRIES-1:0] write2;
+  logic        valid2;
+  logic [ENTRIES-1:0] write3;
   logic        unit_en;
   logic        unit_clk;
 
   always_ff @(posedge clk) begin
-    unit_en <= rst | lane_on | op_valid | valid0 | valid1 | (|write2) | w_valid;
+    unit_en <= rst | lane_on | op_valid | valid0 | valid1 | valid2 | (|write3) | w_valid;
   end
 
   ngi_icg u_icg_unit (
@@ -45,17 +46,19 @@ module ngi_lane #(
   );
 
   // STAGE CONTROL
-  logic       last2;
+  logic       last3;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       valid0  <= 1'b0;
       valid1  <= 1'b0;
+      valid2  <= 1'b0;
       w_valid <= 1'b0;
     end else begin
       valid0  <= op_valid;
       valid1  <= valid0;
-      w_valid <= last2;
+      valid2  <= valid1;
+      w_valid <= last3;
     end
   end
 
@@ -90,11 +93,12 @@ module ngi_lane #(
 
   // PARTIAL PRODUCTS
   // Radix-4 Booth rows of both real products of a component are reduced to
-  // three rows, and the last carry-save step and the carry-propagate add are
-  // left to the next stage to balance the two. A row has its sign bit
+  // four rows, and the last two carry-save steps and the carry-propagate add
+  // are left to the next two stages to balance the three. A row has its sign bit
   // inverted and the product's sign extension is folded into one constant row.
   localparam int ROWS = 21;
-  localparam int SLOTS = ROWS + 2 * (ROWS - 3);
+  localparam int KEPT = 4;
+  localparam int SLOTS = ROWS + 2 * (ROWS - KEPT);
 
   function automatic logic [34:0] booth_row(input logic [15:0] a, input logic [17:0] b, input int k,
                                             input logic negate);
@@ -132,11 +136,11 @@ module ngi_lane #(
   endfunction
 
   // Carry-save adders taken in order from a queue of rows
-  function automatic logic [104:0] compress(input logic [35*ROWS-1:0] rows);
+  function automatic logic [35*KEPT-1:0] compress(input logic [35*ROWS-1:0] rows);
     logic [35*SLOTS-1:0] queue;
     queue = '0;
     queue[35*ROWS-1:0] = rows;
-    for (int step = 0; step < ROWS - 3; step++) begin
+    for (int step = 0; step < ROWS - KEPT; step++) begin
       logic [34:0] x;
       logic [34:0] y;
       logic [34:0] z;
@@ -146,7 +150,7 @@ module ngi_lane #(
       queue[35*(ROWS + 2*step) +: 35]     = x ^ y ^ z;
       queue[35*(ROWS + 2*step + 1) +: 35] = ((x & y) | (x & z) | (y & z)) << 1;
     end
-    compress = queue[35*SLOTS-1 -: 105];
+    compress = queue[35*SLOTS-1 -: 35*KEPT];
   endfunction
 
   logic [35*ROWS-1:0] rows_i;
@@ -168,8 +172,8 @@ module ngi_lane #(
   end
 
   logic        product_clk;
-  logic [34:0] part_i1 [3];
-  logic [34:0] part_q1 [3];
+  logic [34:0] part_i1 [KEPT];
+  logic [34:0] part_q1 [KEPT];
   logic [2:0]  entry1;
   logic        first1;
   logic        last1;
@@ -183,8 +187,8 @@ module ngi_lane #(
   );
 
   always_ff @(posedge product_clk) begin
-    {part_i1[2], part_i1[1], part_i1[0]} <= compress(rows_i);
-    {part_q1[2], part_q1[1], part_q1[0]} <= compress(rows_q);
+    {part_i1[3], part_i1[2], part_i1[1], part_i1[0]} <= compress(rows_i);
+    {part_q1[3], part_q1[2], part_q1[1], part_q1[0]} <= compress(rows_q);
     entry1 <= entry0;
     first1 <= first0;
     last1  <= last0;
@@ -192,70 +196,123 @@ module ngi_lane #(
   end
 
   // PRODUCT SUMS
-  logic        sum_clk;
-  logic [34:0] prod_i2;
-  logic [34:0] prod_q2;
-  logic        first2;
-  logic [6:0]  index2;
+  // The carry-propagate add is split at bit 17 over two stages.
+  localparam int LOW = 17;
+  localparam int HIGH = 35 - LOW;
 
-  ngi_icg u_icg_sum (
+  logic            low_clk;
+  logic [LOW-1:0]  low_i2;
+  logic [LOW-1:0]  low_q2;
+  logic            carry_i2;
+  logic            carry_q2;
+  logic [34:LOW]   high_i2 [2];
+  logic [34:LOW]   high_q2 [2];
+  logic [2:0]      entry2;
+  logic            first2;
+  logic            last2;
+  logic [6:0]      index2;
+
+  ngi_icg u_icg_low (
     .clk     (unit_clk),
     .en      (valid1),
     .test_en (scan_en),
-    .gclk    (sum_clk)
+    .gclk    (low_clk)
   );
+
+  function automatic logic [69:0] reduce(input logic [34:0] w, input logic [34:0] x, input logic [34:0] y,
+                                         input logic [34:0] z);
+    logic [34:0] sum;
+    logic [34:0] carry;
+    sum   = w ^ x ^ y;
+    carry = ((w & x) | (w & y) | (x & y)) << 1;
+    reduce = {((sum & carry) | (sum & z) | (carry & z)) << 1, sum ^ carry ^ z};
+  endfunction
 
   logic [34:0] save_i [2];
   logic [34:0] save_q [2];
 
   always_comb begin
-    save_i[0] = part_i1[0] ^ part_i1[1] ^ part_i1[2];
-    save_i[1] = ((part_i1[0] & part_i1[1]) | (part_i1[0] & part_i1[2]) | (part_i1[1] & part_i1[2])) << 1;
-    save_q[0] = part_q1[0] ^ part_q1[1] ^ part_q1[2];
-    save_q[1] = ((part_q1[0] & part_q1[1]) | (part_q1[0] & part_q1[2]) | (part_q1[1] & part_q1[2])) << 1;
+    {save_i[1], save_i[0]} = reduce(part_i1[0], part_i1[1], part_i1[2], part_i1[3]);
+    {save_q[1], save_q[0]} = reduce(part_q1[0], part_q1[1], part_q1[2], part_q1[3]);
+  end
+
+  always_ff @(posedge low_clk) begin
+    {carry_i2, low_i2} <= {1'b0, save_i[0][LOW-1:0]} + {1'b0, save_i[1][LOW-1:0]};
+    {carry_q2, low_q2} <= {1'b0, save_q[0][LOW-1:0]} + {1'b0, save_q[1][LOW-1:0]};
+    high_i2[0] <= save_i[0][34:LOW];
+    high_i2[1] <= save_i[1][34:LOW];
+    high_q2[0] <= save_q[0][34:LOW];
+    high_q2[1] <= save_q[1][34:LOW];
+    entry2 <= entry1;
+    first2 <= first1;
+    last2  <= last1;
+    index2 <= index1;
+  end
+
+  // The accumulator operand is read a stage early. An entry written in the
+  // same cycle is forwarded from the adder, so the loop holds only the add
+  // and one mux.
+  logic        sum_clk;
+  logic [34:0] prod_i3;
+  logic [34:0] prod_q3;
+  logic [6:0]  index3;
+  logic        forward2;
+  logic        keep2;
+  logic [39:0] base_i3;
+  logic [39:0] base_q3;
+  logic [39:0] acc_i [ENTRIES];
+  logic [39:0] acc_q [ENTRIES];
+  logic [39:0] read_i2;
+  logic [39:0] read_q2;
+  logic [39:0] next_i;
+  logic [39:0] next_q;
+
+  ngi_icg u_icg_sum (
+    .clk     (unit_clk),
+    .en      (valid2),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_comb begin
+    read_i2 = '0;
+    read_q2 = '0;
+    for (int m = 0; m < ENTRIES; m++) begin
+      if (entry2 == 3'(m)) begin
+        read_i2 = acc_i[m];
+        read_q2 = acc_q[m];
+      end
+    end
+  end
+
+  always_ff @(posedge low_clk) begin
+    forward2 <= ~first1 & valid2 & (entry2 == entry1);
+    keep2    <= ~first1 & ~(valid2 & (entry2 == entry1));
   end
 
   always_ff @(posedge sum_clk) begin
-    prod_i2 <= save_i[0] + save_i[1];
-    prod_q2 <= save_q[0] + save_q[1];
-    first2  <= first1;
-    index2  <= index1;
+    prod_i3 <= {high_i2[0] + high_i2[1] + HIGH'(carry_i2), low_i2};
+    prod_q3 <= {high_q2[0] + high_q2[1] + HIGH'(carry_q2), low_q2};
+    base_i3 <= (next_i & {40{forward2}}) | (read_i2 & {40{keep2}});
+    base_q3 <= (next_q & {40{forward2}}) | (read_q2 & {40{keep2}});
+    index3  <= index2;
   end
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      write2 <= '0;
-      last2  <= 1'b0;
+      write3 <= '0;
+      last3  <= 1'b0;
     end else begin
       for (int m = 0; m < ENTRIES; m++) begin
-        write2[m] <= valid1 && (entry1 == 3'(m));
+        write3[m] <= valid2 && (entry2 == 3'(m));
       end
-      last2 <= valid1 & last1;
+      last3 <= valid2 & last2;
     end
   end
 
   // ACCUMULATE
-  logic [39:0] acc_i [ENTRIES];
-  logic [39:0] acc_q [ENTRIES];
-  logic [39:0] base_i;
-  logic [39:0] base_q;
-  logic [39:0] next_i;
-  logic [39:0] next_q;
-
-  always_comb begin
-    base_i = '0;
-    base_q = '0;
-    for (int m = 0; m < ENTRIES; m++) begin
-      base_i = base_i | (acc_i[m] & {40{write2[m]}});
-      base_q = base_q | (acc_q[m] & {40{write2[m]}});
-    end
-    if (first2) begin
-      base_i = '0;
-      base_q = '0;
-    end
-    next_i = base_i + {{5{prod_i2[34]}}, prod_i2};
-    next_q = base_q + {{5{prod_q2[34]}}, prod_q2};
-  end
+  assign next_i = base_i3 + {{5{prod_i3[34]}}, prod_i3};
+  assign next_q = base_q3 + {{5{prod_q3[34]}}, prod_q3};
 
   for (genvar m = 0; m < ENTRIES; m++) begin : g_entry
     logic        entry_clk;
@@ -264,7 +321,7 @@ module ngi_lane #(
 
     ngi_icg u_icg_entry (
       .clk     (unit_clk),
-      .en      (write2[m]),
+      .en      (write3[m]),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -280,8 +337,8 @@ module ngi_lane #(
 
   // WEIGHT OUTPUT
   always_ff @(posedge unit_clk) begin
-    if (last2) begin
-      w_index <= index2;
+    if (last3) begin
+      w_index <= index3;
     end
   end
 

@@ -289,6 +289,34 @@ module ngi_regs (
     .gclk    (count_clk)
   );
 
+  // Each counter is split into bytes. The carry into a byte comes from a flag
+  // set one increment ahead, which avoids a 32-bit carry chain.
+  logic [31:0] count_now [6];
+  logic [31:0] count_next [6];
+
+  assign count_now[0] = count_done;
+  assign count_now[1] = count_pivot;
+  assign count_now[2] = count_frame;
+  assign count_now[3] = count_err0;
+  assign count_now[4] = count_err1;
+  assign count_now[5] = count_err2;
+
+  for (genvar k = 0; k < 6; k++) begin : counter
+    logic [31:0] now;
+    logic [2:0]  low_full;       // lower bytes all ones
+
+    assign now = count_now[k];
+    assign count_next[k] = {now[31:24] + {7'd0, low_full[2]}, now[23:16] + {7'd0, low_full[1]},
+                            now[15:8] + {7'd0, low_full[0]}, now[7:0] + 8'd1};
+
+    always_ff @(posedge count_clk) begin
+      if (rst)
+        low_full <= 3'd0;
+      else if (event_q[k])
+        low_full <= {now[23:0] == 24'hFFFFFE, now[15:0] == 16'hFFFE, now[7:0] == 8'hFE};
+    end
+  end
+
   always_ff @(posedge count_clk) begin
     if (rst) begin
       count_done <= 32'd0;
@@ -298,12 +326,18 @@ module ngi_regs (
       count_err1 <= 32'd0;
       count_err2 <= 32'd0;
     end else begin
-      count_done <= count_done + {31'd0, event_q[0]};
-      count_pivot <= count_pivot + {31'd0, event_q[1]};
-      count_frame <= count_frame + {31'd0, event_q[2]};
-      count_err0 <= count_err0 + {31'd0, event_q[3]};
-      count_err1 <= count_err1 + {31'd0, event_q[4]};
-      count_err2 <= count_err2 + {31'd0, event_q[5]};
+      if (event_q[0])
+        count_done <= count_next[0];
+      if (event_q[1])
+        count_pivot <= count_next[1];
+      if (event_q[2])
+        count_frame <= count_next[2];
+      if (event_q[3])
+        count_err0 <= count_next[3];
+      if (event_q[4])
+        count_err1 <= count_next[4];
+      if (event_q[5])
+        count_err2 <= count_next[5];
     end
   end
 

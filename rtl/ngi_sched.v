@@ -64,6 +64,8 @@ module ngi_sched (
   logic        accept_q;
   logic        job_wp;
   logic [4:0]  in_flight;
+  logic [4:0]  in_flight_inc;    // in_flight + 1
+  logic [4:0]  in_flight_dec;    // in_flight - 1
   logic [15:0] claimed;
   logic [15:0] busy0;            // weight slot reserved or full, per point
   logic [15:0] busy1;
@@ -104,19 +106,17 @@ module ngi_sched (
 
   // INTERLOCK
   logic waiting;
-  logic channel_ok;
-  logic weight_ok;
   logic eligible;
   logic room;
   logic accept;
   logic occupied_d;
   logic ready_d;
+  logic [15:0] slot_ok;
 
+  // Every slot is checked first, so hold_slot only drives one 16:1 mux here.
+  assign slot_ok = ch_full0 & ch_full1 & ch_full2 & ~claimed & ~busy0 & ~busy1 & ~busy2;
   assign waiting = occupied | (ready_seen & hold_valid);
-  assign channel_ok = ch_full0[hold_slot] & ch_full1[hold_slot] & ch_full2[hold_slot] &
-                      !claimed[hold_slot];
-  assign weight_ok = !(busy0[hold_slot] | busy1[hold_slot] | busy2[hold_slot]);
-  assign eligible = waiting & channel_ok & weight_ok;
+  assign eligible = waiting & slot_ok[hold_slot];
 
   // Room counts the snapshot still on its way into the queue.
   assign room = (job_count == 2'd0) | ((job_count == 2'd1) & !accept_q);
@@ -154,11 +154,33 @@ module ngi_sched (
   end
 
   // SLOT STATE UPDATE
+  // The count keeps copies one above and one below, so acceptance, which
+  // arrives late, only selects between values that are ready early.
+  logic [4:0] next_up;
+  logic [4:0] next_stay;
+  logic [4:0] inc_up;
+  logic [4:0] inc_stay;
+  logic [4:0] dec_up;
+  logic [4:0] dec_stay;
+
+  assign next_up = rel_pending ? in_flight : in_flight_inc;
+  assign next_stay = rel_pending ? in_flight_dec : in_flight;
+  assign inc_up = rel_pending ? in_flight_inc : in_flight + 5'd2;
+  assign inc_stay = rel_pending ? in_flight : in_flight_inc;
+  assign dec_up = rel_pending ? in_flight_dec : in_flight;
+  assign dec_stay = rel_pending ? in_flight - 5'd2 : in_flight_dec;
+
+  // The slot is marked one cycle after acceptance, with a release or free
+  // in that cycle taking priority. This matches marking at acceptance because
+  // no descriptor can be waiting in the cycle after one was accepted, and
+  // hold_slot cannot reload before the mark.
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       occupied <= 1'b0;
       accept_q <= 1'b0;
       in_flight <= 5'd0;
+      in_flight_inc <= 5'd1;
+      in_flight_dec <= 5'd31;
       claimed <= 16'd0;
       busy0 <= 16'd0;
       busy1 <= 16'd0;
@@ -166,7 +188,15 @@ module ngi_sched (
     end else begin
       occupied <= occupied_d;
       accept_q <= accept;
-      in_flight <= in_flight + {4'd0, accept} - {4'd0, rel_pending};
+      in_flight <= accept ? next_up : next_stay;
+      in_flight_inc <= accept ? inc_up : inc_stay;
+      in_flight_dec <= accept ? dec_up : dec_stay;
+      if (accept_q) begin
+        claimed[hold_slot] <= 1'b1;
+        busy0[hold_slot] <= 1'b1;
+        busy1[hold_slot] <= 1'b1;
+        busy2[hold_slot] <= 1'b1;
+      end
       if (rel_pending)
         claimed[rel_pending_slot] <= 1'b0;
       if (free_pending[0])
@@ -175,12 +205,6 @@ module ngi_sched (
         busy1[free_pending_slot[7:4]] <= 1'b0;
       if (free_pending[2])
         busy2[free_pending_slot[11:8]] <= 1'b0;
-      if (accept) begin
-        claimed[hold_slot] <= 1'b1;
-        busy0[hold_slot] <= 1'b1;
-        busy1[hold_slot] <= 1'b1;
-        busy2[hold_slot] <= 1'b1;
-      end
     end
   end
 

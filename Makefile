@@ -6,8 +6,7 @@ RTL_FILES      ?= $(sort $(wildcard rtl/*.v))
 SDC            ?= constraints/$(DESIGN)_func.sdc
 OUT_DIR        ?= build/$(DESIGN)
 SYNTH_VT       ?= RVT LVT
-PLACE_VT       ?= $(SYNTH_VT)
-SYNTH_DELAY_PS ?= 1000
+PLACE_VT       ?= RVT LVT SLVT
 PLACE_DENSITY  ?= 0.60
 
 YOSYS    ?= yosys
@@ -16,11 +15,11 @@ STAMPS   := $(OUT_DIR)/stamps
 LOGS     := $(OUT_DIR)/logs
 TIME     := /usr/bin/time -f '%e s elapsed, %M kB peak'
 
-export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT SYNTH_DELAY_PS PLACE_DENSITY
+export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DENSITY
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place flow-ci check-floorplan clean FORCE
+.PHONY: synth floorplan place flow-ci check-floorplan ci clean FORCE
 
 synth: $(OUT_DIR)/1_synth.odb
 floorplan: $(OUT_DIR)/2_floorplan.odb
@@ -35,12 +34,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
-SYNTH_INPUTS     = $(RTL_FILES) flow/synth.tcl flow/icg_map.v flow/scan_map.v flow/synth_odb.tcl flow/platform.tcl
+SYNTH_INPUTS     = $(RTL_FILES) flow/synth.tcl flow/abc.script flow/icg_map.v flow/scan_map.v flow/synth_odb.tcl flow/platform.tcl
 FLOORPLAN_INPUTS = $(OUT_DIR)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl flow/platform.tcl
 PLACE_INPUTS     = $(OUT_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/platform.tcl $(SDC)
 
 $(STAMPS)/synth.md5: FORCE
-	$(call stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) VT=$(SYNTH_VT) DELAY=$(SYNTH_DELAY_PS) PLATFORM=$(PLATFORM_DIR))
+	$(call stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) VT=$(SYNTH_VT) PLATFORM=$(PLATFORM_DIR))
 
 $(STAMPS)/floorplan.md5: $(OUT_DIR)/1_synth.odb FORCE
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),VT=$(PLACE_VT))
@@ -89,3 +88,17 @@ clean:
 	rm -rf $(OUT_DIR)
 
 FORCE:
+
+# CI
+# Function checks and the placed flow are independent, so they run side by side.
+SIGNOFF_CORES ?= 4
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
+
+ci:
+	@mkdir -p build
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff-ci -j $(SIGNOFF_CORES) > build/signoff-ci.log 2>&1 & checks_pid=$$!; \
+	$(MAKE) flow-ci; flow=$$?; \
+	wait $$checks_pid; checks=$$?; \
+	tail -25 build/signoff-ci.log; \
+	test $$flow -eq 0 -a $$checks -eq 0
+	signoff run signoff/$(DESIGN).toml --early $(OUT_DIR)/3_place_ci.odb --out build/signoff-early -j $(SIGNOFF_CORES)

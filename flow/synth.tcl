@@ -73,7 +73,9 @@ foreach lib $libs {
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE*} {
   lappend abc_args -dont_use $pattern
 }
-abc {*}$abc_args -constr $out/abc.constr -D $::env(SYNTH_DELAY_PS)
+# ABC maps with map -B 0.9 (flow/abc.script). Before placement that left 21 ps of negative slack,
+# where the default &nf script left 306 ps.
+abc {*}$abc_args -script $flow_dir/abc.script -constr $out/abc.constr
 
 splitnets
 opt_clean -purge

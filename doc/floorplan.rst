@@ -46,6 +46,9 @@ the RVT and LVT libraries. The points that differ from a stock run:
   ``u_gj.engine[1].u_engine.sum_q[16]_reg``).
 * Adders use the Kogge-Stone carry network and multipliers the Booth
   mapping. No full-adder map and no early ABC pass are used.
+* ABC maps with ``map -B 0.9`` (``flow/abc.script``). On the first netlist
+  it left 21 ps of negative slack before placement, where ABC's default
+  script left 306 ps, for 2% more cell area.
 
 ``build/nannygai/synth_report.txt`` gives the cell count and area by kind and
 by threshold flavour.

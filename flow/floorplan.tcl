@@ -42,12 +42,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set l_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
 
-# Width on the site and track grids (0.054, 0.036, 0.048 um), height on eight rows.
+# Width and the notch edge on the site and track grids (0.054, 0.036, 0.048 um), height on eight rows
+# and the notch edge on two rows.
 set box_area [expr {$l_area / (1.0 - $notch_width * $notch_height)}]
 set height [snap [expr {sqrt($box_area / $aspect)}] 2.16]
 set width [snap [expr {$box_area / $height}] 0.432]
 set notch_x [snap [expr {(1.0 - $notch_width) * $width}] 0.432]
-set notch_y [snap [expr {(1.0 - $notch_height) * $height}] 2.16]
+set notch_y [snap [expr {(1.0 - $notch_height) * $height}] 0.54]
 set l_real [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 
 puts "FLOORPLAN derivation"

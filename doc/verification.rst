@@ -5,7 +5,7 @@ The top-level testbench ``nannygai_tb`` checks the block through its ports
 alone. It holds one instance, ``dut``, with its default parameters, and it
 reads nothing inside it. Every expected weight comes from the vectors that the
 reference model writes into ``tests/cases`` (``random.hex`` with 64 records and
-``corners.hex`` with 41). The bench was written from the specification and the
+``corners.hex`` with 58). The bench was written from the specification and the
 interface document, not from the RTL.
 
 Testbench
@@ -116,11 +116,11 @@ Runs
      - After 3,000 cycles the first subband has left the other streams and no beat of the second has appeared. Status reads 0x2, with one descriptor held and no subband in flight. Each subband carries its own weights.
      - Descriptor, and where requests meet (two descriptors for one slot)
    * - ``+test=numeric``
-     - Every ``corners.hex`` record, first as written, then with random quarter turns.
+     - Every ``corners.hex`` record, first as written, then with random quarter turns. Records 41 to 57 drive the row-normalization magnitudes through every bit length from 0 to 17 at some pivot.
      - Every beat, and the count of pivot failures at 0x003. Fails if the file holds no pivot failure.
      - Numerics, failed subbands
    * - ``+test=framing``
-     - Early last on beat 9, early last on beat 0, missing last on slot 3 followed by a good burst for slot 4, slot change from 5 to 6 on beat 7, change from 7 to 8 and back (slot 8 untouched), errors on two streams of one subband.
+     - Early last on beat 9, early last on beat 0, missing last on slot 3 followed by a good burst for slot 4, slot change from 5 to 6 on beat 7, change from 7 to 8 and back (slot 8 untouched), errors on two streams of one subband. Then every case again on stream 0, 1 and 2 in turn, each on its own pair of slots.
      - Failed subbands give zero weights, exponent 0 and ``wtP_err`` on all three streams. Later subbands on the same slots are correct. Counters 0x004 to 0x007 are checked after each case.
      - Framing, failed subbands
    * - ``+test=regs``

@@ -23,6 +23,13 @@ RENORMALIZATION_TRIAL = 786161
 ROTATION_TRIAL = 700015
 UNLOAD_TRIAL = 4210270
 
+# Trials of row_trial whose pivot rows, ORed over |R|, reach bit lengths 0 to 17 (three
+# records cover two lengths each). Each was the trial with the row closest to setting the
+# renormalized exponent for its length.
+ROW_LENGTH_TRIALS = [1942955373, 3887577288, 2491470128, 586115712, 2460189480, 4153818696,
+                     3654034627, 3173619539, 2132309715, 1593031390, 2238291081, 463536942,
+                     1224092013, 2137380173, 3507073398, 3579114068, 793110136]
+
 
 # RECORD LAYOUT
 
@@ -178,6 +185,51 @@ def saturating_rotation(seed):
     return None
 
 
+def row_trial(seed):
+    """Unit paths of random power per layer with a few random couplings, or shared-channel layers."""
+    rng = random.Random(seed)
+    H = zero_channel()
+    for i in range(model.LAYERS):
+        e = rng.randint(0, 14)
+        H[i][i] = (rng.randint(1 << e, (2 << e) - 1) * rng.choice([-1, 1]), 0)
+    for _ in range(rng.randint(0, 4)):
+        i = rng.randrange(model.LAYERS)
+        j = rng.randrange(model.LAYERS)
+        f = rng.randint(0, 14)
+        H[i][j if j != i else 4 + i] = (rng.randint(-(1 << f), 1 << f), rng.randint(-(1 << f), 1 << f))
+    sigma2 = rng.choice([0, 0, 1, rng.getrandbits(rng.randint(1, 32))])
+    if rng.random() < 0.5:
+        level = rng.randint(100, 8000)
+        spread = rng.randint(1, 3000)
+        common = [(rng.randint(-level, level), rng.randint(-level, level)) for _ in range(model.PORTS)]
+        gains = [rng.randint(1, 4096) for _ in range(model.LAYERS)]
+        H = [[(clip((c[0] * gains[i] >> 12) + rng.randint(-spread, spread)),
+               clip((c[1] * gains[i] >> 12) + rng.randint(-spread, spread))) for c in common]
+             for i in range(model.LAYERS)]
+        sigma2 = rng.choice([0, rng.getrandbits(rng.randint(1, 32))])
+    return H, sigma2
+
+
+def row_lengths(result):
+    """Bit length of the ORed magnitudes of R at each pivot that was swept."""
+    mant = result["mant"]
+    D = [mant[e][0] for e in range(model.LAYERS)]
+    A = {model.ENTRIES[e]: mant[e] for e in range(model.LAYERS, 10)}
+    lengths = []
+    for step in result["trace"]:
+        if step["fail"]:
+            break
+        ored = 0
+        for j in range(model.LAYERS):
+            if j != step["k"]:
+                a = model.read_entry(D, A, step["k"], j)
+                ored |= abs(model.rnd(a[0] * step["q"], 17)) | abs(model.rnd(a[1] * step["q"], 17))
+        lengths.append(model.pos(ored))
+        D = step["D"]
+        A = step["A"]
+    return lengths
+
+
 def renormalization_saturates(result):
     return not result["err"] and any(step["saturated"] for step in result["trace"])
 
@@ -286,6 +338,18 @@ def corner_records():
         unload_saturates)
     H, sigma2, phases = saturating_rotation(ROTATION_TRIAL)
     add("rotated weight rounds up to 2^15 and saturates", H, sigma2, phases, rounds_up_to_full_scale)
+
+    # row normalization bit lengths
+    covered = set()
+    for seed in ROW_LENGTH_TRIALS:
+        H, sigma2 = row_trial(seed)
+        result = model.subband(H, sigma2, [0, 0, 0])
+        lengths = sorted(set(row_lengths(result)))
+        add(f"pivot rows of bit lengths {', '.join(map(str, lengths))}", H, sigma2,
+            [rng.randrange(4096) for _ in range(3)], lambda r: not r["err"])
+        covered.update(lengths)
+    if not covered.issuperset(range(18)):
+        raise RuntimeError(f"row bit lengths {sorted(set(range(18)) - covered)} not reached")
 
     return cases
 

@@ -42,3 +42,36 @@ measure them have run.
      - 81,276
      - 11,925
      - trial-netlist.rst
+   * - trial-place-2
+     - 4034a50
+     - placement
+     - -0.5
+     - -0.001
+     -
+     -
+     -
+     - 89,075
+     - 12,810
+     - trial-netlist.rst
+   * - trial-place-3
+     - 8de4100
+     - placement
+     - -2.0
+     - -0.002
+     -
+     -
+     -
+     - 89,011
+     - 12,801
+     - trial-netlist.rst
+   * - ci-test
+     - 8de4100
+     - global placement (CI)
+     -
+     -
+     -
+     -
+     -
+     - 85,086
+     -
+     - trial-netlist.rst

@@ -65,3 +65,54 @@ LVT, so the SLVT budget (25%) is unused.
 
 Fixes for the next run: the deep stages are split in the RTL, and placement
 may use SLVT cells.
+
+Second and third placement (trial-place-2, trial-place-3)
+---------------------------------------------------------
+
+The deep stages were split in the RTL (commit 42a8c73):
+
+* ``ngi_gram``: the lane read, the sigma^2 and rounding add and the shift
+  each have their own stage. The hand-off takes five cycles longer, hidden
+  behind the other lane pass.
+* ``ngi_lane``: the accumulator operand is read a stage early with
+  forwarding, so the single-cycle loop is a 40-bit add and one AND-OR. The
+  Booth tree stops at four rows.
+* ``ngi_gj``: the leading-one search runs on the OR of the magnitudes, the
+  pivot search is one-hot, the divider does one radix-16 step a cycle and
+  the renormalization operands are staged. Still 16 cycles a pivot.
+* ``ngi_align``: the 54-bit add, the rounding increment and the magnitude
+  length are split, and the CORDIC computes both directions before the
+  select.
+* ``ngi_sched``, ``ngi_ingest``, ``ngi_regs``: decisions from values
+  registered a cycle early, counters carried by byte.
+
+Every bench run passed before and after with the same outputs, and the
+workload stays at 312 cycles a subband. Synthesis now maps with
+``map -B 0.9`` and sizing (``flow/abc.script``), and placement may use
+SLVT cells. trial-place-2 used the floorplan of commit 4034a50;
+trial-place-3 only moved the notch edge onto the half-row grid (commit
+8de4100) and is the database behind the figures in the README.
+
+==================  ============  =============  =============
+Figure              trial-place-1 trial-place-2  trial-place-3
+==================  ============  =============  =============
+WNS (ps)            -240.5        -0.5           -2.0
+TNS (ps)            -170,935      -1.0           -2.0
+Cells               81,276        89,075         89,011
+Flops               12,815        14,394         14,394
+L utilization       55.7%         53.7%          53.7%
+LVT / SLVT          8.8% / 0%     13.7% / 0.3%   13.8% / 0.0%
+Place time          904 s (4 t)   765 s (8 t)    476 s (4 t)
+==================  ============  =============  =============
+
+The one failing endpoint of trial-place-3 is an inverter elimination
+engine's carry-save register (``u_gj.engine[1].u_engine.sum_q[23]``,
+-2.0 ps), well inside the 50 ps allowed at this stage. The figures use
+placement parasitics and ideal clocks. Clock tree, routing and hold have not
+been run. Note that the extra pipeline stages and the sizing script raised
+the cell count from 75,102 to 90,314 at synthesis.
+
+The CI flow (global placement without timing repair, commit 8de4100) took
+six minutes with the function checks beside it, and ``signoff run --early``
+passed lock, placement (taps), sdc, constrained and exceptions on its
+database.

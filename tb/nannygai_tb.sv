@@ -1662,6 +1662,89 @@ module nannygai_tb;
     framing_good(4);
     wait_drain(20000, "errors on two streams");
     check_counters("after errors on two streams");
+
+    for (int p = 0; p < 3; p++)
+      framing_on_stream(p);
+  endtask
+
+  function automatic int random_record();
+    return urange(R_MAIN, 0, n_rand - 1);
+  endfunction
+
+  function automatic int random_cluster();
+    return urange(R_MAIN, 0, 30);
+  endfunction
+
+  // Every framing case on stream p, on two slots that move with the stream.
+  task automatic framing_on_stream(input int p);
+    int first;
+    int second;
+    int a;
+    int b;
+    string where;
+    first = (11 + 5 * p) % 16;
+    second = (12 + 5 * p) % 16;
+    where = $sformatf(" on stream %0d", p);
+
+    // early last on beat 9
+    void'(plan_failed(first, p, 1, 9, 0));
+    m_frame[p]++;
+    void'(plan_subband(random_record(), first, random_cluster(), -1));
+    framing_good(2);
+    wait_drain(20000, {"early last", where});
+    check_counters({"after an early last", where});
+
+    // early last on beat 0
+    void'(plan_failed(second, p, 1, 0, 0));
+    m_frame[p]++;
+    void'(plan_subband(random_record(), second, random_cluster(), -1));
+    framing_good(2);
+    wait_drain(20000, {"single-beat burst", where});
+    check_counters({"after a single-beat burst", where});
+
+    // missing last, then a good burst for the second slot that is dropped
+    a = new_subband(random_record(), first, random_cluster(), -1, 1'b1);
+    b = new_subband(random_record(), second, random_cluster(), -1, 1'b1);
+    for (int q = 0; q < 3; q++)
+      add_item(q, a, first, q == p ? 2 : 0, 0, 0);
+    for (int q = 0; q < 3; q++)
+      add_item(q, b, second, 0, 0, 0);
+    add_desc(a);
+    add_desc(b);
+    m_frame[p]++;
+    void'(plan_subband(random_record(), first, random_cluster(), -1));
+    void'(plan_subband(random_record(), second, random_cluster(), -1));
+    framing_good(2);
+    wait_drain(20000, {"missing last", where});
+    check_counters({"after a missing last", where});
+
+    // slot change from the second slot to the first on beat 7
+    a = new_subband(random_record(), second, random_cluster(), -1, 1'b1);
+    b = new_subband(random_record(), first, random_cluster(), -1, 1'b1);
+    for (int q = 0; q < 3; q++)
+      add_item(q, a, second, q == p ? 3 : 0, 7, first);
+    sb_item[p][b] = sb_item[p][a];
+    for (int q = 0; q < 3; q++)
+      if (q != p)
+        add_item(q, b, first, 0, 0, 0);
+    add_desc(a);
+    add_desc(b);
+    m_frame[p]++;
+    void'(plan_subband(random_record(), second, random_cluster(), -1));
+    void'(plan_subband(random_record(), first, random_cluster(), -1));
+    wait_drain(20000, {"slot change", where});
+    check_counters({"after a slot change", where});
+
+    // change to the second slot and back, which leaves the second slot untouched
+    a = new_subband(random_record(), first, random_cluster(), -1, 1'b1);
+    for (int q = 0; q < 3; q++)
+      add_item(q, a, first, q == p ? 4 : 0, 5, second);
+    add_desc(a);
+    m_frame[p]++;
+    void'(plan_subband(random_record(), second, random_cluster(), -1));
+    void'(plan_subband(random_record(), first, random_cluster(), -1));
+    wait_drain(20000, {"slot change and return", where});
+    check_counters({"after a slot change and return", where});
   endtask
 
   // Staging and commits while descriptors for the cluster are in flight.

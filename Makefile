@@ -19,7 +19,7 @@ export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DEN
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place flow-ci check-floorplan ci clean FORCE
+.PHONY: synth floorplan place flow-ci check-floorplan check-gating ci clean FORCE
 
 synth: $(OUT_DIR)/1_synth.odb
 floorplan: $(OUT_DIR)/2_floorplan.odb
@@ -83,6 +83,10 @@ check-floorplan: $(OUT_DIR)/2_floorplan.odb $(OUT_DIR)/3_place.odb
 
 flow-ci: $(OUT_DIR)/2_floorplan.odb $(OUT_DIR)/3_place_ci.odb
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --floorplan $(OUT_DIR)/2_floorplan.odb --placed $(OUT_DIR)/3_place_ci.odb
+	python3 scripts/gating_share.py $(OUT_DIR)/synth.v
+
+check-gating: $(OUT_DIR)/1_synth.odb
+	python3 scripts/gating_share.py $(OUT_DIR)/synth.v
 
 clean:
 	rm -rf $(OUT_DIR)

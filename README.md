@@ -12,15 +12,37 @@ exponent per point. It is one flat block, `nannygai`, on ASAP7 at 1.0 GHz
 ![Placed layout](runs/layout.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and flow
-reach placement. Clock tree, routing and a full signoff run have not been
-done yet, and every check that they feed stands in `signoff/pending`.
+reach placement, where setup at SS is within 2 ps of the 1.0 GHz clock.
+Clock tree, routing and a full signoff run have not been done yet, and every
+check that they feed stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the commit and run named in each row. Runs are described
 in `runs/`.
 
-TABLE
+| Target | Specification | Measured | Commit, run | Status |
+|---|---|---|---|---|
+| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | -2.0 ps WNS, -2.0 ps TNS after placement (placement parasitics, ideal clocks) | 8de4100, trial-place-3 | open: no clock tree or routing yet |
+| Register port clock | 250 MHz, asynchronous | +2,180 ps on reg_clk paths after placement | 8de4100, trial-place-3 | open: not signed off |
+| Hold at FF | 8 ps uncertainty | not measured | | open |
+| Throughput | at most 384 cycles a subband | 312 cycles (`FIGURE subband_cycles`) | b0c25aa, `make ci` (signoff bench) | met |
+| Size | about 51,000 placed cells (ceiling 102,000) | 75,102 cells at first synthesis (87,313 at three lanes); 89,011 placed | a10730d, synth-lanes; 8de4100, trial-place-3 | planned size corrected, `LANES` = 2 |
+| Starting utilization | 54% | 53.8% of the L at the floorplan, 53.7% placed | 8de4100, trial-place-3 | met |
+| SLVT share | at most 25% of cells | 0.0% (2 cells); LVT 13.8% | 8de4100, trial-place-3 | met at placement |
+| Clock gating | at least 92% of flops behind a gate | 99.18% (structural, before the tree) | 8de4100, trial-place-3 (`make check-gating`) | met at synthesis |
+| Power at idle | at most 15% of full load | not measured | | open |
+| Power at quarter load | at most 40% of full load | not measured | | open |
+| Static IR drop | at most 3% per rail | not measured | | open |
+| Layers | signals M1 to M7, power M8 and M9 | no signal above M7 in the placed database | 8de4100, trial-place-3 (`make check-floorplan`) | met so far |
+| Coverage | 90% of lines and branches | 98.7% lines, 96.9% branches | 8de4100, ci-test | met |
+| Mutants | 26 of 30, 14 of 20 in control | 90% and 100%; one survivor left, a clock gate enable | b0c25aa, mutants run | met |
+| Sign-off | SIGNOFF PASS | not run in full; `--only lock,design,bench,mutants,coverage` and `--early` pass | b0c25aa | open |
+
+Every open item, with its reason, is listed in `signoff/pending`. Runs are
+recorded in `runs/index.rst`. SRAM path figures rest on the macro's
+typical-only timing view, derated 1.40 at SS and 0.75 at FF, and are
+estimates.
 
 ## Layout of the repository
 
@@ -51,10 +73,11 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 make ci
 ```
 
-It runs `signoff run signoff/nannygai.toml --only lock,design,bench,mutants`,
-the flow through global placement with the floorplan and scan check, and
-`signoff run --early` on the placed database. `.ci/run` installs what it
-needs and runs it.
+It runs `signoff run signoff/nannygai.toml --only lock,design,bench,mutants,coverage`
+beside the flow through global placement with the floorplan, scan and
+clock gating checks, then `signoff run --early` on the placed database. It
+takes about six minutes on 8 cores. `.ci/run` installs what it needs and
+runs it.
 
 ## Building
 

@@ -679,4 +679,21 @@ module ngi_gj (
     assign inv_data[36*(e+4) +: 36] = {out_imag_q[e], out_real_q[e]};
   end
 
+  // PIVOT BUDGET
+  // Simulation only: the four pivots must finish within 64 cycles, 16 a pivot, so the
+  // inversion stays hidden behind the weight pass. Synthesis drops the counter with the assertion.
+  logic [6:0] run_cycles;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst || !running)
+      run_cycles <= 7'd0;
+    else if (run_cycles != 7'h7f)
+      run_cycles <= run_cycles + 7'd1;
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst && running)
+      assert (run_cycles < 7'd64) else $error("ngi_gj: the pivots took more than 64 cycles");
+  end
+
 endmodule

@@ -75,3 +75,14 @@ measure them have run.
      - 85,086
      -
      - trial-netlist.rst
+   * - ci-final
+     - b8f2c95
+     - global placement (CI)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - own-checks.rst

@@ -44,3 +44,15 @@ every flop's clock tied straight to ``clk`` it reported 0.00% and exited
 with status 1. This is a structural count before the clock tree. The
 gating that the power targets need is judged by the power figures, which
 have not been measured yet.
+
+CI run
+------
+
+``make ci`` on commit b8f2c95 (run ci-final) took 347 s on this machine:
+synthesis 111 s, global placement for CI 135 s, both checks above, and
+beside them ``signoff run --only lock,design,bench,mutants,coverage``
+(lines 98.8%, branches 97.0%, mutants 29 of 30 and 20 of 20 in control, the
+workload at 312 cycles a subband), then ``signoff run --early`` on the CI
+database (lock, taps, sdc, constrained and exceptions pass). The one
+surviving mutant holds ``u_sched``'s unit clock gate open, which changes
+power and nothing at the ports, and no port-level test can see it.

@@ -26,7 +26,7 @@ in `runs/`.
 | Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | -2.0 ps WNS, -2.0 ps TNS after placement (placement parasitics, ideal clocks) | 8de4100, trial-place-3 | open: no clock tree or routing yet |
 | Register port clock | 250 MHz, asynchronous | +2,180 ps on reg_clk paths after placement | 8de4100, trial-place-3 | open: not signed off |
 | Hold at FF | 8 ps uncertainty | not measured | | open |
-| Throughput | at most 384 cycles a subband | 312 cycles (`FIGURE subband_cycles`) | b0c25aa, `make ci` (signoff bench) | met |
+| Throughput | at most 384 cycles a subband | 312 cycles (`FIGURE subband_cycles`) | b8f2c95, ci-final (`make ci`) | met |
 | Size | about 51,000 placed cells (ceiling 102,000) | 75,102 cells at first synthesis (87,313 at three lanes); 89,011 placed | a10730d, synth-lanes; 8de4100, trial-place-3 | planned size corrected, `LANES` = 2 |
 | Starting utilization | 54% | 53.8% of the L at the floorplan, 53.7% placed | 8de4100, trial-place-3 | met |
 | SLVT share | at most 25% of cells | 0.0% (2 cells); LVT 13.8% | 8de4100, trial-place-3 | met at placement |
@@ -35,9 +35,9 @@ in `runs/`.
 | Power at quarter load | at most 40% of full load | not measured | | open |
 | Static IR drop | at most 3% per rail | not measured | | open |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7 in the placed database | 8de4100, trial-place-3 (`make check-floorplan`) | met so far |
-| Coverage | 90% of lines and branches | 98.7% lines, 96.9% branches | 8de4100, ci-test | met |
-| Mutants | 26 of 30, 14 of 20 in control | 90% and 100%; one survivor left, a clock gate enable | b0c25aa, mutants run | met |
-| Sign-off | SIGNOFF PASS | not run in full; `--only lock,design,bench,mutants,coverage` and `--early` pass | b0c25aa | open |
+| Coverage | 90% of lines and branches | 98.8% lines, 97.0% branches | b8f2c95, ci-final (`make ci`) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 20 of 20; the survivor only holds a clock gate open | b8f2c95, ci-final (`make ci`) | met |
+| Sign-off | SIGNOFF PASS | not run in full; `--only lock,design,bench,mutants,coverage` and `--early` pass | b8f2c95, ci-final | open |
 
 Every open item, with its reason, is listed in `signoff/pending`. Runs are
 recorded in `runs/index.rst`. SRAM path figures rest on the macro's

@@ -86,3 +86,14 @@ measure them have run.
      -
      -
      - own-checks.rst
+   * - cts-trial
+     - 8de4100
+     - global route (outside make)
+     - -237.3
+     - -430
+     - 0.0
+     - 0
+     -
+     -
+     -
+     - cts-trial.rst

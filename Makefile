@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = $(OUT_DIR)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl flow/p
 PLACE_INPUTS     = $(OUT_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/platform.tcl $(SDC)
 
 $(STAMPS)/synth.md5: FORCE
-	$(call stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) VT=$(SYNTH_VT) PLATFORM=$(PLATFORM_DIR))
+	$(call stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) VT=$(SYNTH_VT) LEF=$(PLACE_VT) PLATFORM=$(PLATFORM_DIR))
 
 $(STAMPS)/floorplan.md5: $(OUT_DIR)/1_synth.odb FORCE
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),VT=$(PLACE_VT))

@@ -11,15 +11,15 @@ along the bottom.
 The flow is driven by make. Each stage is one script and writes a checkpoint
 to ``build/nannygai``:
 
-============  ===========================  ======================================
-Target        Script                       Checkpoint
-============  ===========================  ======================================
-``synth``     ``flow/synth.tcl``           ``synth.v``, ``1_synth.odb``
-``floorplan`` ``flow/floorplan.tcl``,      ``2_floorplan.odb``
-              ``flow/pdn.tcl``
-``place``     ``flow/place.tcl``,          ``3_place.odb``, ``3_place.def``
-              ``flow/scan_stitch.tcl``
-============  ===========================  ======================================
+=============  ===========================  ======================================
+Target         Script                       Checkpoint
+=============  ===========================  ======================================
+``synth``      ``flow/synth.tcl``           ``synth.v``, ``1_synth.odb``
+``floorplan``  ``flow/floorplan.tcl``,      ``2_floorplan.odb``
+               ``flow/pdn.tcl``
+``place``      ``flow/place.tcl``,          ``3_place.odb``, ``3_place.def``
+               ``flow/scan_stitch.tcl``
+=============  ===========================  ======================================
 
 A stage reruns only when the checksum of one of its inputs or settings
 changes (``build/nannygai/stamps``). ``THREADS`` (4 by default) sets the
@@ -58,29 +58,33 @@ Outline
 
 The L's area is set by 54% utilization of cells, taps and macros over the L
 itself, not over the bounding box. ``flow/floorplan.tcl`` derives W and H from
-the synthesized netlist on every run and prints the derivation. The first
-synthesis at two lanes gave:
+the synthesized netlist on every run and prints the derivation. The netlist
+at two lanes on which the figures below rest gave:
 
 =====================================  =================
 Item                                   Value
 =====================================  =================
-Standard cells after synthesis         11,315 um2
+Standard cells after synthesis         12,951 um2
 Macros, 6 x 16.72 x 42.0 um            4,213 um2
-Taps, estimate                         164 um2
-L area at 54%                          29,060 um2
-Bounding box, L / (1 - 0.4 x 0.45)     35,439 um2
-H = sqrt(box / 1.1), snapped           179.280 um
-W = box / H, snapped                   197.856 um
-Notch, x                               118.800 to 197.856 um
-Notch, y                               99.360 to 179.280 um
-L area as built                        29,154 um2
-Utilization at the floorplan           53.6%
+Taps, estimate                         180 um2
+L area at 54%                          32,119 um2
+Bounding box, L / (1 - 0.4 x 0.45)     39,169 um2
+H = sqrt(box / 1.1), snapped           187.920 um
+W = box / H, snapped                   208.224 um
+Notch, x                               124.848 to 208.224 um
+Notch, y                               103.140 to 187.920 um
+L area as built                        32,061 um2
+Utilization at the floorplan           53.9%
 =====================================  =================
 
-W and the notch's x edge are snapped to 0.432 um, which is 8 sites and a
-whole number of M1, M3 and M5 tracks. H and the notch's y edge are snapped
-to 2.16 um, which is 8 rows and a whole number of M4 tracks. The notch then
-comes to 0.3996 W x 0.4458 H. The aspect ratio is 1.104.
+The standard cell area already holds the scan flops, since synthesis maps
+onto them, so the only allowance is the taps. The tap estimate (one per row
+end and one every 25 um of row) is high by about 70 um2, and the taps
+actually placed (3,667) hold 107 um2. W and the notch's x edge are snapped to
+0.432 um, which is 8 sites and a whole number of M1, M3 and M5 tracks. H is
+snapped to 2.16 um, which is 8 rows and a whole number of M4 tracks, and the
+notch's y edge to 0.54 um (two rows). The notch then comes to 0.400 W x
+0.451 H, and the aspect ratio is 1.108.
 
 The rows stop 0.432 um inside the vertical edges and 0.54 um inside the
 horizontal edges of the L, the notch edges included. The M1 and M2 rails lie
@@ -105,27 +109,30 @@ the logic that it serves:
 ==========  ===========  ======  ====================  ====================================
 Bank        Lower left   Orient  Pin edge              Placement
 ==========  ===========  ======  ====================  ====================================
-ch0         76.776,      R90     south, toward the     top right of the left arm, flush
-            162.560                inside corner         with the top edge and the notch's
-                                                         vertical edge
-ch1         149.416,     R0      west, toward the      flush with the notch's horizontal
-            57.360                 inside corner         edge, 30.6 um in front of its pins
-ch2         181.136,     R0      west, toward the      flush with the notch's horizontal
-            57.360                 inside corner         edge and the right edge, 15 um in
-                                                         front of its pins
-wt0         23.952, 0    R270    north                 flush with the bottom edge
-wt1         89.904, 0    R270    north                 flush with the bottom edge
-wt2         155.856, 0   R270    north                 flush with the bottom and right edges
+ch0         82.824,      R90     south, toward the     top right of the left arm, flush
+            171.200              inside corner         with the top edge and the notch's
+                                                       vertical edge
+ch1         159.784,     R0      west, toward the      flush with the notch's horizontal
+            61.104               inside corner         edge, 34.9 um in front of its pins
+ch2         191.504,     R0      west, toward the      flush with the notch's horizontal
+            61.104               inside corner         edge and the right edge, 15 um in
+                                                       front of its pins
+wt0         27.408, 0    R270    north                 flush with the bottom edge
+wt1         96.816, 0    R270    north                 flush with the bottom edge
+wt2         166.224, 0   R270    north                 flush with the bottom and right edges
 ==========  ===========  ======  ====================  ====================================
 
 Each bank is moved by less than one track (at most 48 nm) so that its signal
-pins lie on the M4 tracks (R0) or the M5 tracks (R90, R270). The rows keep a
-2 um halo around every bank, and at least 10 um is free in front of every pin
-edge for the hold buffers that the banks' pins need. A strip under 8 um
+pins lie on the M4 tracks (R0) or the M5 tracks (R90, R270). "Flush" is
+therefore within one track (ch1 and ch2 sit 36 nm below the notch edge).
+The rows keep a 2 um halo around every bank, and at least 10 um is free in
+front of every pin edge for the hold buffers that the banks' pins need. A strip under 8 um
 between a bank's halo and the outline or another bank would be blocked, so
 that no short row goes without taps. With the placement above no such strip
-exists. The three weight banks leave gaps of 23.95 um on the bottom edge,
-which take the weight pins.
+exists. The three weight banks leave gaps of 27.4 um on the bottom edge,
+which take the weight pins. The ch2 bank's pins face the back of the ch1
+bank across a 15 um channel, so its read data reaches the inside corner
+over ch1 on M5 to M7 or around it.
 
 Pins
 ----
@@ -138,9 +145,9 @@ that 71 or 80 pins fit in the gaps between banks.
 ============================  ============================  ===============================
 Pins                          Edge                          Span
 ============================  ============================  ===============================
-``ch0_*``                     notch, vertical (x = 118.8)   30 um just below the ch0 bank
+``ch0_*``                     notch, vertical (x = 124.85)  30 um just below the ch0 bank
 ``ch1_*``                     notch, horizontal             from the inside corner to the
-                              (y = 99.36)                   ch1 bank
+                              (y = 103.14)                  ch1 bank
 ``ch2_*``                     notch, horizontal             the gap between ch1 and ch2
 ``wt0_*``, ``wt1_*``,         bottom, left to right         the gap left of each weight
 ``wt2_*``                                                   bank
@@ -178,7 +185,7 @@ vias. Every bank has 872 or more vias on its supply bars.
 The default via arrays of the generator break the cut spacing of V6 and V8
 (seen only at DRC), so the M6 to M7 vias have a cut pitch of 78 nm and the
 M8 to M9 vias one of 114 nm. The kit gives M8 and M9 no resistance, so the
-place stage sets 8.4 and 8.9 mohm per square on them before
+place stage gives them 8.4 and 8.9 mohm per um before
 ``check_power_grid``. Signals use M2 to M7 and clocks M4 to M7.
 
 Placement
@@ -188,9 +195,38 @@ Placement
 so that placement and repair also see the shift paths, and with every object
 query required to match. Global placement is timing and routability driven.
 The steps after it are scan stitching, repair of slew, capacitance and
-fanout, setup repair at SS and detailed placement. The stage stops on an
-unconstrained endpoint, an unclocked register, a query in the SDC that
-matches nothing, a macro that is not fixed and a supply pin without a net.
+fanout, setup repair at SS and detailed placement. Repair may use the
+RVT, LVT and SLVT cells (``PLACE_VT``), and the check below holds SLVT to
+25% of the cells. The stage stops on an unconstrained endpoint, an
+unclocked register, a query in the SDC that matches nothing, a macro that
+is not fixed and a supply pin without a net.
+
+The ABC buffers are removed before global placement. Every SI pin is
+freed from its constant first, so that the single tie net with some 14,400
+loads neither pulls the flops together nor enters repair.
+
+The run on the netlist above, at SS with ideal clocks and four threads:
+
+==========================================  =====================
+Figure                                      Value
+==========================================  =====================
+Cells after synthesis (macros apart)        91,648, 12,951 um2
+Cells after placement (taps, macros apart)  90,394, 12,926 um2
+Utilization of the L after placement        53.8%
+Worst setup slack, ``scan_en`` free         +0.5 ps (scan_en to
+                                            an SE pin)
+Worst setup slack, ``scan_en`` at 0         +2.5 ps (inverter
+                                            engine, sum_q[15])
+Total negative slack                        0
+Threshold mix                               83.9% RVT, 16.1% LVT,
+                                            6 SLVT cells
+Synthesis, floorplan, placement             120 s, 8 s, 540 s
+Peak memory of placement                    2.7 GB
+==========================================  =====================
+
+These figures rest on the SRAM's typical-only view, derated as the
+constraints describe, and on estimated wires, so they are estimates until
+the clock tree and routing are in.
 
 Scan chains
 ~~~~~~~~~~~
@@ -206,7 +242,7 @@ chains invert at every flop, because the kit's scan flop has QN only.
 
 A flop whose D comes straight from a flop of the other clock or from a reset
 port is a synchronizer's first stage. No chain ends on one. The order is
-written to ``build/nannygai/scan_chains.txt``.
+written to ``build/nannygai/3_place_chains.txt``.
 
 Checks
 ------
@@ -224,7 +260,9 @@ the targets above. It prints every item and exits with 1 if any fails:
 * each bank's pin edge, flush edges, fixed status, 10 um in front of its
   pins, halo and overlap;
 * a tap in every row within 25 um of every cell;
-* no signal wire on M8 or M9;
+* no signal wire on M8 or M9, and no routing layer above M7 in the flow's
+  own settings;
+* SLVT on at most 25% of the cells;
 * eight chains from ``scan_in[i]`` to ``scan_out[i]``, seven on ``clk`` and
   one on ``reg_clk``, every scan flop on one, their lengths, and no chain
   ending on a synchronizer's first stage, with ``SE`` of every flop and

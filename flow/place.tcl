@@ -44,15 +44,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 remove_buffers
 buffer_ports
-# The CI run places without timing and repairs nothing, which keeps it to a few minutes.
 set density $::env(PLACE_DENSITY)
-if {$ci} {
-  global_placement -density $density -routability_driven -pad_left 1 -pad_right 1
-} else {
-  global_placement -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# The CI run places without timing and repairs nothing, which keeps it to a few minutes. A timing-driven
+# run that fails to converge is placed again without timing.
+set placement_args [list -density $density -routability_driven -pad_left 1 -pad_right 1]
+if {$ci || [catch {global_placement {*}$placement_args -timing_driven} message]} {
+  if {!$ci} {
+    puts "PLACE timing-driven placement failed ($message), placing again without timing"
+  }
+  global_placement {*}$placement_args
 }
 
 # SCAN
+set chain_list $out/${result}_chains.txt
 source [file dirname [info script]]/scan_stitch.tcl
 repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
 repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]

@@ -166,7 +166,7 @@ proc add_buffer {name input output x y} {
   $buffer setPlacementStatus PLACED
 }
 
-set report [open $::env(OUT_DIR)/scan_chains.txt w]
+set report [open $chain_list w]
 set index 0
 foreach chain $ordered {
   set net [odb::dbNet_create $block "scan_in_buffered\[$index\]"]

@@ -17,6 +17,7 @@ TAP_DISTANCE_UM = 25.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_PIN_LAYER = "M9"
 CHAINS_ON_CLK = 7
+SLVT_SHARE = 0.25
 RESET_PORTS = {"rst_n", "reg_rst_n"}
 LEFT_GROUPS = ["desc_", "reg_", "clk", "reg_clk", "rst_n", "reg_rst_n"]
 
@@ -140,7 +141,7 @@ def check_utilization(report, block, outline, stage, bound):
 # NOTCH KEEP-OUT
 
 def wire_boxes(wire, tech):
-    """Rectangles of a routed wire, each with its layer name."""
+    """Rectangles of a routed wire, each with its layer name; a via gives one on each of its layers."""
     boxes = []
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
@@ -168,8 +169,9 @@ def wire_boxes(wire, tech):
             via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
             box = via.getBBox()
             if last is not None:
-                boxes.append((via.getName(), (last[0] + box.xMin(), last[1] + box.yMin(),
-                                              last[0] + box.xMax(), last[1] + box.yMax())))
+                shape = (last[0] + box.xMin(), last[1] + box.yMin(), last[0] + box.xMax(), last[1] + box.yMax())
+                boxes.append((via.getBottomLayer().getName(), shape))
+                boxes.append((via.getTopLayer().getName(), shape))
             layer = via.getTopLayer() if layer is None or layer == via.getBottomLayer() else via.getBottomLayer()
         elif opcode == odb.dbWireDecoder.RECT:
             offset = decoder.getRect()
@@ -454,7 +456,7 @@ def check_layers(report, block):
         wire = net.getWire()
         if wire is not None:
             for layer, _ in wire_boxes(wire, block.getTech()):
-                if layer in ("M8", "M9") or layer.startswith("V7") or layer.startswith("V8") or "89" in layer:
+                if layer in ("M8", "M9"):
                     high.append(net.getName())
                     break
     report.item("no signal wire on M8 or M9", not high, " ".join(high[:5]))
@@ -466,6 +468,20 @@ def check_layers(report, block):
                     supply_layers.add(box.getTechLayer().getName())
     report.item("supply grid on M1, M2, M5 to M9", {"M1", "M2", "M5", "M6", "M8", "M9"} <= supply_layers,
                 " ".join(sorted(supply_layers)))
+
+
+def check_threshold_mix(report, block):
+    counts = {"R": 0, "L": 0, "SL": 0}
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if inst.getMaster().isBlock() or inst.getMaster().getType() == "CORE_WELLTAP":
+            continue
+        flavour = name.rsplit("_", 1)[-1]
+        if flavour in counts:
+            counts[flavour] += 1
+    total = max(1, sum(counts.values()))
+    report.item(f"SLVT on at most {100 * SLVT_SHARE:.0f}% of cells", counts["SL"] <= SLVT_SHARE * total,
+                ", ".join(f"{flavour}VT {100.0 * count / total:.1f}%" for flavour, count in counts.items()))
 
 
 def check_settings(report):
@@ -651,18 +667,18 @@ def check_scan(report, block):
 # DAMAGE
 
 def damage(db, outline):
-    """Spoil a copy: a cell into the notch, an M8 signal wire across it, a pin off its edge, a bank turned."""
+    """Spoil a copy: a cell into the notch, an M7 and M8 signal wire across it, a pin off its edge, a bank turned."""
     block = db.getChip().getBlock()
     victim = next(inst for inst in block.getInsts()
                   if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP")
     victim.setLocation(outline.nx + 2000, outline.ny + 2000)
-    net = victim.findITerm("Y").getNet() if victim.findITerm("Y") else None
-    net = net or next(n for n in block.getNets() if n.getSigType() == "SIGNAL")
+    net = next(n for n in block.getNets() if n.getSigType() == "SIGNAL" and n.getWire() is None)
     wire = odb.dbWire.create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
-    encoder.newPath(block.getTech().findLayer("M8"), "ROUTED")
-    encoder.addPoint(outline.nx - 5000, outline.ny + 3000)
+    encoder.newPath(block.getTech().findLayer("M7"), "ROUTED")
+    encoder.addPoint(outline.nx - 5008, outline.ny + 3000)
+    encoder.addTechVia(block.getTech().findVia("VIA78"))
     encoder.addPoint(outline.nx + 5000, outline.ny + 3000)
     encoder.end()
     pin = block.findBTerm("wt1_valid") or next(b for b in block.getBTerms() if b.getName().startswith("wt"))
@@ -705,6 +721,7 @@ def main():
     check_taps(report, placed, outline)
     check_layers(report, placed)
     check_settings(report)
+    check_threshold_mix(report, placed)
     check_scan(report, placed)
 
     print(f"{report.failures} of the items above failed" if report.failures else "every item passed")

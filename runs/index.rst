@@ -97,3 +97,14 @@ measure them have run.
      -
      -
      - cts-trial.rst
+   * - trial-place-4
+     - ec75f07
+     - placement
+     - 0.0
+     - 0.0
+     -
+     -
+     -
+     - 90,394
+     - 12,926
+     - trial-netlist.rst

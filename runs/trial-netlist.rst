@@ -116,3 +116,16 @@ The CI flow (global placement without timing repair, commit 8de4100) took
 six minutes with the function checks beside it, and ``signoff run --early``
 passed lock, placement (taps), sdc, constrained and exceptions on its
 database.
+
+Fourth placement (trial-place-4)
+--------------------------------
+
+The same RTL with the flow of commit ec75f07 (untimed fallback in global
+placement, chain list per run, threshold mix in the floorplan check) closed
+placement at SS with ideal clocks and placement parasitics: WNS 0.0 ps,
+TNS 0.0 ps, 90,394 cells (12,926 um2 without taps and macros), 53.8% of the
+L (208.224 x 187.920 um box), RVT 83.9%, LVT 16.1%, SLVT 6 cells. The worst
+slack with ``scan_en`` free is +0.5 ps on a bounded ``scan_en`` path; with
+``scan_en`` at 0 it is +2.5 ps in an inverter elimination engine. Excerpts
+are in ``runs/trial-place-4``. These figures rest on the SRAM's typical-only
+view and are estimates.

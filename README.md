@@ -12,7 +12,7 @@ exponent per point. It is one flat block, `nannygai`, on ASAP7 at 1.0 GHz
 ![Placed layout](runs/layout.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and flow
-reach placement, where setup at SS is within 2 ps of the 1.0 GHz clock.
+reach placement, where setup at SS meets the 1.0 GHz clock with ideal clocks.
 Clock tree, routing and a full signoff run have not been done yet, and every
 check that they feed stands in `signoff/pending`.
 
@@ -23,13 +23,13 @@ in `runs/`.
 
 | Target | Specification | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | -2.0 ps WNS, -2.0 ps TNS after placement (placement parasitics, ideal clocks) | 8de4100, trial-place-3 | open: no clock tree or routing yet |
+| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | 0.0 ps WNS, 0.0 ps TNS after placement (placement parasitics, ideal clocks, estimate) | ec75f07, trial-place-4 | open: no clock tree or routing yet |
 | Register port clock | 250 MHz, asynchronous | +2,180 ps on reg_clk paths after placement | 8de4100, trial-place-3 | open: not signed off |
 | Hold at FF | 8 ps uncertainty | not measured | | open |
 | Throughput | at most 384 cycles a subband | 312 cycles (`FIGURE subband_cycles`) | b8f2c95, ci-final (`make ci`) | met |
-| Size | about 51,000 placed cells (ceiling 102,000) | 75,102 cells at first synthesis (87,313 at three lanes); 89,011 placed | a10730d, synth-lanes; 8de4100, trial-place-3 | planned size corrected, `LANES` = 2 |
-| Starting utilization | 54% | 53.8% of the L at the floorplan, 53.7% placed | 8de4100, trial-place-3 | met |
-| SLVT share | at most 25% of cells | 0.0% (2 cells); LVT 13.8% | 8de4100, trial-place-3 | met at placement |
+| Size | about 51,000 placed cells (ceiling 102,000) | 75,102 cells at first synthesis (87,313 at three lanes); 90,394 placed | a10730d, synth-lanes; ec75f07, trial-place-4 | planned size corrected, `LANES` = 2 |
+| Starting utilization | 54% | 53.9% of the L at the floorplan, 53.8% placed | ec75f07, trial-place-4 | met |
+| SLVT share | at most 25% of cells | 0.0% (6 cells); LVT 16.1% | ec75f07, trial-place-4 | met at placement |
 | Clock gating | at least 92% of flops behind a gate | 99.18% (structural, before the tree) | 8de4100, trial-place-3 (`make check-gating`) | met at synthesis |
 | Power at idle | at most 15% of full load | not measured | | open |
 | Power at quarter load | at most 40% of full load | not measured | | open |

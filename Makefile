@@ -8,6 +8,9 @@ OUT_DIR        ?= build/$(DESIGN)
 SYNTH_VT       ?= RVT LVT
 PLACE_VT       ?= RVT LVT SLVT
 PLACE_DENSITY  ?= 0.60
+ROUTE_THREADS  ?= 8
+SRAM_CLOCK_LEAD    ?= 50
+PYTHON_EXE     ?= python3
 
 YOSYS    ?= yosys
 OPENROAD ?= openroad
@@ -15,15 +18,21 @@ STAMPS   := $(OUT_DIR)/stamps
 LOGS     := $(OUT_DIR)/logs
 TIME     := /usr/bin/time -f '%e s elapsed, %M kB peak'
 
-export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DENSITY
+export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DENSITY SRAM_CLOCK_LEAD
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place flow-ci check-floorplan check-gating ci clean FORCE
+.PHONY: synth floorplan place cts grt route final gds views flow check-floorplan check-gating check-four-state ci signoff clean FORCE
 
 synth: $(OUT_DIR)/1_synth.odb
 floorplan: $(OUT_DIR)/2_floorplan.odb
 place: $(OUT_DIR)/3_place.odb
+cts: $(OUT_DIR)/4_cts.odb
+grt: $(OUT_DIR)/5_grt.odb
+route: $(OUT_DIR)/6_route.odb
+final: $(OUT_DIR)/final.odb
+gds: $(OUT_DIR)/final.gds
+flow: gds
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and its settings. It is rewritten only when they
@@ -37,6 +46,11 @@ endef
 SYNTH_INPUTS     = $(RTL_FILES) flow/synth.tcl flow/abc.script flow/icg_map.v flow/scan_map.v flow/synth_odb.tcl flow/platform.tcl
 FLOORPLAN_INPUTS = $(OUT_DIR)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl flow/platform.tcl
 PLACE_INPUTS     = $(OUT_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/platform.tcl $(SDC)
+CTS_INPUTS       = $(OUT_DIR)/3_place.odb flow/cts.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
+GRT_INPUTS       = $(OUT_DIR)/4_cts.odb flow/grt.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
+ROUTE_INPUTS     = $(OUT_DIR)/5_grt.odb flow/route.tcl flow/platform.tcl
+FINAL_INPUTS     = $(OUT_DIR)/6_route.odb flow/final.tcl flow/platform.tcl
+GDS_INPUTS       = $(OUT_DIR)/final.def flow/gds.py
 
 $(STAMPS)/synth.md5: FORCE
 	$(call stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) VT=$(SYNTH_VT) LEF=$(PLACE_VT) PLATFORM=$(PLATFORM_DIR))
@@ -49,6 +63,21 @@ $(STAMPS)/place.md5: $(OUT_DIR)/2_floorplan.odb FORCE
 
 $(STAMPS)/place_ci.md5: $(OUT_DIR)/2_floorplan.odb FORCE
 	$(call stamp,place_ci,$(PLACE_INPUTS),VT=$(PLACE_VT) DENSITY=$(PLACE_DENSITY))
+
+$(STAMPS)/cts.md5: $(OUT_DIR)/3_place.odb FORCE
+	$(call stamp,cts,$(CTS_INPUTS),VT=$(PLACE_VT) LEAD=$(SRAM_CLOCK_LEAD))
+
+$(STAMPS)/grt.md5: $(OUT_DIR)/4_cts.odb FORCE
+	$(call stamp,grt,$(GRT_INPUTS),VT=$(PLACE_VT))
+
+$(STAMPS)/route.md5: $(OUT_DIR)/5_grt.odb FORCE
+	$(call stamp,route,$(ROUTE_INPUTS),THREADS=$(ROUTE_THREADS))
+
+$(STAMPS)/final.md5: $(OUT_DIR)/6_route.odb FORCE
+	$(call stamp,final,$(FINAL_INPUTS),)
+
+$(STAMPS)/gds.md5: $(OUT_DIR)/final.odb FORCE
+	$(call stamp,gds,$(GDS_INPUTS),)
 
 # STAGES
 $(OUT_DIR)/1_synth.odb: $(STAMPS)/synth.md5
@@ -70,6 +99,45 @@ $(OUT_DIR)/3_place.odb: $(STAMPS)/place.md5
 	PLACE_CI=0 $(TIME) $(OPENROAD) -exit -no_init flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -30 $(LOGS)/3_place.log; exit 1; }
 	@grep '^SCAN chain' $(LOGS)/3_place.log; head -3 $(OUT_DIR)/3_place_report.txt; tail -1 $(LOGS)/3_place.log
 
+$(OUT_DIR)/4_cts.odb: $(STAMPS)/cts.md5
+	@mkdir -p $(LOGS)
+	$(TIME) $(OPENROAD) -exit -no_init flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -30 $(LOGS)/4_cts.log; exit 1; }
+	@grep '^CTS' $(LOGS)/4_cts.log; tail -1 $(LOGS)/4_cts.log
+	REPORT_STAGE=4_cts REPORT_PARASITICS=placement $(OPENROAD) -exit -no_init flow/report.tcl > $(LOGS)/4_cts_report.log 2>&1 || { tail -30 $(LOGS)/4_cts_report.log; exit 1; }
+
+$(OUT_DIR)/5_grt.odb: $(STAMPS)/grt.md5
+	@mkdir -p $(LOGS)
+	$(TIME) $(OPENROAD) -exit -no_init flow/grt.tcl > $(LOGS)/5_grt.log 2>&1 || { tail -30 $(LOGS)/5_grt.log; exit 1; }
+	@tail -1 $(LOGS)/5_grt.log
+	REPORT_STAGE=5_grt REPORT_PARASITICS=global_routing $(OPENROAD) -exit -no_init flow/report.tcl > $(LOGS)/5_grt_report.log 2>&1 || { tail -30 $(LOGS)/5_grt_report.log; exit 1; }
+
+$(OUT_DIR)/6_route.odb: $(STAMPS)/route.md5
+	@mkdir -p $(LOGS)
+	THREADS=$(ROUTE_THREADS) $(TIME) $(OPENROAD) -exit -no_init flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -30 $(LOGS)/6_route.log; exit 1; }
+	@grep '^ROUTE' $(LOGS)/6_route.log; tail -1 $(LOGS)/6_route.log
+
+$(OUT_DIR)/final.odb $(OUT_DIR)/final.def &: $(STAMPS)/final.md5
+	@mkdir -p $(LOGS)
+	$(TIME) $(OPENROAD) -exit -no_init flow/final.tcl > $(LOGS)/7_final.log 2>&1 || { tail -30 $(LOGS)/7_final.log; exit 1; }
+	@tail -1 $(LOGS)/7_final.log
+
+$(OUT_DIR)/final.gds: $(STAMPS)/gds.md5
+	@mkdir -p $(LOGS)
+	$(TIME) $(PYTHON_EXE) flow/gds.py $(OUT_DIR)/final.def $@ > $(LOGS)/7_gds.log 2>&1 || { tail -30 $(LOGS)/7_gds.log; exit 1; }
+	@tail -2 $(LOGS)/7_gds.log
+
+# HAND-OFF VIEWS
+# SS extracts the SPEF and writes the netlist and abstract, so it runs ahead of the other corners.
+VIEWS := $(OUT_DIR)/views
+views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_TT.lib $(VIEWS)/$(DESIGN)_FF.lib $(OUT_DIR)/final.gds
+
+$(VIEWS)/$(DESIGN)_SS.lib: $(OUT_DIR)/final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=SS $(TIME) $(OPENROAD) -exit -no_init flow/views.tcl > $(LOGS)/8_views_SS.log 2>&1 || { tail -30 $(LOGS)/8_views_SS.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_SS.lib flow/views.tcl $(SDC)
+	VIEW_CORNER=$* $(TIME) $(OPENROAD) -exit -no_init flow/views.tcl > $(LOGS)/8_views_$*.log 2>&1 || { tail -30 $(LOGS)/8_views_$*.log; exit 1; }
+
 # The CI database is placed without timing and without repair, and goes to a file of its own.
 $(OUT_DIR)/3_place_ci.odb: $(STAMPS)/place_ci.md5
 	@mkdir -p $(LOGS)
@@ -84,6 +152,11 @@ check-floorplan: $(OUT_DIR)/2_floorplan.odb $(OUT_DIR)/3_place.odb
 flow-ci: $(OUT_DIR)/2_floorplan.odb $(OUT_DIR)/3_place_ci.odb
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --floorplan $(OUT_DIR)/2_floorplan.odb --placed $(OUT_DIR)/3_place_ci.odb
 	python3 scripts/gating_share.py $(OUT_DIR)/synth.v
+	$(MAKE) check-four-state
+
+# Four-state run of the netlist after reset. The fault cases must fail.
+check-four-state: $(OUT_DIR)/1_synth.odb
+	python3 scripts/four_state.py --netlist $(OUT_DIR)/synth.v --out build/four_state --platform $(PLATFORM_DIR) --negative
 
 check-gating: $(OUT_DIR)/1_synth.odb
 	python3 scripts/gating_share.py $(OUT_DIR)/synth.v

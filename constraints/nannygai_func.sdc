@@ -53,6 +53,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set host [at_mean_arrival reg_clk]
 
+# Mean register arrival, the latest of the loaded corners in a session that holds several
+proc tree_latency {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set latest 0.0
+    dict for {corner seconds} $means {
+        set latest [expr {max($latest, [sta::time_sta_ui $seconds])}]
+    }
+    return $latest
+}
+
 # Channel streams
 set inputs [get_ports {ch*_valid ch*_data* ch*_slot* ch*_last}]
 set outputs [get_ports ch*_ready]
@@ -105,8 +115,10 @@ set_input_delay {*}$host -min 0 [get_ports reg_rst_n]
 
 # rst_n and reg_rst_n change at any time and reach only the first stages of their three-flop
 # synchronizers, in both domains for reg_rst_n. Their paths are bounded to one clk period, of which
-# 500 ps lie outside the block.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# 500 ps lie outside the block. Once the tree is built the input delay counts from the registers'
+# mean arrival, which -ignore_clock_latency does not remove, so the bound adds it back.
+set_max_delay [expr {1000 + [tree_latency clk]}] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {1000 + [tree_latency reg_clk]}] -ignore_clock_latency -from [get_ports reg_rst_n]
 
 # A synchronizer's first stage may miss a reset edge by a cycle, so no hold check applies there.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -50,6 +50,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set host [at_mean_arrival reg_clk]
 
+# Mean register arrival, the latest of the loaded corners in a session that holds several
+proc tree_latency {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set latest 0.0
+    dict for {corner seconds} $means {
+        set latest [expr {max($latest, [sta::time_sta_ui $seconds])}]
+    }
+    return $latest
+}
+
 # Core ports, scan chains 0 to 6 and rst_n
 set inputs [get_ports {ch*_valid ch*_data* ch*_slot* ch*_last desc_valid desc_data* wt*_ready rst_n scan_en
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -71,7 +81,8 @@ set_output_delay {*}$host -min 0 $outputs
 # RESETS
 # rst_n and reg_rst_n change at any time and reach only the first stages of their synchronizers.
 # They keep the functional mode's 500 ps inside the block, after the 2500 ps outside it.
-set_max_delay 3000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay [expr {3000 + [tree_latency clk]}] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {3000 + [tree_latency reg_clk]}] -ignore_clock_latency -from [get_ports reg_rst_n]
 
 # A synchronizer's first stage may miss a reset edge by a cycle, so no hold check applies there.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

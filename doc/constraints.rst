@@ -37,7 +37,10 @@ between them are bounded as described under crossings.
 never held at one value everywhere. Before it reads the functional SDC, the
 flow must set ``::scan_enable_free`` to 1. ``scan_en`` then keeps its port
 budget and no constant, so that placement and hold repair also see the shift
-paths.
+paths. From the clock tree on, the flow also removes the setup check on paths
+from ``scan_en`` (``flow/scenes.tcl``). Neither mode times them, and with the
+tree built they would be timed at 1 GHz from the register mean and take most
+of the repair effort.
 
 Port budgets
 ------------
@@ -118,6 +121,14 @@ no later than the level that qualifies them. One ``clk`` period (1000 ps)
 from launch to capture is therefore a safe bound for every path between the
 domains, with the tree latencies left out (``-ignore_clock_latency``).
 
+The reset inputs are bounded the same way, but their input delay counts from
+the register mean arrival once the tree is built, and ``-ignore_clock_latency``
+does not remove a reference pin's latency. The bound from ``rst_n`` is
+therefore 1000 ps plus the mean arrival of ``clk``, and the bound from
+``reg_rst_n`` 1000 ps plus that of ``reg_clk``. Before the tree both means are
+0, and in every case 500 ps remain from the pin to the first synchronizer
+stage.
+
 Exceptions
 ----------
 
@@ -132,8 +143,9 @@ and ``reg_clk``, both ways                                 ends on a synchronize
 ``set_false_path -hold`` between ``clk``   func, shift     edges of unrelated clocks
 and ``reg_clk``, both ways
 ``set_max_delay`` from ``rst_n`` and       func (1000),    asynchronous resets into the first
-``reg_rst_n``                              shift (3000)    stages of their synchronizers, with
-                                                           500 ps left inside the block
+``reg_rst_n``                              shift (3000),   stages of their synchronizers, with
+                                           plus the mean   500 ps left inside the block
+                                           arrival
 ``set_false_path -hold`` from ``rst_n``    func, shift     a first stage may take a reset edge
 and ``reg_rst_n``                                          a cycle late
 ``set_timing_derate`` on the SRAM          func, shift     typical-only timing view

@@ -19,7 +19,22 @@ Target         Script                       Checkpoint
                ``flow/pdn.tcl``
 ``place``      ``flow/place.tcl``,          ``3_place.odb``, ``3_place.def``
                ``flow/scan_stitch.tcl``
+``cts``        ``flow/cts.tcl``             ``4_cts.odb``
+``grt``        ``flow/grt.tcl``             ``5_grt.odb``
+``route``      ``flow/route.tcl``           ``6_route.odb``
+``final``      ``flow/final.tcl``           ``final.odb``, ``final.def``,
+                                            ``final.v``
+``gds``        ``flow/gds.py``              ``final.gds``
+``views``      ``flow/views.tcl``           ``views/``: SPEF, abstract LEF,
+                                            netlist, Liberty at SS, TT, FF,
+                                            SDC
 =============  ===========================  ======================================
+
+The clock tree and global route stages load SS and FF as two scenes and
+share ``flow/scenes.tcl``. Their figures come from ``flow/report.tcl``, which
+reads the written database in a fresh session with the SDC read once, as
+sign-off reads it. In the stage's own session, after hold repair, some
+paths read up to 180 ps worse than in a fresh one.
 
 A stage reruns only when the checksum of one of its inputs or settings
 changes (``build/nannygai/stamps``). ``THREADS`` (4 by default) sets the
@@ -243,6 +258,42 @@ chains invert at every flop, because the kit's scan flop has QN only.
 A flop whose D comes straight from a flop of the other clock or from a reset
 port is a synchronizer's first stage. No chain ends on one. The order is
 written to ``build/nannygai/3_place_chains.txt``.
+
+Clock tree
+----------
+
+Both clocks get a tree from ``clock_tree_synthesis``, sized for M5 wires
+(``set_wire_rc -clock -layer M5``, about 19 ohm/um against the platform's
+51 for clock wires) and built of LVT BUFx4, BUFx8 and BUFx12 from a BUFx12
+root. The clock gates are the tree's branch points. Each unit's gate is the
+first level below the root buffers and the row, stage and bank gates hang
+below it, so at idle the tree stops at the unit gates. The tree builder
+balances the gated branches against the few ungated flops by delay buffers.
+
+Three steps follow the build:
+
+* The six banks are freed from the clock before the build, since the tree
+  builder would otherwise put them on a macro tree of their own, clocked well
+  ahead of the flops. Each bank then gets a BUFx12 of its own, driven from
+  the ungated tree net whose arrival puts the bank about 50 ps
+  (``SRAM_CLOCK_LEAD``) ahead of the register mean at SS. The bank's read
+  path gains that time, and its inputs meet the view's 50 ps hold without
+  delay cells.
+* A register on a port path must be clocked near the mean, because the
+  port budgets count from it. The ungated ones that the delay buffers left
+  more than 25 ps off move to another ungated tree net, directly or through
+  a BUFx4 of their own. The four best estimates are tried and measured, and
+  a move is kept only where it gains 10 ps or more.
+* A bank input whose net also feeds flops gets a buffer of its own, so that
+  hold repair works on the bank's branch alone and does not slow the flops'
+  setup paths.
+
+The SDC is then read again with ``::clock_tree_built`` set, so that the
+port budgets count from the tree's mean arrival. Setup is repaired at SS
+and hold at FF with a 10 ps margin, the HB delay cells being allowed for
+hold alone. The tree's own cells keep their threshold flavour during repair.
+``scan_en`` stays free, so the shift paths get hold repair, but its own
+setup paths are not timed, because both modes hold it constant.
 
 Checks
 ------

@@ -22,7 +22,7 @@ export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DEN
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route final gds views flow check-floorplan check-gating check-four-state ci signoff clean FORCE
+.PHONY: synth floorplan place cts grt route final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power ci signoff clean FORCE
 
 synth: $(OUT_DIR)/1_synth.odb
 floorplan: $(OUT_DIR)/2_floorplan.odb
@@ -137,6 +137,47 @@ $(VIEWS)/$(DESIGN)_SS.lib: $(OUT_DIR)/final.odb flow/views.tcl $(SDC)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_SS.lib flow/views.tcl $(SDC)
 	VIEW_CORNER=$* $(TIME) $(OPENROAD) -exit -no_init flow/views.tcl > $(LOGS)/8_views_$*.log 2>&1 || { tail -30 $(LOGS)/8_views_$*.log; exit 1; }
+
+# OWN CHECKS ON THE FINAL DATABASE
+# Scan flush, clock tree figures, power ratios and the floorplan check, each failing on its own.
+POWER_DIR  := $(OUT_DIR)/power
+POWER_RUNS := workload quarter idle
+FINAL_SPEF := $(VIEWS)/$(DESIGN).spef
+
+check-final: $(OUT_DIR)/final.odb
+	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --floorplan $(OUT_DIR)/2_floorplan.odb --placed $(OUT_DIR)/final.odb
+
+check-scan: $(OUT_DIR)/final.odb
+	python3 scripts/scan_shift.py $(OUT_DIR)/final.odb --chains $(OUT_DIR)/3_place_chains.txt --threads $(THREADS)
+
+check-clock-tree: $(OUT_DIR)/final.odb $(VIEWS)/$(DESIGN)_SS.lib
+	for corner in SS FF; do \
+	  ODB=$(OUT_DIR)/final.odb CORNER=$$corner SPEF=$(FINAL_SPEF) $(OPENROAD) -exit -no_init scripts/clock_tree_report.tcl > $(OUT_DIR)/clock_tree_$$corner.txt 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(OUT_DIR)/clock_tree_$$corner.txt; exit 1; }; \
+	done
+	@grep -h '^CLOCK TREE' $(OUT_DIR)/clock_tree_SS.txt $(OUT_DIR)/clock_tree_FF.txt
+
+$(POWER_RUNS:%=$(POWER_DIR)/%.vcd) &: $(OUT_DIR)/final.odb tb/nannygai_tb.sv scripts/gatesim.py
+	@mkdir -p $(POWER_DIR)
+	for run in $(POWER_RUNS); do \
+	  python3 scripts/gatesim.py $(OUT_DIR)/final.odb +test=$$run --window $$run --work $(POWER_DIR)/gatesim --dump $(POWER_DIR)/$$run.vcd --threads $(THREADS) || exit 1; \
+	done
+
+check-power: $(OUT_DIR)/final.odb $(VIEWS)/$(DESIGN)_SS.lib $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
+	python3 scripts/power_ratios.py $(OUT_DIR)/final.odb --spef $(FINAL_SPEF) --sdc $(SDC) --threads $(THREADS) --work $(POWER_DIR) \
+	  --full $(POWER_DIR)/workload.vcd --quarter $(POWER_DIR)/quarter.vcd --idle $(POWER_DIR)/idle.vcd
+
+# SIGN-OFF
+# The whole flow, the hand-off views, the sign-off command and the own checks. Every step runs even
+# when an earlier one fails, and the target fails if any did.
+signoff: views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) > build/signoff.log 2>&1 || status=1; \
+	tail -40 build/signoff.log; \
+	for check in check-final check-gating check-four-state check-scan check-clock-tree check-power; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # The CI database is placed without timing and without repair, and goes to a file of its own.
 $(OUT_DIR)/3_place_ci.odb: $(STAMPS)/place_ci.md5

@@ -194,3 +194,92 @@ line that starts with ``BENCH FAIL``, and the run stops after 20 of them.
 
 With an optimised Verilator build, the eleven runs above take 5 to 7 s
 together on the RTL. The longest, the reset run, takes under 2 s.
+
+Netlist checks
+--------------
+
+Four scripts of our own check what the sign-off command does not. Each one
+was run once on a damaged input and failed there.
+
+Four-state run after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/four_state.py`` runs the synthesized netlist in Icarus with
+four-state values, to show that no control output is unknown after reset.
+The kit's RVT cell models are used as shipped. LVT cells get renamed copies
+once their Liberty functions match the RVT twin. Every flop, clock gate latch
+and SRAM output starts at X. Both clocks run, ``scan_en`` is low and the
+inputs sit at idle (valid and request low, data zero, ``wtP_ready`` high).
+``rst_n`` is low for 8 ``clk`` edges and ``reg_rst_n`` for 8 ``reg_clk``
+edges, the minimum lengths. From the fourth edge after each reset is first
+sampled high, and for 300 ``clk`` cycles, the ready, valid, ``wtP_slot``,
+``wtP_exp``, ``wtP_err``, ``wtP_last`` and ``reg_ack`` outputs must be 0 or
+1. The same holds for the reset synchronizers, slot and claim flags,
+scheduler and readout counts, hand-off valids, unit enables, counters, every
+clock gate's enable and output, and the SRAM chip and write enables.
+``wtP_data`` and ``reg_rdata`` come from registers without reset and are
+only reported, as is ``scan_out``. ``make check-four-state`` takes about
+30 s and also runs a one-cycle core reset and a ``ch0_ready`` flop forced to
+X, both of which must fail. ``make ci`` runs it.
+
+* The run is zero-delay and gate-level pessimistic. A register behind a gate
+  whose enable depends on that register can hold X where silicon settles.
+  The SRAM model returns ones while its chip enable is low or unknown, which
+  makes ``wtP_data`` look known.
+* Only idle inputs, one ``reg_clk`` phase and the netlist before placement
+  are simulated. A reset of 2 to 7 cycles also passes, so the run does not
+  confirm the 8-cycle minimum.
+
+Netlist simulation and scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/gatesim.py`` writes the netlist of a database with OpenROAD and
+builds it with Verilator, with ``tb/fakeram_256x64.v`` and one model for
+each standard cell in use, written at run time from the kit's slow-corner
+Liberty. The scan flop (``SDFHx1``, with only ``QN``) stores the inverted D
+or SI, and the clock gate is a latch open while CLK is low. The simulation
+has no delays. We use it to record activity for the power figures and to
+flush the scan chains. The bench's own pass on the final netlist is the
+sign-off command's.
+
+``scripts/scan_shift.py`` checks every chain of a database against the chain
+list that placement writes (``3_place_chains.txt``). It first follows each
+chain in the netlist from ``scan_in[N]`` to ``scan_out[N]`` through SI and QN
+pins, buffers and inverters, and compares the flops with the list in order.
+Then ``tb/scan_shift_tb.sv`` holds ``scan_en`` high and both resets
+asserted, and shifts all eight chains together at 100 MHz on both clocks,
+for as many shifts as the longest chain has flops plus 130. Each chain gets
+its own walking one, walking zero, alternating run and random bits. Every
+stage inverts, so the expected output is the input delayed by the listed
+length, inverted when that length plus the inverters on the path is odd.
+The check fails on any difference in order, length or value, and when a
+clock's edge count differs from the number of shifts. On the placed
+database it failed at stage 100 with two flops of chain 3 swapped in the
+list, and on both the walk and the flush with chain 5 one flop short. Only
+shift is simulated, not the capture cycle.
+
+Power ratios and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_ratios.py`` measures the idle and quarter-load targets on
+the final netlist. ``+test=workload``, ``+test=quarter`` and ``+test=idle``
+run on the netlist with a VCD of ``dut``, and each dump is cut to the window
+that its run prints (``workload_start_ns`` to ``workload_end_ns``, and the
+quarter and idle pairs). The dump records nets, so each net is declared again
+under the names of its pins before ``read_vcd`` reads it. Power is reported
+at SS with the SPEF and the functional SDC. The standard-cell figure is the
+sum of the sequential, combinational and clock groups, and the SRAMs are
+listed apart. Idle must be at most 15% and quarter load at most 40% of full
+load. The script fails when a window is missing, when a dump does not cover
+its window, when its clock is more than 1% off the SDC period, or when fewer
+than 95% of the pins are annotated. Without a SPEF it runs only with
+``--estimate``, and its figures are then marked as estimates. Glitches are
+not counted, since the simulation has no delays.
+
+``scripts/clock_tree_report.tcl`` reads one corner a session with propagated
+clocks. For ``clk`` and ``reg_clk`` it gives the insertion delay at the
+registers and at the six SRAM clock pins, the spread and
+``report_clock_skew``, the worst clock pin slew, the tree cells by Vt, and
+the offset of each port register from the mean arrival. It fails when a
+clock is not propagated, a register has no arrival or a clock has no tree
+buffer. On the placed database, without a tree, it failed as it should.

@@ -83,8 +83,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # MACROS
-# place_macro checks a turned bank against its upright size, so banks are placed through odb.
-# A bank's pins lie on one long edge (west in R0). R90 turns that edge south, R270 north.
+# Every bank stands upright (R0) with its pins on the west edge. In a turned bank the first output pin,
+# rd_out[0], lies 24 nm from the VSS bar along the M4 direction, and the router finds no access
+# point for it (DRT-0073).
 set macro_width 16.72
 set macro_height 42.0
 set halo 2.0
@@ -105,19 +106,19 @@ foreach key {ch0 ch1 ch2 wt0 wt1 wt2} {
   }
 }
 
-set bottom_gap [expr {($width - 3 * $macro_height) / 3.0}]
+set third [expr {$width / 3.0}]
 set ch2_x [expr {$width - $macro_width}]
 set ch1_x [expr {$ch2_x - $channel_gap - $macro_width}]
 set placement [dict create \
-  ch0 [list [expr {$notch_x - $macro_height}] [expr {$height - $macro_width}] R90] \
+  ch0 [list [expr {$notch_x - $macro_width}] [expr {$height - $macro_height}] R0] \
   ch1 [list $ch1_x [expr {$notch_y - $macro_height}] R0] \
   ch2 [list $ch2_x [expr {$notch_y - $macro_height}] R0] \
-  wt0 [list $bottom_gap 0 R270] \
-  wt1 [list [expr {2 * $bottom_gap + $macro_height}] 0 R270] \
-  wt2 [list [expr {$width - $macro_height}] 0 R270]]
+  wt0 [list [expr {$third - $macro_width}] 0 R0] \
+  wt1 [list [expr {2 * $third - $macro_width}] 0 R0] \
+  wt2 [list [expr {$width - $macro_width}] 0 R0]]
 
-# Signal pins land on the M4 tracks (R0) or the M5 tracks (R90, R270), so each bank moves down or left by
-# less than one track, or up and right where it sits on the outline's low edge.
+# Signal pins land on the M4 tracks, so each bank moves down by less than one track, or up where it sits
+# on the outline's low edge.
 foreach key {ch0 ch1 ch2 wt0 wt1 wt2} {
   lassign [dict get $placement $key] x y orient
   set inst $bank($key)
@@ -127,17 +128,9 @@ foreach key {ch0 ch1 ch2 wt0 wt1 wt2} {
     if {[[$iterm getMTerm] getName] eq "rd_out\[0\]"} break
   }
   set pin [$iterm getBBox]
-  if {$orient eq "R0"} {
-    set center [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
-  } else {
-    set center [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
-  }
+  set center [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
   set shift [expr {0.012 + floor(($center - 0.012) / 0.048 + 1e-6) * 0.048 - $center}]
-  if {$orient eq "R0"} {
-    set y [expr {$y + $shift < 0 ? $y + $shift + 0.048 : $y + $shift}]
-  } else {
-    set x [expr {$x + $shift < 0 ? $x + $shift + 0.048 : $x + $shift}]
-  }
+  set y [expr {$y + $shift < 0 ? $y + $shift + 0.048 : $y + $shift}]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]

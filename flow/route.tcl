@@ -10,7 +10,7 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $out/6_route_drc.rpt -output_maze $out/6_route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -verbose 1
 
 # The kit's technology LEF states no antenna rules, so this check has nothing to find. It stays in
 # to show that the rules were read.

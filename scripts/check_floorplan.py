@@ -362,12 +362,12 @@ def check_macros(report, block, outline):
     report.item("six banks found by master and name", len(macros) == 6 and len(banks) == 6,
                 " ".join(f"{k}={v.getName()}" for k, v in sorted(banks.items())))
     flush = round(FLUSH_UM * dbu)
-    expected = {"ch0": ("south", [("top", outline.y1), ("right", outline.nx)]),
+    expected = {"ch0": ("west", [("top", outline.y1), ("right", outline.nx)]),
                 "ch1": ("west", [("top", outline.ny)]),
                 "ch2": ("west", [("top", outline.ny), ("right", outline.x1)]),
-                "wt0": ("north", [("bottom", outline.y0)]),
-                "wt1": ("north", [("bottom", outline.y0)]),
-                "wt2": ("north", [("bottom", outline.y0), ("right", outline.x1)])}
+                "wt0": ("west", [("bottom", outline.y0)]),
+                "wt1": ("west", [("bottom", outline.y0)]),
+                "wt2": ("west", [("bottom", outline.y0), ("right", outline.x1)])}
     boxes = {key: rect(inst.getBBox()) for key, inst in banks.items()}
     for key, (facing, edges) in expected.items():
         if key not in banks:

@@ -22,7 +22,7 @@ export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DEN
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power ci signoff clean FORCE
+.PHONY: synth floorplan place cts grt route eco final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power ci signoff clean FORCE
 
 synth: $(OUT_DIR)/1_synth.odb
 floorplan: $(OUT_DIR)/2_floorplan.odb
@@ -30,6 +30,7 @@ place: $(OUT_DIR)/3_place.odb
 cts: $(OUT_DIR)/4_cts.odb
 grt: $(OUT_DIR)/5_grt.odb
 route: $(OUT_DIR)/6_route.odb
+eco: $(OUT_DIR)/7_eco.odb
 final: $(OUT_DIR)/final.odb
 gds: $(OUT_DIR)/final.gds
 flow: gds
@@ -49,7 +50,8 @@ PLACE_INPUTS     = $(OUT_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tc
 CTS_INPUTS       = $(OUT_DIR)/3_place.odb flow/cts.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 GRT_INPUTS       = $(OUT_DIR)/4_cts.odb flow/grt.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 ROUTE_INPUTS     = $(OUT_DIR)/5_grt.odb flow/route.tcl flow/platform.tcl
-FINAL_INPUTS     = $(OUT_DIR)/6_route.odb flow/final.tcl flow/platform.tcl
+ECO_INPUTS       = $(OUT_DIR)/6_route.odb flow/eco.tcl flow/platform.tcl
+FINAL_INPUTS     = $(OUT_DIR)/7_eco.odb flow/final.tcl flow/platform.tcl
 GDS_INPUTS       = $(OUT_DIR)/final.def flow/gds.py
 
 $(STAMPS)/synth.md5: FORCE
@@ -73,7 +75,10 @@ $(STAMPS)/grt.md5: $(OUT_DIR)/4_cts.odb FORCE
 $(STAMPS)/route.md5: $(OUT_DIR)/5_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_INPUTS),THREADS=$(ROUTE_THREADS))
 
-$(STAMPS)/final.md5: $(OUT_DIR)/6_route.odb FORCE
+$(STAMPS)/eco.md5: $(OUT_DIR)/6_route.odb FORCE
+	$(call stamp,eco,$(ECO_INPUTS),)
+
+$(STAMPS)/final.md5: $(OUT_DIR)/7_eco.odb FORCE
 	$(call stamp,final,$(FINAL_INPUTS),)
 
 $(STAMPS)/gds.md5: $(OUT_DIR)/final.odb FORCE
@@ -115,6 +120,11 @@ $(OUT_DIR)/6_route.odb: $(STAMPS)/route.md5
 	@mkdir -p $(LOGS)
 	THREADS=$(ROUTE_THREADS) $(TIME) $(OPENROAD) -exit -no_init flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -30 $(LOGS)/6_route.log; exit 1; }
 	@grep '^ROUTE' $(LOGS)/6_route.log; tail -1 $(LOGS)/6_route.log
+
+$(OUT_DIR)/7_eco.odb: $(STAMPS)/eco.md5
+	@mkdir -p $(LOGS)
+	$(TIME) $(OPENROAD) -exit -no_init flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -30 $(LOGS)/7_eco.log; exit 1; }
+	@grep '^ECO' $(LOGS)/7_eco.log; tail -1 $(LOGS)/7_eco.log
 
 $(OUT_DIR)/final.odb $(OUT_DIR)/final.def &: $(STAMPS)/final.md5
 	@mkdir -p $(LOGS)
@@ -169,10 +179,12 @@ check-power: $(OUT_DIR)/final.odb $(VIEWS)/$(DESIGN)_SS.lib $(POWER_RUNS:%=$(POW
 
 # SIGN-OFF
 # The whole flow, the hand-off views, the sign-off command and the own checks. Every step runs even
-# when an earlier one fails, and the target fails if any did.
+# when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) > build/signoff.log 2>&1 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
 	tail -40 build/signoff.log; \
 	for check in check-final check-gating check-four-state check-scan check-clock-tree check-power; do \
 	  $(MAKE) $$check || status=1; \

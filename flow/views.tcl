@@ -1,7 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
-set corner $::env(VIEW_CORNER)
-set role [dict get {SS slow TT typical FF fast} $corner]
+set view_corner $::env(VIEW_CORNER)
+set role [dict get {SS slow TT typical FF fast} $view_corner]
 set views $::env(OUT_DIR)/views
 file mkdir $views
 
@@ -14,7 +14,7 @@ foreach vt $::env(PLACE_VT) {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 foreach vt $::env(PLACE_VT) {
-  foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
+  foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${view_corner}_nldm_2*.lib*] {
     read_liberty $lib
   }
 }
@@ -25,7 +25,7 @@ read_db $::env(OUT_DIR)/final.odb
 # PARASITICS
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 set spef $views/$::env(DESIGN).spef
-if {$corner eq "SS"} {
+if {$view_corner eq "SS"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
@@ -41,12 +41,12 @@ set ::sdc_corner $role
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_input_transition 0 [get_ports {clk reg_clk}]
-if {$corner eq "SS"} {
+if {$view_corner eq "SS"} {
   write_sdc $views/$::env(DESIGN)_func.sdc
 }
 
 # TIMING MODEL
-write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$view_corner $views/$::env(DESIGN)_$view_corner.lib
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

@@ -103,7 +103,7 @@ def cell_area(block, dbu):
             macros += area
         elif master.getType() == "CORE_WELLTAP":
             taps += area
-        else:
+        elif master.getType() != "CORE_SPACER":
             cells += area
     return cells, taps, macros
 
@@ -174,10 +174,11 @@ def wire_boxes(wire, tech):
                 boxes.append((via.getTopLayer().getName(), shape))
             layer = via.getTopLayer() if layer is None or layer == via.getBottomLayer() else via.getBottomLayer()
         elif opcode == odb.dbWireDecoder.RECT:
-            offset = decoder.getRect()
+            # The Python binding cannot return a patch's offsets, so a patch counts as a square of
+            # twice the layer's width around the last point. Patches are smaller than that.
             if last is not None:
-                boxes.append((layer.getName(), (last[0] + offset[0], last[1] + offset[1],
-                                                last[0] + offset[2], last[1] + offset[3])))
+                size = layer.getWidth()
+                boxes.append((layer.getName(), (last[0] - size, last[1] - size, last[0] + size, last[1] + size)))
     return boxes
 
 
@@ -583,7 +584,7 @@ def scan_loads(net):
             inst = iterm.getInst()
             if is_flop(inst) and iterm.getMTerm().getName() == "SI":
                 found.append(("flop", inst))
-            elif inst.getMaster().getName().startswith("BUF") and pass_through(inst) is not None:
+            elif inst.getMaster().getName().startswith(("BUF", "HB")) and pass_through(inst) is not None:
                 pending.append(output_of(inst).getNet())
     return found
 

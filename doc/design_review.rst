@@ -129,3 +129,31 @@ listed in runs/.
        write of the entry's last word. The scheduler copies committed
        entries only.
      - ``test=regs``
+
+Changes after the plan
+----------------------
+
+The physical work changed one point of the plan's floorplan. It was checked
+the same way, by a case worked through the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan turns the weight banks and the ch0 bank so that their pin
+       edges face the logic above and below them. In a turned bank
+       ``rd_out[0]`` lies 24 nm from the VSS bar along M4, and the detailed
+       router finds no access point for it (DRT-0073), wherever the bank is
+       placed. No turned bank can be routed.
+     - high
+     - Every bank stands upright with its pins on the west edge. The
+       weight banks stand on the bottom edge at the east end of each third,
+       with their readout and pins west of them, and ch0 stands in the
+       inside corner against the notch.
+     - pin access on the floorplan (runs/index.rst), ``make check-floorplan``

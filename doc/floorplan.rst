@@ -118,34 +118,38 @@ Macros
 The six banks are found by their master, ``fakeram_256x64``, and told apart
 by their instance names (``u_chbank0`` to ``u_chbank2``, ``u_wtbank0`` to
 ``u_wtbank2``). A bank is 16.72 um wide and 42.0 um tall, and all its signal
-pins are on its west edge on M4. We turn each bank so that its pin edge faces
-the logic that it serves:
+pins are on its west edge on M4. Every bank stands upright (R0), because in
+a turned bank the first output pin, ``rd_out[0]``, lies 24 nm from the VSS
+bar along M4 and the detailed router finds no access point for it
+(DRT-0073, item P1 of the design review). Each bank therefore faces west,
+and the logic that it serves sits west of it:
 
 ==========  ===========  ======  ====================  ====================================
 Bank        Lower left   Orient  Pin edge              Placement
 ==========  ===========  ======  ====================  ====================================
-ch0         82.824,      R90     south, toward the     top right of the left arm, flush
-            171.200              inside corner         with the top edge and the notch's
-                                                       vertical edge
+ch0         108.128,     R0      west                  top of the left arm, flush with the
+            145.920                                    top edge and the notch's vertical
+                                                       edge
 ch1         159.784,     R0      west, toward the      flush with the notch's horizontal
             61.104               inside corner         edge, 34.9 um in front of its pins
 ch2         191.504,     R0      west, toward the      flush with the notch's horizontal
             61.104               inside corner         edge and the right edge, 15 um in
                                                        front of its pins
-wt0         27.408, 0    R270    north                 flush with the bottom edge
-wt1         96.816, 0    R270    north                 flush with the bottom edge
-wt2         166.224, 0   R270    north                 flush with the bottom and right edges
+wt0         52.688, 0    R0      west                  flush with the bottom edge, at the
+                                                       east end of the first third
+wt1         122.096, 0   R0      west                  flush with the bottom edge, at the
+                                                       east end of the second third
+wt2         191.504, 0   R0      west                  flush with the bottom and right
+                                                       edges
 ==========  ===========  ======  ====================  ====================================
 
 Each bank is moved by less than one track (at most 48 nm) so that its signal
-pins lie on the M4 tracks (R0) or the M5 tracks (R90, R270). "Flush" is
-therefore within one track (ch1 and ch2 sit 36 nm below the notch edge).
-The rows keep a 2 um halo around every bank, and at least 10 um is free in
+pins lie on the M4 tracks. "Flush" is therefore within one track (ch1 and
+ch2 sit 36 nm below the notch edge). The rows keep a 2 um halo around every bank, and at least 10 um is free in
 front of every pin edge for the hold buffers that the banks' pins need. A strip under 8 um
 between a bank's halo and the outline or another bank would be blocked, so
 that no short row goes without taps. With the placement above no such strip
-exists. The three weight banks leave gaps of 27.4 um on the bottom edge,
-which take the weight pins. The ch2 bank's pins face the back of the ch1
+exists. The weight pins sit on the bottom edge west of their banks. The ch2 bank's pins face the back of the ch1
 bank across a 15 um channel, so its read data reaches the inside corner
 over ch1 on M5 to M7 or around it.
 
@@ -294,6 +298,30 @@ and hold at FF with a 10 ps margin, the HB delay cells being allowed for
 hold alone. The tree's own cells keep their threshold flavour during repair.
 ``scan_en`` stays free, so the shift paths get hold repair, but its own
 setup paths are not timed, because both modes hold it constant.
+
+Routing and hand-off
+--------------------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with 45%
+of M2, 35% of M3, 20% of M4 and 10% of M5 to M7 held back for pin access.
+Setup and hold are repaired again on the routed estimate and the changed
+nets routed incrementally. A global route that leaves overflow is never
+written as a checkpoint. Detailed routing runs to a clean result on eight
+threads and writes ``6_route.odb`` before anything else is done to it.
+
+The ECO stage (``flow/eco.tcl``) works on the routed database and moves no
+shape. It renames the scan port buffers and nets whose names hold plain
+brackets, which a SPEF escapes and then cannot match. The final stage fills
+every gap with a plain filler of its neighbours' threshold flavour, since the
+sign-off deck wants every row filled, and writes ``final.odb``, ``final.def``
+and the netlist. ``flow/gds.py`` merges the kit's cell layouts into the DEF
+with KLayout. The SRAM cell stays empty, as the kit ships no layout for it.
+
+``make views`` writes the hand-off views into ``build/nannygai/views``: the
+extracted SPEF (the kit has one set of rules for every corner), the
+abstract LEF, the netlist, the SDC as read with the tree built, and a
+Liberty timing model for SS, TT and FF, each written in a session that
+holds its corner alone.
 
 Checks
 ------

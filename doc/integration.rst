@@ -28,5 +28,23 @@ Software
 Hand-off views
 --------------
 
-The views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) are built
-by ``make views`` from a clean checkout. Their status is given in the README.
+The views are built by ``make views`` from a clean checkout, into
+``build/nannygai`` and ``build/nannygai/views``:
+
+================================  ==========================================
+View                              File
+================================  ==========================================
+GDS                               ``final.gds`` (the SRAM cells are empty)
+Abstract                          ``views/nannygai.lef``
+Timing models at SS, TT and FF    ``views/nannygai_SS.lib`` and so on
+Netlist                           ``views/nannygai.v``
+Parasitics                        ``views/nannygai.spef``
+Constraints                       ``views/nannygai_func.sdc``, and the
+                                  committed SDC for both modes
+================================  ==========================================
+
+Each timing model is written in a session that holds its corner alone, and
+with the clock ports' driving cell replaced by an ideal transition, so
+that the top sees the block's own clock-to-output at each corner. The
+models rest on the SRAM's typical-only view and are estimates on SRAM paths.
+The block is not signed off, and the open items are listed in the README.

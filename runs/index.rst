@@ -1,10 +1,13 @@
 Runs
 ====
 
-One row a run, newest last. WNS and TNS are setup at SS in ``func`` from the
-flow's own report (placement parasitics, ideal clocks) until a signoff run
-exists. Hold, overflow and DRC columns stay empty until the stages that
-measure them have run.
+One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
+from the flow's own report (placement parasitics and ideal clocks up to
+placement, propagated clocks from the clock tree on), and from the sign-off
+run with extracted parasitics where one ran (full-1). Hold, overflow and DRC
+columns stay empty until the stages that measure them have run. Cells and
+cell area of full-1 are the sign-off figures (fillers, taps and macros
+apart).
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +111,25 @@ measure them have run.
      - 90,394
      - 12,926
      - trial-netlist.rst
+   * - route-attempt-1
+     - 24b943c
+     - global route; detailed routing stopped in pin access
+     - -11.4
+     - -0.120
+     - 0.0
+     - 0
+     -
+     -
+     -
+     - route-attempt-1.rst
+   * - full-1
+     - 30174ad
+     - GDS and sign-off (both modes, SS, TT and FF)
+     - -4.7
+     - -0.011
+     - -9.2 (FF)
+     - 0
+     - 0 (80 of 399 windows)
+     - 97,953
+     - 13,998
+     - full-1.rst

@@ -48,7 +48,7 @@ missing wire delay made hold at ``scan_in[5]`` read -65 ps. The ECO stage
 renames them. The second run, on the renamed database, gave:
 
 ==============================  =============================================
-Check                           Result (second run)
+Check                           Result (second and third runs)
 ==============================  =============================================
 lock, design, size, bench,      pass
 coverage, mutants, goals
@@ -75,9 +75,15 @@ clocks                          open: port register spread 89.7 ps at SS
 record                          figures written to runs/signoff.csv
 ==============================  =============================================
 
-The verdict was SIGNOFF FAIL only because the pending list still held rows
-for checks that now pass. With those rows removed, slack and clocks are the
-open items.
+The verdict of the second run was SIGNOFF FAIL only because the pending
+list still held rows for checks that now pass. A third run on the same
+database, with those rows removed, ended::
+
+   SIGNOFF OPEN nannygai (not signed off): 27 passed; open: slack, clocks;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check found every figure within 2% of runs/signoff.csv. The
+excerpt in full-1/ is from this third run.
 
 Setup misses on three endpoints by 10.8 ps in all, from ``wt2_ready``
 through one gate to the enables of the readout's skid clock gates. Those

@@ -9,16 +9,21 @@ rows by its phase offset and streams the 16-bit weights out with a block
 exponent per point. It is one flat block, `nannygai`, on ASAP7 at 1.0 GHz
 (SS, 0.63 V, 100 C), with six 256 x 64 SRAMs in an L-shaped outline.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
 The design is **not signed off**. The flow runs from RTL to a routed GDS
-with no router violation, and a full `signoff run` on it (run full-1) passes
-every check but two. Setup misses by 4.7 ps at SS on three endpoints and
-hold by 9.2 ps at FF on sixteen, and 141 port registers sit more than 50 ps
-from the mean clock arrival, with 18 clock pins over the 60 ps slew limit at
-TT. These stand in `signoff/pending` with their figures. RTL freeze is
-declared at commit f0f2d30: the RTL has not changed since, and a later change
-needs a reason from a report, a review or a failing test, named in its commit.
+with no router violation, and a full `signoff run` on it (run full-1) ends
+SIGNOFF OPEN: 27 checks pass, and slack and clocks are open. Setup misses by
+4.7 ps at SS on three endpoints and hold by 9.2 ps at FF on sixteen, 141 port
+registers sit more than 50 ps from the mean clock arrival, and 18 clock pins
+exceed the 60 ps slew limit at TT. These stand in `signoff/pending` with
+their figures. The stages of full-1 were built by make one target after
+another in one build folder; `make signoff` has not yet run in one piece
+from a clean checkout.
+
+RTL freeze is declared at commit f0f2d30. The RTL has not changed since, and
+a later change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 ## Targets and results
 
@@ -48,7 +53,7 @@ final database.
 | Routing, DRC, LVS | no violation | 0 router violations; no judged DRC marker on 80 of 399 windows; LVS clean | 30174ad, full-1 (signoff) | met |
 | Coverage | 90% of lines and branches | 98.8% lines, 96.9% branches | 30174ad, full-1 | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%) and 20 of 20; the survivor only holds a clock gate open | 30174ad, full-1 | met |
-| Sign-off | SIGNOFF PASS | every check passes but slack and clocks, which stand in `signoff/pending` | 30174ad, full-1 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack and clocks stand in `signoff/pending` | 30174ad, full-1 | open |
 
 Every open item, with its reason, is listed in `signoff/pending`. Runs are
 recorded in `runs/index.rst`, and the sign-off figures in `runs/signoff.csv`.

@@ -89,9 +89,9 @@ Setup misses on three endpoints by 10.8 ps in all, from ``wt2_ready``
 through one gate to the enables of the readout's skid clock gates. Those
 gates are clocked 85 to 105 ps ahead of the mean, so the 550 ps budget of
 the weight stream leaves less than a cycle's worth at their enables. The
-hold misses are shift paths from aligner flops to register table SI pins,
-the longest scan hops across the die, which hold repair at FF in the flow
-left a few picoseconds short once extracted.
+five worst hold misses at FF end in the register table, the worst on a
+shift path from an aligner flop into an SI pin. Hold repair at FF in the
+flow left them a few picoseconds short once extracted.
 
 The port register spread comes from the ungated registers of the ingest and
 bank write paths, which the tree builder balances behind delay buffers. The
@@ -146,7 +146,7 @@ control) were measured on it by this sign-off run.
 Next
 ----
 
-An ECO stage for the last setup and hold misses (delay cells on the 16 SI
+An ECO stage for the last setup and hold misses (delay cells on the 16 hold
 paths, and the ``wtP_ready`` gate enables), the retap of port registers
 with a fresh parasitic estimate after each move, a clock slew bound for the
 leaf clusters, and the tree builder's 1,271 balancing loads, which drive

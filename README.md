@@ -36,7 +36,7 @@ final database.
 |---|---|---|---|---|
 | Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | -4.7 ps WNS, -10.8 ps TNS, 3 of 29,475 endpoints (signoff, extracted, SRAM paths estimates) | 30174ad, full-1 | open: ECO not written |
 | Register port clock | 250 MHz, asynchronous | met in signoff; +2,140 ps on reg_clk paths | 30174ad, full-1 | met |
-| Hold at SS and FF | 8 ps uncertainty | -9.2 ps at FF on 16 endpoints, -2.2 ps at SS on 1 (shift paths into SI pins) | 30174ad, full-1 | open: ECO not written |
+| Hold at SS and FF | 8 ps uncertainty | -9.2 ps at FF on 16 endpoints, -2.2 ps at SS on 1 (worst on a shift path into a register table SI pin) | 30174ad, full-1 | open: ECO not written |
 | Scan shift | 100 MHz, every flop on a chain | shift mode setup met; 8 chains flushed bit for bit on the final netlist | 30174ad, full-1 (`make check-scan`) | met |
 | Throughput | at most 384 cycles a subband | 312 cycles (`FIGURE subband_cycles`), also on the final netlist | 30174ad, full-1 | met |
 | Size | about 51,000 placed cells (ceiling 102,000) | 75,102 cells at first synthesis (87,313 at three lanes); 91,648 synthesized, 90,199 placed before the tree | a10730d, synth-lanes; 30174ad, full-1 | planned size corrected, `LANES` = 2 |

@@ -47,7 +47,7 @@ endef
 SYNTH_INPUTS     = $(RTL_FILES) flow/synth.tcl flow/abc.script flow/icg_map.v flow/scan_map.v flow/synth_odb.tcl flow/platform.tcl
 FLOORPLAN_INPUTS = $(OUT_DIR)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl flow/platform.tcl
 PLACE_INPUTS     = $(OUT_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/platform.tcl $(SDC)
-CTS_INPUTS       = $(OUT_DIR)/3_place.odb flow/cts.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
+CTS_INPUTS       = $(OUT_DIR)/3_place.odb $(OUT_DIR)/3_place_chains.txt flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 GRT_INPUTS       = $(OUT_DIR)/4_cts.odb flow/grt.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 ROUTE_INPUTS     = $(OUT_DIR)/5_grt.odb flow/route.tcl flow/platform.tcl
 ECO_INPUTS       = $(OUT_DIR)/6_route.odb flow/eco.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
@@ -185,7 +185,7 @@ check-final: $(OUT_DIR)/final.odb
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --floorplan $(OUT_DIR)/2_floorplan.odb --placed $(OUT_DIR)/final.odb
 
 check-scan: $(OUT_DIR)/final.odb
-	python3 scripts/scan_shift.py $(OUT_DIR)/final.odb --chains $(OUT_DIR)/3_place_chains.txt --threads $(THREADS)
+	python3 scripts/scan_shift.py $(OUT_DIR)/final.odb --chains $(OUT_DIR)/4_cts_chains.txt --threads $(THREADS)
 
 check-clock-tree: $(OUT_DIR)/final.odb $(VIEWS)/$(DESIGN)_SS.lib
 	for corner in SS FF; do \

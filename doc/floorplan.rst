@@ -19,7 +19,8 @@ Target         Script                       Checkpoint
                ``flow/pdn.tcl``
 ``place``      ``flow/place.tcl``,          ``3_place.odb``, ``3_place.def``
                ``flow/scan_stitch.tcl``
-``cts``        ``flow/cts.tcl``             ``4_cts.odb``
+``cts``        ``flow/cts.tcl``,            ``4_cts.odb``, ``4_cts_chains.txt``
+               ``flow/scan_reorder.tcl``
 ``grt``        ``flow/grt.tcl``             ``5_grt.odb``
 ``route``      ``flow/route.tcl``           ``6_route.odb``
 ``final``      ``flow/final.tcl``           ``final.odb``, ``final.def``,
@@ -272,6 +273,20 @@ chains invert at every flop, because the kit's scan flop has QN only.
 A flop whose D comes straight from a flop of the other clock or from a reset
 port is a synchronizer's first stage. No chain ends on one. The order is
 written to ``build/nannygai/3_place_chains.txt``.
+
+The leaves inside a gate's group are only known once the tree is built, and
+a shift path between two leaves needs hold buffers where the capturing leaf
+is clocked later than the launching one. In full-4, 886 of the 2,051 hold
+buffers after global routing lay in front of SI pins, 832 of them added by
+the 20 ps margin there. ``flow/scan_reorder.tcl`` therefore orders each chain
+again in the tree stage, before hold repair. Within each run of one gate's
+flops, the leaves follow their mean clock arrival at FF from the latest to
+the earliest, so that a shift path between leaves is captured no later than
+it is launched, and each leaf's flops follow the nearest neighbour. Chains
+keep their members, and the first and last flop of each chain stay in
+place. Buffers left driving nothing on the old scan wires are removed. The
+new order is written to ``build/nannygai/4_cts_chains.txt``, which the scan
+flush reads.
 
 Clock tree
 ----------

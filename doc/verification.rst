@@ -274,7 +274,8 @@ flush the scan chains. The bench's own pass on the final netlist is the
 sign-off command's.
 
 ``scripts/scan_shift.py`` checks every chain of a database against the chain
-list that placement writes (``3_place_chains.txt``). It first follows each
+list that the tree stage writes after it orders the chains again
+(``4_cts_chains.txt``). It first follows each
 chain in the netlist from ``scan_in[N]`` to ``scan_out[N]`` through SI and QN
 pins, buffers and inverters, and compares the flops with the list in order.
 Then ``tb/scan_shift_tb.sv`` holds ``scan_en`` high and both resets

@@ -291,6 +291,10 @@ foreach bank $banks {
     [arrival_at $pin slow] [arrival_at $pin fast] $mean]
 }
 
+# SCAN REORDER
+source [file dirname [info script]]/scan_reorder.tcl
+estimate_parasitics -placement
+
 # FLOW CHECKS
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops

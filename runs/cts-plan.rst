@@ -147,3 +147,40 @@ leaf buffers split                       16                   16
 =======================================  ===================  ===================
 
 The change has not yet been through a full run.
+
+Scan order after the tree (cts-13)
+----------------------------------
+
+Full-4 put 886 of its 2,051 hold buffers after global routing in front of
+SI pins, 832 of them added at global routing, where hold is repaired with
+a 20 ps margin. A comparison of every SI pin's hold slack at FF between
+full-4's global-route estimate and its routed SPEF showed why the margin
+stays: among the pins under 30 ps at global route the SPEF read up to
+14.8 ps less (median 1.9 ps less). The cause of the need is the order: a
+chain follows a serpentine through each gate's flops, so consecutive flops
+often sit on different leaves, and the capturing leaf is clocked later
+than the launching one on about half of those joins.
+
+``flow/scan_reorder.tcl`` orders each chain again in the tree stage, once
+the leaves are known and before hold repair (floorplan notes, Scan
+chains). It was run on full-7's placed database, with the tree stage and
+global routing of the flow at 8d15142 plus the new step, in a build folder
+of its own, and compared with full-7's own stages (placement estimate after
+the tree, global-route estimate after global routing):
+
+=============================================  ==========  ==========
+Figure                                         full-7      cts-13
+=============================================  ==========  ==========
+shift joins captured later than launched       3,383       204
+flop-to-flop distance along the chains (um)    109,264     81,360
+hold buffers after the tree                    884         888
+hold buffers after global route                2,148       1,816
+  of them in front of SI pins (from the tree)  875         465
+setup WNS after global route, scan_en at 0     -10.8 ps    -12.4 ps
+=============================================  ==========  ==========
+
+After the change 307 of the 13,214 joins between flops of one leaf still
+have a hold buffer; these are the pins whose slack lies just under the
+margin. The worst setup paths at global route are in ``u_gj`` in both
+builds and the scan order does not enter them, since the functional view
+holds ``scan_en`` at 0.

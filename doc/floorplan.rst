@@ -315,11 +315,17 @@ so at idle the tree stops at about fifteen unit gates. The tree is built in
   and BUFx12. The tree builder balances levels across the gates and its
   delay buffers balance the gated branches against each other. It inserts
   no dummy loads, because every cell must serve the function.
-* A leaf whose flops lie along a bank's pin edge (the bank write
-  registers) stretches beyond its diameter. Any leaf with a clock pin above
-  75 ps of slew at SS, which is about the 60 ps limit at TT, is cloned on
-  the same parent net, and the clone takes the farther half of the sinks.
-  The depth, and so the arrival, stays as it was.
+* A leaf whose buffer stands away from its flops, or whose flops lie along
+  a bank's pin edge (the bank write registers), stretches beyond its
+  diameter. On full-7 one leaf buffer stood 35 um from its 14 flops; the
+  placement estimate read 54.6 ps at SS and sign-off 70.2 ps at TT, since
+  on a wire-bound leaf TT reads about 0.95 of SS and the routed SPEF read up
+  to 1.36 times the estimate. Any leaf with a clock pin above 45 ps at SS in
+  the estimate is therefore worked on: a buffer more than 10 um from its
+  sinks' centroid moves there, and otherwise the leaf is cloned on the same
+  parent net, the clone taking the farther half of the sinks and the buffer
+  moving to the half it keeps. This repeats up to three times. The depth,
+  and so the arrival, stays as it was.
 * The six banks have gates of their own inside ``ngi_sram``. Each bank's
   gate is placed at the bank's clock pin and freed from the clock before
   the build, since the tree builder would otherwise put the banks on a

@@ -185,13 +185,17 @@ foreach bank $banks {
 detailed_placement
 
 # LEAF CLUSTERS
-# A leaf cluster stretched along a bank's pin edge (the bank write registers) ends with clock pins
-# above the slew limit. TT reads about 0.84 of SS on the first trial's tree, so a leaf with a clock
-# pin above 65 ps at SS, about 55 ps at TT against the limit of 60, is cloned: the clone hangs on
-# the same parent net, so the depth is unchanged, and takes the half of the sinks farther from the
-# buffer. One split can leave the near half still above the limit (159 ps fell to 119 ps on
-# full-4's bank write leaf), so the split is repeated up to three times.
+# A leaf whose buffer stands away from its sinks, or whose sinks stretch along a bank's pin edge,
+# ends with clock pins above the slew limit. On full-7 one leaf buffer stood 35 um from its 14
+# flops: the placement estimate read 54.6 ps at SS, the routed SPEF 74.1 ps at SS and sign-off
+# 70.2 ps at TT. Among the clock pins above 45 ps the SPEF read up to 1.36 times the estimate, and
+# TT read 0.95 of SS on that wire-bound leaf, so any leaf with a clock pin above 45 ps at SS in the
+# estimate is worked on. If its buffer stands more than 10 um (half the cluster diameter) from its
+# sinks' centroid, the buffer moves there. Otherwise the leaf is cloned: the clone hangs on the same
+# parent net, so the depth is unchanged, and takes the half of the sinks farther from the buffer,
+# and the buffer moves to the centroid of the half it keeps. This repeats up to three times.
 set split 0
+set moved 0
 for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
   foreach inst [$block getInsts] {
@@ -211,8 +215,25 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set slew [get_property [get_pins [$sink getName]/CLK] slew_max]
       set worst [expr {max($worst, $slew)}]
     }
-    if {[llength $sinks] < 2 || $worst <= 65.0} continue
+    if {[llength $sinks] < 2 || $worst <= 45.0} continue
     lassign [$inst getLocation] bx by
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sx sy
+      incr x $sx
+      incr y $sy
+    }
+    set cx [expr {$x / [llength $sinks]}]
+    set cy [expr {$y / [llength $sinks]}]
+    set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+    if {$distance > 10 * $dbu} {
+      $inst setLocation $cx $cy
+      puts [format "CTS leaf %s moved %.1f um to its %d sinks, %.1f ps slew at SS" [$inst getName] \
+        [expr {double($distance) / $dbu}] [llength $sinks] $worst]
+      incr moved
+      continue
+    }
     set keyed {}
     foreach iterm $sinks {
       lassign [[$iterm getInst] getLocation] x y
@@ -238,9 +259,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     $clone setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
     $clone setPlacementStatus PLACED
-
-    # The tree builder can leave a leaf buffer well away from its cluster (40 um on full-4's bank
-    # write leaf), so the buffer moves to the centroid of the sinks it keeps.
     set x 0
     set y 0
     foreach entry $near {
@@ -253,6 +271,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     incr split
   }
 }
+puts "CTS $moved leaf buffers moved to their sinks"
 puts "CTS $split leaf buffers cloned"
 detailed_placement
 

@@ -152,12 +152,28 @@ if {[llength $changed]} {
   set violations [llength [regexp -all -inline {violation type} [read $report]]]
   close $report
   puts "ECO router violations: $violations"
+  write_db $out/7_eco.odb
 } else {
-  global_route -end_incremental
+  # Threshold swaps alone: the wires of this session are not kept (see flow/eco_swap.tcl).
+  set channel [open $out/7_eco_swaps.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict get $before $name] ne $master} {puts $channel [list $name $master]}
+  }
+  close $channel
+  set ::env(SWAP_DB) $out/7_eco_named.odb
+  set ::env(SWAP_LIST) $out/7_eco_swaps.txt
+  set ::env(SWAP_OUT) $out/7_eco.odb
+  exec openroad -exit -no_init $::flow_dir/eco_swap.tcl >& $out/7_eco_swap.log
+  set channel [open $out/7_eco_swap.log]
+  set log [read $channel]
+  close $channel
+  if {![regexp -line {^SWAP \d+ threshold swaps applied$} $log line]} {error "swap session wrote no result"}
+  puts "ECO $line"
 }
 
 # EXTRACTED TIMING AFTER
-write_db $out/7_eco.odb
 extract $out/7_eco.odb $out/7_eco_after.spef
 read_spef $out/7_eco_after.spef
 figures "after, extracted"

@@ -4,9 +4,9 @@ Runs
 One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
 from the flow's own report (placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on), and from the sign-off
-run with extracted parasitics where one ran (full-1, full-4). Hold, overflow and DRC
+run with extracted parasitics where one ran (full-1, full-4, full-7). Hold, overflow and DRC
 columns stay empty until the stages that measure them have run. Cells and
-cell area of full-1 and full-4 are the final database's (fillers, taps and
+cell area of full-1, full-4 and full-7 are the final database's (fillers, taps and
 macros apart).
 
 .. list-table::
@@ -177,3 +177,25 @@ macros apart).
      - 96,727
      - 13,906
      - full-4.rst
+   * - full-7
+     - 8d15142
+     - GDS and sign-off (both modes, SS, TT and FF), SIGNOFF FAIL (76 nets left unrouted by the ECO, clock pin slew at TT, a stale pending row, views)
+     - +5.0
+     - 0.0
+     - -2.5 (FF, on an unrouted net)
+     - 0
+     - 0
+     - 98,095
+     - 14,102
+     - full-7.rst
+   * - full-8
+     - 91c66fd
+     - stopped at global routing once full-7 had shown the ECO fault
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - full-7.rst

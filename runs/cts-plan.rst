@@ -184,3 +184,32 @@ have a hold buffer; these are the pins whose slack lies just under the
 margin. The worst setup paths at global route are in ``u_gj`` in both
 builds and the scan order does not enter them, since the functional view
 holds ``scan_en`` at 0.
+
+Leaf buffers moved to their sinks (cts-14)
+------------------------------------------
+
+Full-7 failed the clock pin slew limit at TT on one leaf whose buffer stood
+35 um from its 14 flops (``runs/full-7.rst``). The leaf step now works on
+any leaf above 45 ps at SS in the estimate, moving a buffer that stands
+more than 10 um from its sinks' centroid and cloning the leaf otherwise
+(floorplan notes, Clock tree). Run on full-7's placed database with the
+scan order of cts-13, the tree stage and global routing of 1e989d1 at 4
+threads, against full-7's own stages:
+
+=============================================  ==========  ==========
+Figure                                         full-7      cts-14
+=============================================  ==========  ==========
+leaf buffers moved / cloned                    - / 11      38 / 12
+worst leaf buffer distance to its sinks (um)   63.9        under 10
+  on the leaves worked on
+clk register mean at SS, placement (ps)        488.5       488.7
+port registers against the mean (ps)           -29.8 /     -30.2 /
+                                               +24.3       +23.9
+hold buffers after the tree                    884         894
+hold buffers after global route                2,148       1,778
+setup WNS after global route, scan_en at 0     -10.8 ps    -9.7 ps
+=============================================  ==========  ==========
+
+The port register figures come from ``scripts/clock_tree_report.tcl`` on
+the tree stage's database with placement parasitics. The slew itself can
+only be judged on the routed SPEF, which the next full run gives.

@@ -200,8 +200,8 @@ threads, against full-7's own stages:
 Figure                                         full-7      cts-14
 =============================================  ==========  ==========
 leaf buffers moved / cloned                    - / 11      38 / 12
-worst leaf buffer distance to its sinks (um)   63.9        under 10
-  on the leaves worked on
+leaf buffers over 20 um from their sinks'      123         98
+  centroid (all 1,578 leaves)
 clk register mean at SS, placement (ps)        488.5       488.7
 port registers against the mean (ps)           -29.8 /     -30.2 /
                                                +24.3       +23.9
@@ -210,6 +210,8 @@ hold buffers after global route                2,148       1,778
 setup WNS after global route, scan_en at 0     -10.8 ps    -9.7 ps
 =============================================  ==========  ==========
 
-The port register figures come from ``scripts/clock_tree_report.tcl`` on
-the tree stage's database with placement parasitics. The slew itself can
+Leaves that stay far from their sinks are those under 45 ps in the
+estimate, such as ``clkbuf_4_3_0_u_ingest1.unit_clk_regs`` at 55 um. The
+port register figures come from ``scripts/clock_tree_report.tcl`` on the
+tree stage's database with placement parasitics. The slew itself can
 only be judged on the routed SPEF, which the next full run gives.

@@ -94,6 +94,16 @@ if {$hold_mid < 5.0} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
   set_dont_use {HB*xp67_ASAP7*}
 }
+
+# Slew and capacitance limits on the extracted parasitics. Full-9 left one net over the 320 ps slew
+# limit at SS: a scan join of 88 um from an SDFHx1's QN to the next flop's SI, made by the scan order
+# after the tree, which global routing's repair had estimated under the limit. repair_design buffers
+# such a net here, and the new buffer costs a full detailed route.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set drv_report [string trim [sta::redirect_string_end]]
+puts "ECO slew and capacitance violators before repair: [expr {$drv_report eq "" ? "none" : "\n$drv_report"}]"
+repair_design -slew_margin 5 -cap_margin 5
 unset_dont_use $::tree_variants
 figures "after repair, before routing"
 

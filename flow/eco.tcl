@@ -97,13 +97,56 @@ if {$hold_mid < 5.0} {
 
 # Slew and capacitance limits on the extracted parasitics. Full-9 left one net over the 320 ps slew
 # limit at SS: a scan join of 88 um from an SDFHx1's QN to the next flop's SI, made by the scan order
-# after the tree, which global routing's repair had estimated under the limit. repair_design buffers
-# such a net here, and the new buffer costs a full detailed route.
+# after the tree, which global routing's repair had estimated under the limit. repair_design stops
+# here on the routed database (RSZ-0074, a global route that misses a pin), so each net with a
+# violating pin gets a BUFx4 at its driver that takes the loads more than 20 um away. A new buffer
+# costs a full detailed route.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set drv_report [string trim [sta::redirect_string_end]]
-puts "ECO slew and capacitance violators before repair: [expr {$drv_report eq "" ? "none" : "\n$drv_report"}]"
-repair_design -slew_margin 5 -cap_margin 5
+puts "ECO slew and capacitance violators: [expr {$drv_report eq "" ? "none" : "\n$drv_report"}]"
+set drv_nets [dict create]
+foreach line [split $drv_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  dict set drv_nets [get_full_name $net] 1
+}
+set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set far_buffers 0
+foreach net_name [dict keys $drv_nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]}
+  if {$net eq "NULL"} {error "ECO: no net $net_name in the database"}
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {set driver $iterm}
+  }
+  if {$driver eq ""} {error "ECO: net $net_name over its slew or capacitance limit has no driving cell"}
+  lassign [[$driver getInst] getLocation] dx dy
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > 20 * $dbu} {lappend far $iterm}
+  }
+  if {[llength $far] == 0 || [llength $far] == [llength [$net getITerms]] - 1} {
+    error "ECO: net $net_name is over its limit with no split between near and far loads"
+  }
+  set name "eco_far_$far_buffers"
+  set buffer [odb::dbInst_create $block $far_master ${name}_buffer]
+  set branch [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation $dx $dy
+  $buffer setPlacementStatus PLACED
+  puts "ECO net $net_name: [llength $far] loads beyond 20 um moved behind ${name}_buffer"
+  incr far_buffers
+}
 unset_dont_use $::tree_variants
 figures "after repair, before routing"
 

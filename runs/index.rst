@@ -4,9 +4,9 @@ Runs
 One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
 from the flow's own report (placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on), and from the sign-off
-run with extracted parasitics where one ran (full-1, full-4, full-7). Hold, overflow and DRC
+run with extracted parasitics where one ran (full-1, full-4, full-7, full-9). Hold, overflow and DRC
 columns stay empty until the stages that measure them have run. Cells and
-cell area of full-1, full-4 and full-7 are the final database's (fillers, taps and
+cell area of full-1, full-4, full-7 and full-9 are the final database's (fillers, taps and
 macros apart).
 
 .. list-table::
@@ -199,3 +199,36 @@ macros apart).
      -
      -
      - full-7.rst
+   * - cts-13
+     - 91c66fd
+     - tree stage and global routing on full-7's placed database (scan order after the tree)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - cts-plan.rst
+   * - cts-14
+     - 1e989d1
+     - tree stage and global routing on full-7's placed database (leaf buffers moved)
+     - -9.7 (GRT)
+     - -0.226 (GRT)
+     -
+     - 0
+     -
+     -
+     -
+     - cts-plan.rst
+   * - full-9
+     - 1e989d1
+     - GDS and sign-off (both modes, SS, TT and FF), SIGNOFF FAIL (electrical: one scan join over the slew limit; views)
+     - +5.1
+     - 0.0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 97,731
+     - 14,066
+     - full-9.rst

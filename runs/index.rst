@@ -202,8 +202,8 @@ macros apart).
    * - cts-13
      - 91c66fd
      - tree stage and global routing on full-7's placed database (scan order after the tree)
-     -
-     -
+     - -12.4 (GRT)
+     - -0.293 (GRT)
      -
      - 0
      -

@@ -4,7 +4,7 @@ Runs
 One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
 from the flow's own report (placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on), and from the sign-off
-run with extracted parasitics where one ran (full-1, full-4, full-7, full-9). Hold, overflow and DRC
+run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b). Hold, overflow and DRC
 columns stay empty until the stages that measure them have run. Cells and
 cell area of full-1, full-4, full-7 and full-9 are the final database's (fillers, taps and
 macros apart).
@@ -232,3 +232,14 @@ macros apart).
      - 97,731
      - 14,066
      - full-9.rst
+   * - full-9b
+     - df45676 (views 7477282)
+     - full-9's build restarted at the ECO; sign-off 27 passed, rebuilt failed; ``--release`` with full-9b's views committed: SIGNOFF PASS (30 passed)
+     - +3.7
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 97,732
+     - 14,066
+     - full-9b.rst

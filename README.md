@@ -15,30 +15,25 @@ The routed layout is in `runs/layout.png`.
 
 ## Status
 
-The design is **not signed off**. Run full-4 is `make signoff` in one piece
-from a clean checkout of commit ed1430b. Its `signoff run` ended SIGNOFF FAIL
-with 25 checks passed and two failed:
-
-- `clocks`: 11 of 14,701 clock pins exceed the 60 ps slew limit at TT, the
-  worst at 80.8 ps, all on one bank write leaf whose buffer stood 40 um
-  from its sinks. The tree stage now moves such a buffer to its sinks and
-  repeats the split, which took the worst clock pin from 119.6 to 61.6 ps at
-  SS on full-4's placed database with the tree alone. The change has not
-  been through a full run.
-- `rtl`: the check finds 104 register next states different from the RTL,
-  and every difference comes through 40 RTL and 4 netlist registers that it
-  could not pair. Synthesis had turned flops that only load a constant into
-  constants and merged flops that load equal values. Equivalence with the
-  synthesized netlist and the bench on the final netlist both pass.
-  Synthesis now keeps those flops, for 152 flops and 0.6% of the area, and
-  the check passed on the synthesized database alone. The change has not
-  been through a full run.
+`signoff run signoff/nannygai.toml --release` ends **SIGNOFF PASS** (30
+checks passed; frozen, antenna, levels and faults not applicable) on the
+build of run full-9b with the repository at commit 7477282. Full-9b is run
+full-9 (a clean `make signoff` of commit 1e989d1) restarted by make at the
+ECO stage with the ECO of commit df45676, which buffers the one scan join
+that full-9 left over the slew limit. Its own `signoff run` passed 27
+checks and failed only `rebuilt`, because the committed views were still
+full-4's; commit 7477282 holds full-9b's views. A `make signoff` in one
+piece from a clean checkout of that commit has not been run yet, so the
+pass rests on a build made in two steps (`runs/full-9.rst`,
+`runs/full-9b.rst`).
 
 Setup and hold are met in both modes at every corner, with extracted
-parasitics and 5% OCV, and every other sign-off check and every own check
-passes. Both failures and three aims of the clock tree stand in
-`signoff/pending` with their figures. The run is recorded in
-`runs/full-4.rst`.
+parasitics and 5% OCV. Every own check passes except the Liberty check at
+SS, where the early model of `desc_valid` is 6.8 ps more optimistic than
+flat timing against a tolerance of 5 ps, on a path with about 210 ps of
+hold slack. Two aims of the clock tree, the mean insertion and the register
+spread, are missed and stand in `signoff/pending` with their figures and
+the approaches tried.
 
 RTL freeze is declared at commit 38f5993. It adds the bank clock gates, the
 registered readout gate enables and the inverter's rebalancing step, each
@@ -48,41 +43,43 @@ commit.
 
 ## Targets and results
 
-Every figure below comes from run full-4 (commit ed1430b, RTL of 38f5993)
-unless its row names another. The sign-off figures are in
+Every figure below comes from run full-9b (flow of commit df45676, RTL of
+38f5993, synthesis to detailed routing from full-9 at 1e989d1) and its
+release run unless its row names another. The sign-off figures are in
 `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | +2.4 ps WNS, 0 TNS (func, SS); TT +120.9 ps, FF +155.2 ps; shift SS +112.4 ps | signoff slack | met |
+| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | +3.7 ps WNS, 0 TNS (func, SS); TT +109.2 ps, FF +165.6 ps; shift SS +59.1 ps, FF +436.9 ps | signoff slack | met |
 | Register port clock | 250 MHz, asynchronous | met; crossings pass | signoff slack, crossings | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +25.9 ps at SS, +15.2 ps at TT, +7.8 ps at FF, 0 TNS, both modes | signoff slack | met |
-| Port budgets and skew | port registers within 50 ps of the mean arrival | 38.8 ps worst (SS), 0 of 708 over | signoff clocks | met |
-| Clock pin slew | at most 60 ps at TT | 80.8 ps on 11 pins | signoff clocks | open |
-| RTL against netlist | every register proved | 104 next states differ in the check, all through 44 unpaired registers | signoff rtl | open |
-| Scan shift | 100 MHz, every flop on a chain | 8 chains (7 x 2,087 to 2,088 on clk, 86 on reg_clk) flushed bit for bit on the final netlist | `make check-scan` | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +26.9 ps at SS, +19.6 ps at TT, +7.9 ps at FF, 0 TNS, both modes | signoff slack | met |
+| Port budgets and skew | port registers within 50 ps of the mean arrival | 47.3 ps worst (SS) | signoff clocks | met |
+| Clock pin slew | at most 60 ps at TT | 46.8 ps | signoff clocks | met |
+| Slew and capacitance | at most 320 ps | no pin over (full-9: 4 pins on one scan join, buffered by the ECO) | signoff electrical | met |
+| RTL against netlist | every register proved | every register paired and proved | signoff rtl | met |
+| Scan shift | 100 MHz, every flop on a chain | 8 chains (7 x 2,109 to 2,110 on clk, 86 on reg_clk) flushed bit for bit on the final netlist, in the order the tree stage wrote | `make check-scan` | met |
 | Throughput | at most 384 cycles a subband | 312 cycles, also on the final netlist | signoff bench, goals | met |
 | Outline | 39,130 um2 at most (frozen box) | 208.224 x 187.920 um box (39,129.5 um2), notch from x = 124.848 and y = 103.140 um | signoff goals | met |
-| Utilization of the L | 54% at the floorplan | 54.0% at the floorplan, 56.9% final (fillers apart) | `make check-final` | met |
-| Size | about 51,000 cells, ceiling 102,000 | 96,727 placed cells (fillers and taps apart), 2,054 of them hold buffers; 91,190 synthesized | final database, signoff size | met |
-| SLVT share | at most 25% of cells | 1.3%; LVT 12.0%, RVT 86.7% | `make check-final` | met |
-| Clock gating | at least 92% of flops behind a gate | 99.20% | `make check-gating` | met |
-| Power at full load | (reference) | 15.67 mW standard cells (clock network 4.11); 18.51 mW with the SRAMs (estimate) | `make check-power` | measured |
-| Power at idle | at most 15% of full load | 9.2% (1.45 mW) standard cells; 12.0% (2.22 mW) with the SRAMs (estimate) | `make check-power` | met |
-| Power at quarter load | at most 40% of full load | 26.8% (4.19 mW) standard cells; 29.1% (5.39 mW) with the SRAMs (estimate) | `make check-power` | met |
-| Static IR drop | at most 3% per rail | 0.63% VDD, 0.66% VSS, with 2 mW per SRAM | signoff ir | met (estimate: SRAM view) |
-| Clock insertion | aim: mean at most 350 ps at SS | 467 / 511 / 570 ps min / mean / max (full-1: 445 / 519 / 611) | `make check-clock-tree` | open: aim missed by three approaches |
-| Register spread | aim: at most 100 ps at SS | 103.1 ps (full-1: 165.4) | `make check-clock-tree` | open |
-| Hold buffers | aim: at most half of full-1's 3,803 | 769 after the tree, 2,051 after global route | flow reports | open |
-| Tree cells | no dummy loads | 1,981 tree and 158 delay buffers, 253 gates, 0 dummy loads (full-1: 2,099 buffers, 1,271 loads) | `make check-clock-tree` | met |
+| Utilization of the L | 54% at the floorplan | 54.4% at the floorplan, 57.4% final (fillers apart) | `make check-final` | met |
+| Size | about 51,000 cells, ceiling 102,000 | 97,732 placed cells (fillers and taps apart), 1,778 of them hold buffers; 91,823 synthesized | signoff size | met |
+| SLVT share | at most 25% of cells | 1.4%; LVT 12.3%, RVT 86.3% | `make check-final` | met |
+| Clock gating | at least 92% of flops behind a gate | 99.10% | `make check-gating` | met |
+| Power at full load | (reference) | 15.93 mW standard cells (clock network 4.32); 18.76 mW with the SRAMs (estimate) | `make check-power` | measured |
+| Power at idle | at most 15% of full load | 9.9% (1.58 mW) standard cells; 12.5% (2.35 mW) with the SRAMs (estimate) | `make check-power` | met |
+| Power at quarter load | at most 40% of full load | 27.3% (4.35 mW) standard cells; 29.5% (5.54 mW) with the SRAMs (estimate) | `make check-power` | met |
+| Static IR drop | at most 3% per rail | 0.68%, with 2 mW per SRAM | signoff ir | met (estimate: SRAM view) |
+| Clock insertion | aim: mean at most 350 ps at SS | 419 / 509 / 575 ps min / mean / max (full-1: 445 / 519 / 611); best mean 437.6 ps with an SLVT tree (cts-10) | `make check-clock-tree` | missed by three approaches |
+| Register spread | aim: at most 100 ps at SS | 155.6 ps (full-4: 103.1, full-1: 165.4) | `make check-clock-tree` | missed, listed |
+| Hold buffers | aim: at most half of full-1's 3,803 | 894 after the tree, 1,778 after global route and final (full-1: 3,803 and 4,073) | flow reports | met |
+| Tree cells | no dummy loads | 2,085 tree and 182 delay buffers, 253 gates, 0 dummy loads (full-1: 2,099 buffers, 1,271 loads) | flow reports | met |
 | Four-state reset | no control output unknown after reset | none unknown at the 8-cycle minimum; the short-reset and forced-X cases fail as they must | `make check-four-state` | met |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7, nothing in the notch | `make check-final` | met |
-| Routing, DRC, LVS | no violation | 0 router violations; no judged DRC marker on 80 of 399 windows; LVS clean (SRAMs as black boxes) | signoff routing, drc, lvs | met |
-| Timing views | port slacks within a few ps of flat timing | within 2.1 ps at SS and FF | `make check-liberty` | met |
+| Routing, DRC, LVS | no violation | 0 router violations; DRC and LVS pass (SRAMs as black boxes) | signoff routing, drc, lvs | met |
+| Timing views | port slacks within 5 ps of flat timing | within 4.1 ps at FF; at SS all ports but one, `desc_valid` hold 6.8 ps optimistic | `make check-liberty` | missed at SS, listed |
 | Weight accuracy | (reference) | worst relative output error 1.01e-3 at layer correlation 0.95 and 6.26e-3 at 0.99 (3.93e-2 and 1.15 before the rebalancing step) | `model/accuracy.py`, RTL 38f5993 | measured |
-| Coverage | 90% of lines and branches | 98.9% lines, 96.8% branches | signoff coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 18 of 20; with the framing case added after full-4, 19 of 20 | signoff mutants; the later figure from a mutant run with the bench of commit c8256f2 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks and rtl | signoff | open |
+| Coverage | 90% of lines and branches | 98.97% lines, 96.89% branches | signoff coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | signoff mutants | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` on full-9b's build; no clean one-piece run yet | signoff | met, to be repeated in one piece |
 
 Power figures come from the bench runs `+test=workload`, `+test=quarter` and
 `+test=idle` (seed 1) on the final netlist without delays, cut to the windows
@@ -90,31 +87,40 @@ that the runs print, with the sign-off SPEF at SS. The standard-cell figures
 decide the specification's ratios. The totals add the six banks and are
 estimates, as are all SRAM path figures, because the SRAM view is typical
 only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
-30.57 mW, because it adds the 2 mW per SRAM that the drop analysis assumes.
+30.83 mW, because it adds the 2 mW per SRAM that the drop analysis assumes.
 `make check-power` prints the activity behind each figure, by unit.
 
-## Release 1.0
+## Releases
 
 | Version | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | ed1430b (design and flow; views and records in later commits) | full-4 | SIGNOFF FAIL (clocks, rtl) |
+| 1.1 | 7477282 (flow of df45676, views of full-9b) | full-9b | SIGNOFF PASS with `--release` |
 
-Release 1.0 is the design of commit ed1430b as run full-4 built it, taken
-from its routed database because the design is not signed off. The views in
-`views/` are full-4's. Commits after ed1430b add the records, the views, the
-`rebuilt` entries, one framing case in the bench and the repeated leaf split
-in the tree stage. Full-4 ran none of the last two, so a rebuild of full-4
-uses ed1430b.
+Release 1.1 is the design of commit 7477282 as run full-9b built it: full-9
+(a clean `make signoff` of 1e989d1) through detailed routing, then the ECO,
+final, GDS and views of df45676. `signoff run signoff/nannygai.toml
+--release` on that build, with the committed views and pending list, ended
+SIGNOFF PASS with 30 checks passed, `lock`, `rebuilt` and `record` among
+them (`runs/full-9b/release_excerpt.txt`). The views in `views/` are
+full-9b's. A rebuild in one piece from 7477282 is still to be run; the
+flow is deterministic at a fixed thread count, which that run will show or
+refute.
 
-`signoff run signoff/nannygai.toml --release` on full-4's build, with the
-committed views and pending list, ended SIGNOFF FAIL: 27 checks passed,
-`rebuilt` and `record` among them, and `clocks` and `rtl` failed as open
-items (`runs/full-4/release_excerpt.txt`).
+Release 1.0 is the design of commit ed1430b as run full-4 built it; its
+record is `runs/full-4.rst`.
 
 ## Known limits and open items
 
-- The two failed sign-off items and three clock tree aims above, in
-  `signoff/pending`.
+- No `make signoff` in one piece from a clean checkout of 7477282 has run;
+  the pass rests on full-9 and its restart full-9b.
+- Two clock tree aims stand in `signoff/pending`: the mean insertion
+  (509 ps against 350) and the register spread (155.6 ps against 100). The
+  tree builder balances unit and gate branches coarsely; `u_gj` runs 35 ps
+  ahead of the mean and `u_align` 36 ps behind it (`runs/full-7.rst`).
+- The Liberty check fails at SS on `desc_valid` hold (6.8 ps against a
+  tolerance of 5 ps).
+- The port register skew at SS is 47.3 ps against the limit of 50.
 - The inverter's pivot floor fails subbands with more than about 36 dB of
   layer spread and sigma^2 below the weakest layer (design review G5,
   accuracy notes).
@@ -138,7 +144,7 @@ items (`runs/full-4/release_excerpt.txt`).
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | signoff configuration, locked limits, pending list |
 | `doc/` | specification, interface, floorplan, constraints, verification, review, accuracy, integration |
-| `views/` | abstract LEF and Liberty models at SS and FF, written by `make views` from run full-4 |
+| `views/` | abstract LEF and Liberty models at SS and FF, written by `make views` from run full-9b |
 | `runs/` | run table, run records, report excerpts, sign-off figures, placement and layout pictures |
 
 ## Tools
@@ -173,8 +179,8 @@ make check-final check-scan check-clock-tree check-power check-four-state
 
 `LANES` (default 2), `THREADS` (default 4) and `ROUTE_THREADS` (default 8)
 are make variables. A stage is rerun when the content of its inputs changes.
-On 6 threads, with 8 for routing, the flow and the views took 1 h 32 min in
-run full-4, of which detailed routing and the ECO's route were 49 minutes,
-with a peak of 18 GB. `make signoff` took 2 h 15 min in all.
+On 6 threads, with 8 for routing, `make signoff` took 2 h 29 min in run
+full-9 (detailed routing 26 minutes, peak 16 GB), and the restart at the
+ECO with a full detailed route took 62 minutes (full-9b).
 `make pictures` draws `runs/placement.png` and `runs/layout.png` from the
 final database.

@@ -181,28 +181,75 @@ Surviving mutants
 
 The sign-off command's mutant draw (run full-4) left five survivors. The
 last framing case was added for 111 (``u_ingest2.head`` held at 0 in the
-full-slot lookup), which a run with the case then caught. Four remain, and
-no test at the ports was found for them:
+full-slot lookup), which a run with the case then caught.
 
-* 9 and 27 change the leading-one search of the inverter's open and swept
-  groups only where a group's top lies below bit 3, or where an eliminated
-  entry at bit 24 or 25 is its group's top. A copy of the reference model
-  with each change built in ran 300,000 subbands from the generator's
-  families and two of our own (nearly equal layer pairs, mixed layers).
-  Mutant 9 changed the pivot arithmetic in about 238,000 of them and the
-  weights in none, because at the fourth pivot the shift moves the exponent
-  and the scale by equal and opposite amounts, and at pivots 1 to 3 such a
-  small top fails the pivot floor. Mutant 27 was never triggered. The
-  smallest open-group top seen was bit 19 and the largest block exponent
-  -16.
-* 18 holds the scheduler's unit gate open. A descriptor that waits for its
-  slot is then accepted one cycle earlier, and every later beat moves with
-  it, with the same data. The documents fix neither latency, so a test from
-  the specification cannot fail it.
-* 112 holds ``u_ingest1.dropping`` in the stall term. The port traces of all
-  eleven runs equal those of the RTL, also with the new case moved to a slot
-  change on beat 15. Its only effect is a gate left open while the head
-  waits for a slot.
+The mutant draw of 2026-12-23 on commit 57215c2 (``--only bench,mutants``, the
+default seed) caught 27 of 30 mutants over all modules and 19 of 20 in
+control logic. It left the same four: 9, 18 and 27 over all modules and 112
+in control logic, and a repeat gave the same. The eleven runs took 9.5 and
+7.9 s together, and the bench check with its build 34 and 32 s. No check
+was added for the four, because no test from the specification that the
+sign-off command runs can fail any of them. For 9 and 27 no input can, and
+18 and 112 change only what happens inside the block.
+
+A bench check on signals inside the block cannot be used. The sign-off
+design check fails a bench that reaches inside ``dut``, and gatesim runs the
+same bench on netlists. The mutant runs build every bench, the design's and
+any ``[[extra_bench]]``, against one flattened netlist whose inner nets have
+no names. A reference such as ``dut.u_sched.unit_en`` does not build there:
+Verilator stops with "Can't find definition of 'u_sched'" on this draw's
+netlist. A check of the inverse that ``ngi_gj`` hands to the weight pass
+would not catch 9 or 27 either, for the reasons below.
+
+* 9 holds bit 2 at 1 in the open group's leading-one search
+  (``ngi_gj_msb.v`` line 13, ``u_gj.u_exponent.group[0]``). When no
+  eliminated open entry has a bit above bit 1, the search reports bit 2 and
+  a nonzero group. At the fourth pivot the open group is always empty, so t
+  becomes (Tswept - 3) >> 1 instead of 0. This lowers E by t and raises s
+  by t, and leaves the mantissas and Einv = E + s as they were. The inverse
+  handed to the weight pass is therefore unchanged. At pivots 1 to 3 such a
+  top leaves the next pivot below the pivot floor, so the subband fails with
+  or without the mutant.
+* 27 holds one select of the swept group's search at 1 (``ngi_gj_msb.v``
+  line 36, ``group[1]``). When the eliminated swept entries have their top
+  at bit 24 or 25 on the grid E + n - 16, the search reports bit 26. Tswept
+  then changes only if the pivot -q, which lies at pos(q) - 2E - 17 on that
+  grid, and the row entries at swept indices lie at bit 26 or below. That
+  needs E >= -13 at the second, third or fourth pivot. Pivoting on the
+  largest diagonal keeps the partial sweep of a Gram matrix small there.
+  The mixed entries are at most 4, and the largest swept and open values
+  multiply to at most 6, which holds E at -14 or below. No channel and
+  sigma^2 can therefore trigger 27.
+
+  A copy of the reference model with the RTL's group tops, the pivot and
+  row entries kept apart from the eliminated entries, ran both changes on
+  140,000 subbands. They came from the generator's four families and from
+  nearly equal layers, rank-deficient layers and Kahan-type channels built
+  for the largest E. Mutant 9 acted before the fourth pivot in 1,713
+  subbands, all of which fail anyway. It changed no pivot failure, inverse,
+  Einv or weight. Mutant 27 never acted, and the highest E before a passing
+  pivot after the first was -15. From arbitrary Hermitian mantissas, which
+  no Gram matrix gives, 27 acted in 3 of 20,000 inversions. An earlier
+  copy had run 300,000 subbands after run full-4 with the same outcome.
+* 18 holds ``u_sched.ready_q`` at 1 in the scheduler's unit gate enable
+  (``ngi_sched.v`` line 133), so that gate never closes. The
+  specification's power section says that the unit gates close at idle, and
+  this mutant breaks that rule, but only inside the block. At the ports a
+  descriptor that waits for its slot is accepted one cycle earlier, and
+  every later beat moves with it, with the same data. The documents fix no
+  such latency. Only the idle power figure can show the open gate.
+* 112 holds ``u_ingest1.dropping`` at 1 as the select of the stall term
+  (``ngi_ingest.v`` line 274). Outside dropping, the term then asks for a
+  last beat on another full slot instead of a first beat on a full slot, so
+  the unit gate stays open while a first beat waits for its slot. The other
+  case it adds, a burst that closes on another full slot, changes nothing.
+  A beat reaches the head either by landing, which opens the gate, or when
+  the beat ahead of it leaves, whose own stall term is low. It is processed
+  in that cycle or while a write keeps the gate open. After run full-4 the
+  port traces of all eleven runs were found equal to those of the RTL, also
+  with the last framing case moved to a slot change on beat 15. The
+  documents say only that the unit gates close at idle, and a stream with a
+  beat waiting for its slot is not idle. No rule fixes this gate.
 
 Running
 -------

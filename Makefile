@@ -143,7 +143,7 @@ VIEWS := $(OUT_DIR)/views
 VIEW_LIBS := $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner)_early.lib)
 views: $(VIEW_LIBS) $(OUT_DIR)/final.gds
 
-$(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_SS_early.lib &: $(OUT_DIR)/final.odb flow/views.tcl $(SDC)
+$(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_SS_early.lib &: $(OUT_DIR)/final.odb flow/views.tcl flow/input_drivers.tcl $(SDC)
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=SS $(TIME) $(OPENROAD) -exit -no_init flow/views.tcl > $(LOGS)/8_views_SS.log 2>&1 || { tail -30 $(LOGS)/8_views_SS.log; exit 1; }
 	@grep -E '^(ABSTRACT|MODEL)' $(LOGS)/8_views_SS.log

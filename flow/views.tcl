@@ -152,22 +152,31 @@ foreach clock {clk reg_clk} {
 }
 
 # PORT DRIVERS
-# write_timing_model counts an input's driving cell into every arc from that port, clk and reg_clk
-# included, and the top adds its own driver's delay into the pin capacitance. Each input keeps the
-# slew that its driving cell gives and loses the cell. OpenSTA has no command that removes a
-# driving cell and set_input_transition does not override one, so a null cell is set through the
-# command underneath. write_sdc would fail after that, so the SDC above is written first.
-set slews {}
-foreach port [all_inputs] {
-  foreach edge {rise fall} {
-    foreach side {max min} {
-      dict set slews [get_full_name $port] $edge $side [get_property $port slew_${side}_$edge]
-    }
+# write_timing_model counts an input's driving cell into every arc from that port, and the top adds
+# its own driver's delay into the pin capacitance. The clock inputs keep the slew that their driving
+# cell gives and lose the cell, so that the insertion in the model starts at the pin. OpenSTA has no
+# command that removes a driving cell and set_input_transition does not override one, so a null cell
+# is set through the command underneath. write_sdc would fail after that, so the SDC above is
+# written first.
+# Data inputs keep the driving cell, because an ideal slew at the pin misses the driver's waveform
+# through a long port wire (7 ps of hold on one such port at SS). Their driver's delay into the pin
+# capacitance alone is taken out of the constraints once the model is written.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
 }
 foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} continue
+  set slews {}
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      dict set slews $edge $side [get_property $port slew_${side}_$edge]
+    }
+  }
   sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
-  dict for {edge sides} [dict get $slews [get_full_name $port]] {
+  dict for {edge sides} $slews {
     dict for {side slew} $sides {
       set_input_transition -$edge -$side $slew $port
     }
@@ -309,6 +318,80 @@ close $channel
 if {![regsub {comment\s*:\s*"";} $text "comment : \"$reference\";" text]} {
   error "$liberty has no comment attribute"
 }
+
+# INPUT DRIVERS
+# Input pins with their capacitance, and the timing groups of each, from the written model
+proc input_pins {text} {
+  set pins {}
+  set pin ""
+  set related ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    }
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {$pin ne "" && [regexp {direction : (\w+);} $line -> direction] && $direction eq "input"} {
+      dict set pins $pin groups {}
+    }
+    if {$pin eq "" || ![dict exists $pins $pin]} continue
+    if {[regexp {capacitance : ([-0-9.e]+);} $line -> value]} {
+      dict set pins $pin capacitance $value
+    }
+    regexp {related_pin : "([^"]+)"} $line -> related
+    if {[regexp {timing_type : (\w+)} $line -> type]} {
+      dict with pins $pin {
+        lappend groups [list $type $related]
+      }
+    }
+  }
+  return $pins
+}
+
+set sdc_channel [open $::env(SDC)]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+if {![regexp {set_driving_cell -lib_cell (\S+) -pin (\S+) \[all_inputs\]} $sdc_text -> driver_cell driver_output]} {
+  error "views: the SDC gives no driving cell for all inputs in the form that this step reads"
+}
+set driver_work $::env(OUT_DIR)/input_drivers_$view_corner
+file mkdir $driver_work
+set channel [open $driver_work/caps.txt w]
+dict for {pin fields} [input_pins $text] {
+  if {$pin in $clock_ports || [llength [dict get $fields groups]] == 0} continue
+  puts $channel [list $pin [dict get $fields capacitance]]
+}
+close $channel
+set sta_program [auto_execok sta]
+if {$sta_program eq ""} {
+  error "views: sta is not on PATH"
+}
+exec env DRIVER_WORK=$driver_work DRIVER_CELL=$driver_cell \
+  DRIVER_OUTPUT=$driver_output {*}$sta_program -no_init -exit [file dirname [info script]]/input_drivers.tcl \
+  >& $driver_work/input_drivers.log
+
+# A setup arc loses the driver's delay and a hold arc gains it, rise and fall each with its own.
+set pins [input_pins $text]
+set channel [open $driver_work/delays.txt]
+set largest 0.0
+while {[gets $channel line] >= 0} {
+  lassign $line pin rise fall
+  foreach group [dict get $pins $pin groups] {
+    lassign $group type related
+    set sign [dict get {setup_rising -1 hold_rising 1} $type]
+    foreach table {rise_constraint fall_constraint} delay [list $rise $fall] {
+      set key [list $pin $type $related $table]
+      set offset [expr {$sign * $delay}]
+      if {[dict exists $offsets $key]} {
+        set offset [expr {$offset + [dict get $offsets $key]}]
+      }
+      dict set offsets $key $offset
+      set largest [expr {max($largest, $delay)}]
+    }
+  }
+}
+close $channel
+puts [format "MODEL input constraints less the driving cell %s into the pin capacitance, up to %.1f ps" \
+  $driver_cell $largest]
 
 set late $offsets
 set early $offsets

@@ -170,9 +170,11 @@ the same way, by a case worked through the design or the layout.
        clusters from the sink density, no dummy loads, stretched leaves
        cloned on their parent net, no register moved after the build, and
        scan chains that keep each gate's flops together.
-     - runs trial-2 and full-4 (before and after table in the full-4
-       record). Spread and port registers improved, the insertion, spread
-       and hold-buffer aims stay open in ``signoff/pending``
+     - runs trial-2, full-4 and full-11 (before and after tables in the
+       full-4 and full-9b records, tree stages cts-1 to cts-14). Port
+       registers, clock pin slew, dummy loads and hold buffers (1,778
+       against 3,803) meet their aims; the insertion and spread aims stay
+       open in ``signoff/pending``
    * - F2
      - The banks' clock pins ran free. The view charges 1.345 pJ an edge,
        so the six banks drew 16.9 mW in every run, idle included, more than
@@ -263,8 +265,8 @@ the same way, by a case worked through the design or the layout.
      - medium
      - The box and the notch are fixed at full-1's values. The derivation
        stays in the floorplan notes.
-     - ``make check-floorplan``, run full-4 (54.0% of the L at the
-       floorplan)
+     - ``make check-floorplan``, runs full-4 and full-11 (54.4% of the L
+       at the floorplan in full-11)
    * - F6
      - The committed layout picture showed routing over everything, so the
        banks, the notch, the pin groups and the units could not be told
@@ -280,5 +282,5 @@ the same way, by a case worked through the design or the layout.
      - medium
      - The tree changes of F1 remove the dummy loads and most hold
        buffers. No function is padded or cut.
-     - cell count of run full-4 (96,727 placed, 2,054 of them hold
-       buffers)
+     - cell count of run full-11 (97,732 placed, 1,778 of them hold
+       buffers; 96,727 in full-4)

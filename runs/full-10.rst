@@ -8,12 +8,13 @@ to 23:34 on a new machine. Placement took 15 minutes, global routing 17,
 detailed routing 27, the ECO with its detailed route 32, and the sign-off
 command 30.
 
-Every log line that full-9 and full-9b printed came out the same. The scan
-order gave 109 and then 82 mm of chain wire. The ECO read -0.2 ps, made two
+Every log line that the records of full-9 and full-9b quote came out the
+same. The logs themselves were lost with the old machine. The scan order
+gave 109 and then 82 mm of chain wire. The ECO read -0.2 ps, made two
 threshold swaps and one BUFx4 on the same scan join, and ended at +4.1 ps.
-The views equal the committed ones byte for byte. The flow is therefore
-deterministic at this thread count, and release 1.1 rebuilds from its
-commit.
+The views equal the committed ones byte for byte. The flow therefore
+repeats its results at this thread count, and release 1.1 rebuilds from
+its commit.
 
 The sign-off command ended::
 

@@ -4,9 +4,9 @@ Runs
 One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
 from the flow's own report (placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on), and from the sign-off
-run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10). Hold, overflow and DRC
+run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11). Hold, overflow and DRC
 columns stay empty until the stages that measure them have run. Cells and
-cell area of full-1, full-4, full-7, full-9, full-9b and full-10 are the final database's (fillers, taps and
+cell area of full-1, full-4, full-7, full-9, full-9b, full-10 and full-11 are the final database's (fillers, taps and
 macros apart).
 
 .. list-table::
@@ -245,7 +245,7 @@ macros apart).
      - full-9b.rst
    * - full-10
      - 57215c2
-     - clean ``make signoff`` in one piece; SIGNOFF PASS (28 passed, lock not applicable in the clone); every log line and view equal to full-9b's; own Liberty check failed at SS (``desc_valid`` hold 6.78 ps)
+     - clean ``make signoff`` in one piece; SIGNOFF PASS (28 passed, lock not applicable in the clone); every figure, quoted log line and view equal to full-9b's; own Liberty check failed at SS (``desc_valid`` hold 6.78 ps)
      - +3.7
      - 0.0
      - +7.9 (FF)
@@ -254,3 +254,14 @@ macros apart).
      - 97,732
      - 14,066
      - full-10.rst
+   * - full-11
+     - 6971b7e
+     - clean ``make signoff`` in one piece; SIGNOFF PASS (28 passed, lock not applicable in the clone) and every own check passed; ``--release`` on its build: SIGNOFF PASS (30 passed)
+     - +3.7
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 97,732
+     - 14,066
+     - full-11.rst

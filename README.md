@@ -15,25 +15,18 @@ The routed layout is in `runs/layout.png`.
 
 ## Status
 
-`signoff run signoff/nannygai.toml --release` ends **SIGNOFF PASS** (30
-checks passed; frozen, antenna, levels and faults not applicable) on the
-build of run full-9b with the repository at commit 7477282. Full-9b is run
-full-9 (a clean `make signoff` of commit 1e989d1) restarted by make at the
-ECO stage with the ECO of commit df45676, which buffers the one scan join
-that full-9 left over the slew limit. Its own `signoff run` passed 27
-checks and failed only `rebuilt`, because the committed views were still
-full-4's; commit 7477282 holds full-9b's views. A `make signoff` in one
-piece from a clean checkout of that commit has not been run yet, so the
-pass rests on a build made in two steps (`runs/full-9.rst`,
-`runs/full-9b.rst`).
+Run full-11, a clean `make signoff` in one piece of commit 6971b7e with
+`build/` an empty link, ended **SIGNOFF PASS** (28 checks passed; lock,
+frozen, antenna, levels, faults and record not applicable in that clone),
+and every own check passed. `signoff run signoff/nannygai.toml --release`
+on full-11's build, from a checkout of commit 23e7422 with the same design,
+flow and views, ended SIGNOFF PASS with 30 checks passed, `lock`, `rebuilt`
+and `record` among them (`runs/full-11.rst`).
 
 Setup and hold are met in both modes at every corner, with extracted
-parasitics and 5% OCV. Every own check passes except the Liberty check at
-SS, where the early model of `desc_valid` is 6.8 ps more optimistic than
-flat timing against a tolerance of 5 ps, on a path with about 210 ps of
-hold slack. Two aims of the clock tree, the mean insertion and the register
-spread, are missed and stand in `signoff/pending` with their figures and
-the approaches tried.
+parasitics and 5% OCV. Two aims of the clock tree, the mean insertion and
+the register spread, are missed and stand in `signoff/pending` with their
+figures and the approaches tried.
 
 RTL freeze is declared at commit 38f5993. It adds the bank clock gates, the
 registered readout gate enables and the inverter's rebalancing step, each
@@ -43,10 +36,9 @@ commit.
 
 ## Targets and results
 
-Every figure below comes from run full-9b (flow of commit df45676, RTL of
-38f5993, synthesis to detailed routing from full-9 at 1e989d1) and its
-release run unless its row names another. The sign-off figures are in
-`runs/signoff.csv`.
+Every figure below comes from run full-11 (commit 6971b7e, RTL of
+38f5993) and its release run unless its row names another. The sign-off
+figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
@@ -75,11 +67,11 @@ release run unless its row names another. The sign-off figures are in
 | Four-state reset | no control output unknown after reset | none unknown at the 8-cycle minimum; the short-reset and forced-X cases fail as they must | `make check-four-state` | met |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7, nothing in the notch | `make check-final` | met |
 | Routing, DRC, LVS | no violation | 0 router violations; DRC and LVS pass (SRAMs as black boxes) | signoff routing, drc, lvs | met |
-| Timing views | port slacks within 5 ps of flat timing | within 4.1 ps at FF; at SS all ports but one, `desc_valid` hold 6.8 ps optimistic | `make check-liberty` | missed at SS, listed |
+| Timing views | port slacks within 5 ps of flat timing | every port within 1.9 ps at SS and 0.7 ps at FF (full-10: `desc_valid` hold 6.8 ps at SS) | `make check-liberty` | met |
 | Weight accuracy | (reference) | worst relative output error 1.01e-3 at layer correlation 0.95 and 6.26e-3 at 0.99 (3.93e-2 and 1.15 before the rebalancing step) | `model/accuracy.py`, RTL 38f5993 | measured |
 | Coverage | 90% of lines and branches | 98.97% lines, 96.89% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` on full-9b's build; no clean one-piece run yet | signoff | met, to be repeated in one piece |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in one piece (full-11) and with `--release` on its build | signoff | met |
 
 Power figures come from the bench runs `+test=workload`, `+test=quarter` and
 `+test=idle` (seed 1) on the final netlist without delays, cut to the windows
@@ -96,30 +88,29 @@ only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
 |---|---|---|---|
 | 1.0 | ed1430b (design and flow; views and records in later commits) | full-4 | SIGNOFF FAIL (clocks, rtl) |
 | 1.1 | 7477282 (flow of df45676, views of full-9b) | full-9b | SIGNOFF PASS with `--release` |
+| 1.2 | 6971b7e | full-11 | SIGNOFF PASS in one piece and with `--release` |
 
-Release 1.1 is the design of commit 7477282 as run full-9b built it: full-9
-(a clean `make signoff` of 1e989d1) through detailed routing, then the ECO,
-final, GDS and views of df45676. `signoff run signoff/nannygai.toml
---release` on that build, with the committed views and pending list, ended
-SIGNOFF PASS with 30 checks passed, `lock`, `rebuilt` and `record` among
-them (`runs/full-9b/release_excerpt.txt`). The views in `views/` are
-full-9b's. A rebuild in one piece from 7477282 is still to be run; the
-flow is deterministic at a fixed thread count, which that run will show or
-refute.
+Release 1.2 is the design of commit 6971b7e as run full-11 built it in one
+piece from a clean clone. It differs from release 1.1 only in the timing
+models' input constraints, which now keep the SDC's driving cell
+(`runs/full-10.rst`). Run full-10, a clean `make signoff` of release 1.1's
+flow, repeated every figure and view of full-9b, so the flow repeats its
+results at a fixed thread count. Full-11 differed from full-10 only by one
+cell mirrored in detailed placement, which left no trace from global
+routing on.
+
+Release 1.1 is the design of commit 7477282 as run full-9b built it, full-9
+restarted at the ECO (`runs/full-9b.rst`).
 
 Release 1.0 is the design of commit ed1430b as run full-4 built it; its
 record is `runs/full-4.rst`.
 
 ## Known limits and open items
 
-- No `make signoff` in one piece from a clean checkout of 7477282 has run;
-  the pass rests on full-9 and its restart full-9b.
 - Two clock tree aims stand in `signoff/pending`: the mean insertion
   (509 ps against 350) and the register spread (155.6 ps against 100). The
   tree builder balances unit and gate branches coarsely; `u_gj` runs 35 ps
   ahead of the mean and `u_align` 36 ps behind it (`runs/full-7.rst`).
-- The Liberty check fails at SS on `desc_valid` hold (6.8 ps against a
-  tolerance of 5 ps).
 - The port register skew at SS is 47.3 ps against the limit of 50.
 - The inverter's pivot floor fails subbands with more than about 36 dB of
   layer spread and sigma^2 below the weakest layer (design review G5,
@@ -144,7 +135,7 @@ record is `runs/full-4.rst`.
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | signoff configuration, locked limits, pending list |
 | `doc/` | specification, interface, floorplan, constraints, verification, review, accuracy, integration |
-| `views/` | abstract LEF and Liberty models at SS and FF, written by `make views` from run full-9b |
+| `views/` | abstract LEF and Liberty models at SS and FF, written by `make views` in run full-11 |
 | `runs/` | run table, run records, report excerpts, sign-off figures, placement and layout pictures |
 
 ## Tools
@@ -179,8 +170,8 @@ make check-final check-scan check-clock-tree check-power check-four-state
 
 `LANES` (default 2), `THREADS` (default 4) and `ROUTE_THREADS` (default 8)
 are make variables. A stage is rerun when the content of its inputs changes.
-On 6 threads, with 8 for routing, `make signoff` took 2 h 29 min in run
-full-9 (detailed routing 26 minutes, peak 16 GB), and the restart at the
-ECO with a full detailed route took 62 minutes (full-9b).
+On 6 threads, with 8 for routing, `make signoff` took 2 h 44 min in run
+full-10 (detailed routing 27 minutes, peak 16 GB; the ECO with its full
+detailed route 32 minutes, peak 18 GB).
 `make pictures` draws `runs/placement.png` and `runs/layout.png` from the
 final database.

@@ -253,6 +253,28 @@ These figures rest on the SRAM's typical-only view, derated as the
 constraints describe, and on estimated wires, so they are estimates until
 the clock tree and routing are in.
 
+Unit placement
+~~~~~~~~~~~~~~
+
+Global placement is given no guide by unit, and most units still settle into
+compact regions along the data flow (``runs/placement.png``, run full-11).
+``u_gj`` is the exception and an open weakness of the placement. Its 29,740
+cells in full-11 span x = 10.6 to 207.4 um and y = 0.7 to 95.7 um, and the
+5 um squares where it holds most of the cell area cover about 9,200 um2,
+close to a third of the L. Over a third of its cell area (36%) lies below
+y = 42 um, along the bottom edge between the weight banks, and 866 of its
+cells reach up to y = 84 um into the 15 um channel between ``u_chbank1``
+and ``u_chbank2``, where no other unit has as much cell area. In the data
+flow the inverter sits between ``u_gram`` and the lanes, so neither place
+has a reason to hold it.
+
+A re-implementation would give each unit a region guide along the data
+flow: the ingest units and channel bank wrappers on the notch edges, the
+fetch and the lanes at the inside corner, ``u_gram`` and ``u_gj`` beside
+the lanes, and ``u_align`` and the readouts above the weight banks. The
+figures above come from the unit map that ``scripts/layout_units.py``
+writes from the final database for ``make pictures``.
+
 Scan chains
 ~~~~~~~~~~~
 

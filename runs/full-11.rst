@@ -99,3 +99,95 @@ placed cells                               97,953          97,732
 
 What was not run: gate-level runs with delays, and any run at a thread
 count other than 6, with 8 for routing.
+
+DRC and LVS coverage
+--------------------
+
+Both checks passed, but neither covers the whole layout. Their notes in the
+sign-off report of full-11 read::
+
+   drc  ran 258 rules
+   drc  the deck ran on 80 of the die's 399 windows; --seed draws others
+   drc  38928 markers lie in 15 rules that stock blocks break too, and are not judged
+   lvs  asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+The release run on the same build drew the same 80 windows, and its marker
+list equals the sign-off run's, so it added no coverage. The markers that
+were not judged fall into these rules:
+
+===============  =======
+Rule             Markers
+===============  =======
+V4.M5.AUX.2      10,608
+V2.M3.AUX.2      5,269
+V7.M8.AUX.2      5,264
+M1.S.2           4,663
+LIG.S.4-5        4,434
+V6.M7.AUX.2      4,144
+V5.M6.AUX.2      2,245
+M4.S.5           978
+V1.S.4           920
+M1.S.6           155
+V0.S.1           98
+LIG.LISD.S.7     88
+M5.S.5           32
+M4.S.3           18
+M4.S.4           12
+===============  =======
+
+LVS is therefore a connectivity check: no shorts, none of 98,423 nets open,
+and every one of the 589 ports labelled on its pin. It compares no devices
+against the netlist. Both checks take the SRAMs as black boxes with their
+LEF pins, because the GDS holds empty SRAM cells.
+
+Worst paths
+-----------
+
+``runs/full-11/worst_paths.txt`` lists the five worst endpoints of each mode
+and check at the binding corner, with their largest stages, from the
+sign-off reports and a rerun of the same sessions that splits out the wire
+delays. The key lines, in ps:
+
+.. code-block:: text
+
+   func  setup SS  +3.7   wt0_ready -> wt0_data[28]_reg        capture at 431.9 after delaybuf_135..139 (115.6)
+   func  setup SS  +5.1   u_gj.pivot_q[1]_reg -> u_gj.u_rowscale.u_lane_imag.hot_q[21]_reg
+                          launch at 481.3 after delaybuf_123..128 (145.6)
+   func  hold  FF  +7.9   wt1_ready -> u_readout1.skid_count[0]_reg, data path 57.7
+   func  hold  FF  +8.1   u_ingest2.entry0_data[2]_reg -> u_chbank2.wdata[2]_reg
+   shift setup SS  +59.1  u_regs.held_addr[3]_reg -> u_regs.read_data[22]_reg, 503 of 905 in five buffers
+   port skew SS    -47.3  u_gj.unit[1].u_renorm.sign_reg (last flop of scan chain 2), +38.3 u_ingest1.entry1_data[*]
+
+* ``wt0_ready`` to ``wt0_data[*]`` (+3.7 to +4.1 ps). The capture clock passes
+  five BUFx12 delay buffers (``delaybuf_135`` to ``delaybuf_139``, 115.6 ps)
+  ahead of ``u_readout0``'s unit gate, and it still arrives 12.8 ps before
+  the mean. With OCV it lands 77.6 ps before the reference edge that the
+  input delay counts from, so the register is early rather than late. We
+  would split the ready load first, since ``place17230`` drives 48 loads and
+  30 ps of wire precedes the AND2 on each of these paths. A sixth delay
+  buffer ahead of the gate (about 15 ps at FF) would help setup, but it
+  would take nearly all of the 15.8 ps of hold slack from ``wt0_ready`` to
+  ``u_readout0.skid_count[0]_reg`` at FF.
+* ``u_gj.pivot_q[1]`` to the row-scale lanes (+5.1 and +5.7 ps). The launch
+  clock passes six delay buffers (``delaybuf_123`` to ``delaybuf_128``,
+  145.6 ps) behind ``u_gj``'s unit gate, and the capture clock runs through
+  ``u_gj.gate[13]``. We would work on the pivot select first. ``pivot_q[1]``
+  reaches the lane through two buffers with 24 and 36 loads and three
+  OA gates of 79 to 83 ps, and a copy of the register per lane would shorten
+  it. The delay buffers come second, because they set the whole branch.
+* The ready hold paths (+7.9 ps on ``wt1``, +8.3 ps on ``wt2``). The
+  skid counters are clocked after seven and eight delay buffers, and the
+  data path is four cells. One buffer in front of ``skid_count[0]`` should
+  fit in the 31.1 and 48.9 ps of setup slack that these endpoints keep at SS.
+* The bank write paths into ``u_chbank2.wdata`` (+8.1 to +10.0 ps). The
+  write registers hang on ``u_ingest2``'s register branch behind
+  ``delaybuf_3`` to ``delaybuf_6``, and they keep about 290 ps of setup slack,
+  so hold buffers on their D pins cost no setup that matters.
+* The register read crossing (+59.1 ps, shift and func alike). ``held_addr[3]``
+  reaches the read multiplexer through a chain of five placement buffers,
+  which take 503 of the 905 ps. A balanced tree in their place would be
+  shorter, though the path is not close.
+* Port skew (47.3 ps against 50). The five earliest port registers are
+  scan chain ends, which the sign-off counts as port registers and
+  ``make check-clock-tree`` does not. Choosing chain ends among flops near
+  the mean arrival would leave ``u_ingest1``'s +38.3 ps as the worst.

@@ -66,12 +66,19 @@ figures are in `runs/signoff.csv`.
 | Tree cells | no dummy loads | 2,085 tree and 182 delay buffers, 253 gates, 0 dummy loads (full-1: 2,099 buffers, 1,271 loads) | flow reports | met |
 | Four-state reset | no control output unknown after reset | none unknown at the 8-cycle minimum; the short-reset and forced-X cases fail as they must | `make check-four-state` | met |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7, nothing in the notch | `make check-final` | met |
-| Routing, DRC, LVS | no violation | 0 router violations; DRC and LVS pass (SRAMs as black boxes) | signoff routing, drc, lvs | met |
+| Routing, DRC, LVS | no violation | 0 router violations; DRC passes on 80 of the die's 399 windows, 38,928 markers in 15 rules not judged; LVS passes on metal and vias traced to the cell pins, no device extracted; SRAMs as black boxes (note below) | signoff routing, drc, lvs | met, partial coverage |
 | Timing views | port slacks within 5 ps of flat timing | every port within 1.9 ps at SS and 0.7 ps at FF (full-10: `desc_valid` hold 6.8 ps at SS) | `make check-liberty` | met |
 | Weight accuracy | (reference) | worst relative output error 1.01e-3 at layer correlation 0.95 and 6.26e-3 at 0.99 (3.93e-2 and 1.15 before the rebalancing step) | `model/accuracy.py`, RTL 38f5993 | measured |
 | Coverage | 90% of lines and branches | 98.97% lines, 96.89% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | signoff mutants | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in one piece (full-11) and with `--release` on its build | signoff | met |
+
+The sign-off report of run full-11 states the limits of DRC and LVS. The DRC
+deck ran its 258 rules on 80 of the die's 399 windows, and 38,928 markers in
+15 rules that stock blocks also break were not judged. The kit has no LVS
+deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted
+no device. The release run on the same build drew the same 80 windows.
+`runs/full-11.rst` lists the rules.
 
 Power figures come from the bench runs `+test=workload`, `+test=quarter` and
 `+test=idle` (seed 1) on the final netlist without delays, cut to the windows

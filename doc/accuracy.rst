@@ -119,6 +119,63 @@ of five harder ones (correlation 0.999 with sigma^2 = 0 and at SNR 30 and
 smallest margin was 5 bits, so the floor fails none of them. The first
 pivot always has 17 bits.
 
+Pivot floor of release 1.3
+--------------------------
+
+Release 1.3 (ECO 1) lowers the floor to 4 bits for a diagonal that held 4 or
+5 bits at the hand-off, and keeps 5 bits for every other diagonal
+(specification, Gauss-Jordan inversion, step 1). A pivot of 4 bits then
+passes when its diagonal has lost at most one bit to cancellation and was
+not too coarse to begin with. The patched model compares both floors on
+the same draws (``make eco-src``, then
+``python3 build/eco1/src/model/accuracy.py --floor``, 1000 subbands per
+random class, seed 1, about 70 s):
+
+==========================================================  =====  ========  ========  ==========  ================  ============
+Class                                                       Runs   Fail 1.2  Fail 1.3  Out median  Worst, both pass  Worst, added
+==========================================================  =====  ========  ========  ==========  ================  ============
+paths 32767, 30000, 28000, 300, sigma^2 = 0                 1      1         0         8.45e-02    -                 8.45e-02
+every value 12000, sigma^2 = 4096                           1      1         1         -           -                 -
+single weak path 60 to 697, 12 strong sets                  2568   1172      756       1.08e-02    9.19e-02          1.49e-01
+weak layer partly on the third layer's port                 10560  5302      4099      1.39e-02    9.72e-02          2.00e-01
+36 dB apart, sigma^2 10 to 30 dB below weakest              1000   236       5         1.23e-02    3.43e-02          5.14e-02
+40 dB apart, sigma^2 10 to 30 dB below weakest              1000   967       461       2.49e-02    3.06e-02          6.33e-02
+44 dB apart, sigma^2 10 to 30 dB below weakest              1000   1000      992       3.47e-02    -                 4.89e-02
+40 dB apart, sigma^2 = 0                                    1000   972       467       2.60e-02    3.02e-02          7.26e-02
+40 dB apart, correlated (0.9), sigma^2 20 dB below weakest  1000   1000      1000      -           -                 -
+correlated layers (0.999), sigma^2 = 0                      1000   0         0         1.38e-02    5.19e-02          -
+correlated layers (0.999), SNR 30 to 50 dB                  1000   0         0         1.06e-02    4.61e-02          -
+correlated layers (0.9999), SNR 40 to 60 dB                 1000   937       937       5.34e-02    1.11e-01          -
+==========================================================  =====  ========  ========  ==========  ================  ============
+
+"Worst, both pass" is the worst output error among subbands that both
+floors pass, which are bit for bit the same. "Worst, added" is the worst
+among the subbands that only the floor of release 1.3 passes. The two weak
+path families sweep a fourth layer's single path (or a path split over its
+own port and the third layer's) under three strong paths, over both
+parities of the first rebalancing shift.
+
+* The main table above is unchanged by the new floor, to the last digit.
+* Every subband that release 1.2 passes gives the same output.
+* The G1 case (every channel value 12000, sigma^2 = 4096) and the
+  near-singular classes fail as before.
+* Layers 36 dB apart with sigma^2 below the weakest now pass (5 of 1000
+  fail, against 236). At 40 dB about half pass, and at 44 dB almost none,
+  because the weakest diagonal there holds 3 bits at the hand-off.
+* The cost is a higher worst case among unflagged subbands. The weak-path
+  families reach 1.5e-1 and 2.0e-1 at a pivot of 4 bits, against 9.7e-2
+  for what both floors pass in those families and 1.1e-1 in the
+  near-singular class. A pivot of 4 bits holds its value to about one part
+  in 16, and the open group can lose one more bit when the first
+  rebalancing shift halves an odd difference (the open group then sits on
+  a grid of two hand-off LSBs). A lower floor of 3 bits, or a floor judged
+  by bits lost alone, reached 2.5e-1 to 3.7e-1 in these families and was
+  not adopted (design review, E1 and E2).
+* The G5 case passes with an output error of 8.45e-2. The 1.2e-3 quoted
+  for it before was the error of the hand-off itself. The first pivot's
+  rebalancing shift halves an odd difference, so the weak diagonal (11
+  hand-off LSBs) is rounded to 12 on the coarser grid.
+
 Limits of the study
 -------------------
 
@@ -134,9 +191,8 @@ Limits of the study
 * The floor of 5 bits rests on the classes above. A class with a smallest
   margin below 5 bits would see subbands fail that now pass with a few
   percent of error.
-* No class goes beyond 30 dB of layer spread. With a layer about 36 dB or
-  more below the strongest and sigma^2 below it, the weak diagonal holds
-  fewer than 5 bits from the hand-off, and the floor fails the subband (four
-  orthogonal paths at 32767, 30000, 28000 and 300 fail, where the inverter
-  without the floor gave an error of 1.2e-3). This is listed in the design
-  review as G5.
+* The main classes go no further than 30 dB of layer spread, and the floor
+  study above covers 36 to 44 dB. With release 1.2's floor a layer about
+  36 dB or more below the strongest, with sigma^2 below it, failed the
+  subband (design review, G5). Release 1.3 passes most such subbands up
+  to about 40 dB, with the worst errors given above.

@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second reading of the plan found four
-more cases. Each finding below held for the plan. The table gives the failing
+more cases. The pivot floor of ECO 1 (release 1.3) was reviewed the same way, from the
+requirements, the specification and the proposed rule alone, and the rule
+was changed after it (rows E1 to E6). Each finding below held for the plan. The table gives the failing
 case, its severity, the fix that the specification now carries and the bench
 run or flow run that covers it.
 
@@ -242,14 +244,17 @@ the same way, by a case worked through the design or the layout.
      - Second reading, after the RTL. Four orthogonal single paths with
        amplitudes 32767, 30000, 28000 and 300, sigma^2 = 0: the weakest
        layer is 40.8 dB down and holds 4 bits from the hand-off, so the
-       pivot floor fails a subband that passed before with an inverse
-       error of 1.2e-3.
+       pivot floor of release 1.2 fails a subband that passes without the
+       floor with an output error of 8.45e-2 (1.2e-3 was the hand-off's
+       own error, quoted here before).
      - medium
-     - None in the RTL. The limit (about 36 dB of layer spread with
-       sigma^2 below the weakest layer) is stated in the specification and
-       the accuracy notes. A floor that counts only bits lost to
-       cancellation would remove it and needs its own study.
-     - open, listed in the README
+     - Release 1.3 (ECO 1): a diagonal of 4 or 5 bits at the hand-off has
+       a floor of 4 bits, every other diagonal keeps 5 (specification,
+       Gauss-Jordan inversion, step 1), reviewed as E1 to E5 below. Layers
+       36 dB apart now pass, and about half of those 40 dB apart.
+     - corner records 58 to 65, ``test=numeric`` on the ECO configuration,
+       ECO run eco1 (gate-level runs on the ECO netlist), floor study in
+       the accuracy notes
    * - G6
      - Second reading. The specification used s0 for both the pre-scale and
        the CORDIC sine and t for both the hand-off shift and the rebalancing
@@ -259,6 +264,63 @@ the same way, by a case worked through the design or the layout.
        as less than 16 hand-off LSBs, which the corner record on the floor's
        boundary checks.
      - ``test=numeric`` (corner vectors)
+   * - E1
+     - ECO 1 review. Single paths 32767, 30000, 28000 and a weak fourth
+       path of 192 or 231, sigma^2 = 0. The first pivot's rebalancing shift
+       halves an odd difference, which puts the open group on a grid of two
+       hand-off LSBs, and the weak diagonal (5 LSBs) becomes 6. The first
+       proposal (a floor of 3 bits for a pivot that lost under 2 bits)
+       passes it at 3 or 4 bits with output errors of 2.5e-1 and 1.9e-1,
+       where release 1.2 passes at most 1.4e-1 in that family.
+     - high
+     - The floor drops to 4 bits only, and only for diagonals of 4 or 5
+       hand-off bits. The worst error among the subbands that it adds is
+       2.0e-1 (weak layer partly on a strong port) and 1.5e-1 (lone weak
+       path), stated in the accuracy notes. The lost bit of the open group
+       is arithmetic and stays as it is in this ECO.
+     - floor study (weak-path families, both parities), corner records 58
+       and 60
+   * - E2
+     - ECO 1 review. A weak path of 144: the diagonal holds 3 LSBs (2 bits)
+       at the hand-off and is rounded to 4, so the first proposal passes a
+       pivot of 3 bits with an error of 3.7e-1.
+     - high
+     - A diagonal of 3 bits or fewer at the hand-off keeps the floor of 5.
+     - corner record 59 (3 bits rounded up to 4, fails)
+   * - E3
+     - ECO 1 review. The proposal did not say at which end the floor mask
+       grows. At the fourth pivot the offset E - E0 - (s - s_pre) is -13
+       (G5), so a mask widened below bit 0 would fail G5.
+     - medium
+     - The mask holds bits 0 to 17, and a diagonal with the lower floor
+       reads bit b + 1 for its mantissa bit b.
+     - corner record 58 (G5, fourth pivot)
+   * - E4
+     - ECO 1 review. The bits lost, h - m, can be -1 (weak path 231), and
+       an unsigned difference would wrap.
+     - low
+     - The specification and the RTL state only the per-diagonal floor,
+       so no difference is formed.
+     - corner record 59
+   * - E5
+     - ECO 1 review. The proposal's baseline was low: release 1.2 already
+       passes 1.4e-1 in the weak-path family (a pivot of 5 bits after 12
+       bits of cancellation), and G5's own error is 8.4e-2.
+     - low
+     - The accuracy notes compare both floors on the same draws, with the
+       weak-path families and the random classes.
+     - floor study
+   * - E6
+     - ECO 1 review, not run. The rebalancing shift at its limits (t of
+       -58 and 32) was never reached (t stayed within -15 to 19 over 464
+       subbands), and a core reset in the middle of a pivot was reasoned
+       from the text only.
+     - low
+     - The flags are written at every load and the first pivot always has
+       17 bits, so a stale flag cannot judge a pivot. No test forces t to
+       its limits.
+     - ``test=resets`` on the ECO configuration (resets in mid-traffic);
+       the limits of t stay unchecked
    * - F5
      - The floorplan derived W and H from each netlist, so any RTL change
        moved the outline.

@@ -180,9 +180,11 @@ all four sweeps it is -G^-1. In mantissa terms, for each of the four pivots:
 
 1. Pivot search. k is the unswept index with the largest D[k], the lowest
    index on a tie. The subband has failed, and the inversion stops, if
-   D[k] <= 0 or if D[k] is below the pivot floor, which it is when
-   pos(D[k]) + E - E0 - (s - s_pre) < 5, that is, when D[k] stands for less
-   than 16 LSBs of the hand-off.
+   D[k] <= 0 or if D[k] is below its pivot floor. The margin
+   m = pos(D[k]) + E - E0 - (s - s_pre) is the pivot's size in bits above the
+   hand-off LSB, and the floor is f[k] = 4 when the diagonal held 4 or 5 bits
+   at the hand-off (h[k] = pos of its hand-off mantissa), else f[k] = 5. The
+   pivot fails when m < f[k].
 2. Reciprocal. d = D[k], n = 17 - pos(d) (0 to 16), dn = d << n and
    q = (floor(2^34 / dn) + 1) >> 1, which is 2^33 / dn rounded, in
    [2^16, 2^17]. The reciprocal 1/d is q x 2^(n - E - 33).
@@ -230,11 +232,24 @@ is only rounding noise of a few hand-off LSBs rounds to zero without
 rebalancing, but rebalancing can raise it to a full mantissa. Such a pivot
 would give a wrong inverse that nothing flags, so it fails. The margin
 counts in units of G x 2^s_pre, in which the hand-off LSB is 2^E0, and the
-first pivot always keeps 17 bits. The floor also fails a subband whose
-weakest layer lies about 36 dB or more below the strongest with sigma^2
-below that layer, where the weak diagonal holds fewer than 5 bits from the
-hand-off itself (design review, G5). Without the floor such a subband
-passed, with an inverse error of 1.2e-3 at 41 dB and 2.3e-2 at 44 dB.
+first pivot always keeps 17 bits.
+
+The floor judges a pivot by the bits that its diagonal has lost since the
+hand-off, h[k] - m, as well as by its size. A diagonal that held 4 or 5 bits
+at the hand-off passes at 4 bits, so it may have lost one bit. A pivot of 4
+bits whose diagonal held 6 bits or more has lost at least two bits to
+cancellation and fails, as does every pivot below 4 bits. A diagonal of 3
+bits or fewer at the hand-off keeps the floor of 5. Its value is too coarse
+to trust, and rounding can raise it to 4 bits. The floor derives from the
+accuracy study (accuracy notes, Pivot floor). A weak layer about 36 to 42 dB
+below the strongest, with sigma^2 below it, now passes where release 1.2
+failed it (design review, G5). Release 1.2 used f[k] = 5 for every diagonal.
+
+In hardware each diagonal has a flag, set when the inverter loads the
+hand-off if bits 16 to 5 of its mantissa are clear and bit 4 or 3 is set.
+The registered floor mask holds bit b (0 to 17) set when b + 1 + E - E0 -
+(s - s_pre) >= 5. A diagonal with its flag reads the mask one bit up (bit
+b + 1 for its mantissa bit b), so the pivot search needs no added cycle.
 
 After the fourth pivot the inverse is unloaded as the negation of the array,
 each component saturated to [-(2^17 - 1), 2^17 - 1] so that negation and

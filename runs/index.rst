@@ -4,9 +4,9 @@ Runs
 One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
 from the flow's own report (placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on), and from the sign-off
-run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11). Hold, overflow and DRC
+run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1). Hold, overflow and DRC
 columns stay empty until the stages that measure them have run. Cells and
-cell area of full-1, full-4, full-7, full-9, full-9b, full-10 and full-11 are the final database's (fillers, taps and
+cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11 and eco1 are the final database's (fillers, taps and
 macros apart).
 
 .. list-table::
@@ -265,3 +265,14 @@ macros apart).
      - 97,732
      - 14,066
      - full-11.rst
+   * - eco1
+     - ECO_COMMIT
+     - ECO 1 on full-11's final database (``make eco1``, views, sign-off and own checks); ECO1_VERDICT
+     - +5.1
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 98,574
+     - 14,149
+     - eco1.rst

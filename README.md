@@ -15,70 +15,77 @@ The routed layout is in `runs/layout.png`.
 
 ## Status
 
-Run full-11, a clean `make signoff` in one piece of commit 6971b7e with
-`build/` an empty link, ended **SIGNOFF PASS** (28 checks passed; lock,
-frozen, antenna, levels, faults and record not applicable in that clone),
-and every own check passed. `signoff run signoff/nannygai.toml --release`
-on full-11's build, from a checkout of commit 23e7422 with the same design,
-flow and views, ended SIGNOFF PASS with 30 checks passed, `lock`, `rebuilt`
-and `record` among them (`runs/full-11.rst`).
+Release 1.3 is ECO 1 on release 1.2's database. It changes the inverter's
+pivot floor so that a subband with a layer about 36 to 40 dB below the
+strongest, and sigma^2 below it, passes where release 1.2 failed it (design
+review, G5). The ECO's own configuration, `signoff/nannygai_eco1.toml`,
+holds the same locked limits and freezes release 1.2's ports, pins,
+outline, placement and clock tree but for the cells it names. Run eco1
+ended RELEASE13_VERDICT (`runs/eco1.rst`).
 
-Setup and hold are met in both modes at every corner, with extracted
-parasitics and 5% OCV. Two aims of the clock tree, the mean insertion and
-the register spread, are missed and stand in `signoff/pending` with their
-figures and the approaches tried.
+Release 1.2 stays as it was: run full-11, a clean `make signoff` in one
+piece of commit 6971b7e with `build/` an empty link, ended **SIGNOFF PASS**
+(28 checks passed; lock, frozen, antenna, levels, faults and record not
+applicable in that clone), and every own check passed. `signoff run
+signoff/nannygai.toml --release` on full-11's build ended SIGNOFF PASS with
+30 checks passed, `lock`, `rebuilt` and `record` among them
+(`runs/full-11.rst`). `make` still builds it from the frozen sources.
 
-RTL freeze is declared at commit 38f5993. It adds the bank clock gates, the
-registered readout gate enables and the inverter's rebalancing step, each
-with the reason in its commit. The RTL has not changed since. A later change
-needs a reason from a report, a review or a failing test, named in its
-commit.
+Setup and hold are met in both modes at every corner in both releases,
+with extracted parasitics and 5% OCV. Two aims of the clock tree, the mean
+insertion and the register spread, are missed and stand in
+`signoff/pending` with their figures and the approaches tried.
+
+RTL freeze is declared at commit 38f5993, and the frozen RTL has not
+changed since. Release 1.3's RTL change is the patch `eco/pivot_floor.patch`,
+which `make` applies to a copy.
 
 ## Targets and results
 
-Every figure below comes from run full-11 (commit 6971b7e, RTL of
-38f5993) and its release run unless its row names another. The sign-off
-figures are in `runs/signoff.csv`.
+Every figure below comes from run eco1, release 1.3 (ECO 1 on release 1.2's
+database, `runs/eco1.rst`), unless its row names another. Release 1.2's
+figures (run full-11, commit 6971b7e) stand in parentheses where they
+moved. The sign-off figures of both are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | +3.7 ps WNS, 0 TNS (func, SS); TT +109.2 ps, FF +165.6 ps; shift SS +59.1 ps, FF +436.9 ps | signoff slack | met |
+| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | +5.1 ps WNS, 0 TNS (func, SS); TT +127.2 ps, FF +176.4 ps; shift SS +56.8 ps, FF +436.9 ps (full-11: +3.7; TT +109.2, FF +165.6; shift SS +59.1) | signoff slack | met |
 | Register port clock | 250 MHz, asynchronous | met; crossings pass | signoff slack, crossings | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +26.9 ps at SS, +19.6 ps at TT, +7.9 ps at FF, 0 TNS, both modes | signoff slack | met |
-| Port budgets and skew | port registers within 50 ps of the mean arrival | 47.3 ps worst (SS) | signoff clocks | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +29.9 ps at SS, +19.6 ps at TT, +7.9 ps at FF, 0 TNS, both modes (full-11: +26.9 at SS) | signoff slack | met |
+| Port budgets and skew | port registers within 50 ps of the mean arrival | 47.8 ps worst (SS) (full-11: 47.3) | signoff clocks | met |
 | Clock pin slew | at most 60 ps at TT | 46.8 ps | signoff clocks | met |
 | Slew and capacitance | at most 320 ps | no pin over (full-9: 4 pins on one scan join, buffered by the ECO) | signoff electrical | met |
-| RTL against netlist | every register proved | every register paired and proved | signoff rtl | met |
-| Scan shift | 100 MHz, every flop on a chain | 8 chains (7 x 2,109 to 2,110 on clk, 86 on reg_clk) flushed bit for bit on the final netlist, in the order the tree stage wrote | `make check-scan` | met |
+| RTL against netlist | every register proved | every register paired and proved against the patched RTL, and against its synthesis (equiv) | signoff rtl, equiv | met |
+| Scan shift | 100 MHz, every flop on a chain | 8 chains (7 x 2,109 to 2,114 on clk, 86 on reg_clk) flushed bit for bit on the ECO netlist (full-11: 2,109 to 2,110) | `make eco1-check-scan` | met |
 | Throughput | at most 384 cycles a subband | 312 cycles, also on the final netlist | signoff bench, goals | met |
 | Outline | 39,130 um2 at most (frozen box) | 208.224 x 187.920 um box (39,129.5 um2), notch from x = 124.848 and y = 103.140 um | signoff goals | met |
-| Utilization of the L | 54% at the floorplan | 54.4% at the floorplan, 57.4% final (fillers apart) | `make check-final` | met |
-| Size | about 51,000 cells, ceiling 102,000 | 97,732 placed cells (fillers and taps apart), 1,778 of them hold buffers; 91,823 synthesized | signoff size | met |
-| SLVT share | at most 25% of cells | 1.4%; LVT 12.3%, RVT 86.3% | `make check-final` | met |
-| Clock gating | at least 92% of flops behind a gate | 99.10% | `make check-gating` | met |
-| Power at full load | (reference) | 15.93 mW standard cells (clock network 4.32); 18.76 mW with the SRAMs (estimate) | `make check-power` | measured |
-| Power at idle | at most 15% of full load | 9.9% (1.58 mW) standard cells; 12.5% (2.35 mW) with the SRAMs (estimate) | `make check-power` | met |
-| Power at quarter load | at most 40% of full load | 27.3% (4.35 mW) standard cells; 29.5% (5.54 mW) with the SRAMs (estimate) | `make check-power` | met |
+| Utilization of the L | 54% at the floorplan | 54.4% at the floorplan, 57.6% final (full-11: 57.4%) | `make eco1-check-final` | met |
+| Size | about 51,000 cells, ceiling 102,000 | 98,574 placed cells, fillers and taps apart (full-11: 97,732); 92,168 synthesized (91,823) | signoff size | met |
+| SLVT share | at most 25% of cells | 1.5%; LVT 12.3%, RVT 86.2% (full-11: 1.4%, 86.3%) | `make eco1-check-final` | met |
+| Clock gating | at least 92% of flops behind a gate | 99.10% of the patched netlist's flops | `make eco1-check-gating` | met |
+| Power at full load | (reference) | 15.97 mW standard cells (clock network 4.32); 18.80 mW with the SRAMs (estimate) (full-11: 15.93, 18.76) | `make eco1-check-power` | measured |
+| Power at idle | at most 15% of full load | 10.0% (1.60 mW) standard cells; 12.6% (2.38 mW) with the SRAMs (estimate) (full-11: 9.9%, 12.5%) | `make eco1-check-power` | met |
+| Power at quarter load | at most 40% of full load | 27.4% (4.37 mW) standard cells; 29.6% (5.57 mW) with the SRAMs (estimate) (full-11: 27.3%, 29.5%) | `make eco1-check-power` | met |
 | Static IR drop | at most 3% per rail | 0.68%, with 2 mW per SRAM | signoff ir | met (estimate: SRAM view) |
-| Clock insertion | aim: mean at most 350 ps at SS | 419 / 509 / 575 ps min / mean / max (full-1: 445 / 519 / 611); best mean 437.6 ps with an SLVT tree (cts-10) | `make check-clock-tree` | missed by three approaches |
-| Register spread | aim: at most 100 ps at SS | 155.6 ps (full-4: 103.1, full-1: 165.4) | `make check-clock-tree` | missed, listed |
-| Hold buffers | aim: at most half of full-1's 3,803 | 894 after the tree, 1,778 after global route and final (full-1: 3,803 and 4,073) | flow reports | met |
-| Tree cells | no dummy loads | 2,085 tree and 182 delay buffers, 253 gates, 0 dummy loads (full-1: 2,099 buffers, 1,271 loads) | flow reports | met |
-| Four-state reset | no control output unknown after reset | none unknown at the 8-cycle minimum; the short-reset and forced-X cases fail as they must | `make check-four-state` | met |
-| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, nothing in the notch | `make check-final` | met |
-| Routing, DRC, LVS | no violation | 0 router violations; DRC passes on 80 of the die's 399 windows, 38,928 markers in 15 rules not judged; LVS passes on metal and vias traced to the cell pins, no device extracted; SRAMs as black boxes (note below) | signoff routing, drc, lvs | met, partial coverage |
-| Timing views | port slacks within 5 ps of flat timing | every port within 1.9 ps at SS and 0.7 ps at FF (full-10: `desc_valid` hold 6.8 ps at SS) | `make check-liberty` | met |
-| Weight accuracy | (reference) | worst relative output error 1.01e-3 at layer correlation 0.95 and 6.26e-3 at 0.99 (3.93e-2 and 1.15 before the rebalancing step) | `model/accuracy.py`, RTL 38f5993 | measured |
-| Coverage | 90% of lines and branches | 98.97% lines, 96.89% branches | signoff coverage | met |
+| Clock insertion | aim: mean at most 350 ps at SS | 427 / 510 / 577 ps min / mean / max (full-11: 419 / 509 / 575; full-1: 445 / 519 / 611); best mean 437.6 ps with an SLVT tree (cts-10) | `make eco1-check-clock-tree` | missed by three approaches |
+| Register spread | aim: at most 100 ps at SS | 149.9 ps (full-11: 155.6, full-4: 103.1, full-1: 165.4) | `make eco1-check-clock-tree` | missed, listed |
+| Hold buffers | aim: at most half of full-1's 3,803 | 894 after the tree, 1,778 after global route and final, as in full-11; the ECO added none (full-1: 3,803 and 4,073) | flow reports | met |
+| Tree cells | no dummy loads | 2,085 tree and 182 delay buffers, 253 gates, 0 dummy loads, as in full-11; the ECO added none (full-1: 2,099 buffers, 1,271 loads) | flow reports | met |
+| Four-state reset | no control output unknown after reset | none unknown at the 8-cycle minimum on the patched netlist; the short-reset and forced-X cases fail as they must | `make eco1-check-four-state` | met |
+| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, nothing in the notch | `make eco1-check-final` | met |
+| Routing, DRC, LVS | no violation | 0 router violations; DRC passes on the windows drawn (note below), 39,617 markers in 15 stock rules not judged (full-11: 38,928); LVS passes on metal and vias traced to the cell pins, no device extracted; SRAMs as black boxes | signoff routing, drc, lvs | met, partial coverage |
+| Timing views | port slacks within 5 ps of flat timing | every port within 1.1 ps at SS and 0.5 ps at FF (full-11: 1.9 and 0.7) | `make eco1-check-liberty` | met |
+| Weight accuracy | (reference) | worst relative output error 1.01e-3 at layer correlation 0.95 and 6.26e-3 at 0.99, unchanged by the ECO; layers 36 dB apart fail 5 of 1000 subbands (full-11: 236), the added subbands within 7.3e-2 (random classes) and 2.0e-1 (weak-path families) | accuracy notes, patched model | measured |
+| Coverage | 90% of lines and branches | 98.97% lines, 96.90% branches (full-11: 96.89%) | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | signoff mutants | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in one piece (full-11) and with `--release` on its build | signoff | met |
 
-The sign-off report of run full-11 states the limits of DRC and LVS. The DRC
-deck ran its 258 rules on 80 of the die's 399 windows, and 38,928 markers in
-15 rules that stock blocks also break were not judged. The kit has no LVS
+The sign-off reports state the limits of DRC and LVS. The DRC deck runs its
+258 rules on 80 of the die's 399 windows, and markers in 15 rules that stock
+blocks also break are not judged (38,928 in full-11, 39,617 in eco1). For
+release 1.3 further seeds drew more windows (DRC_SEEDS). The kit has no LVS
 deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted
-no device. The release run on the same build drew the same 80 windows.
-`runs/full-11.rst` lists the rules.
+no device. `runs/full-11.rst` lists the rules.
 
 Power figures come from the bench runs `+test=workload`, `+test=quarter` and
 `+test=idle` (seed 1) on the final netlist without delays, cut to the windows
@@ -96,6 +103,17 @@ only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
 | 1.0 | ed1430b (design and flow; views and records in later commits) | full-4 | SIGNOFF FAIL (clocks, rtl) |
 | 1.1 | 7477282 (flow of df45676, views of full-9b) | full-9b | SIGNOFF PASS with `--release` |
 | 1.2 | 6971b7e | full-11 | SIGNOFF PASS in one piece and with `--release` |
+| 1.3 | RELEASE13_COMMIT (ECO 1 on release 1.2's database) | eco1 | RELEASE13_SHORT |
+
+Release 1.3 is ECO 1, a functional change made on release 1.2's routed
+database without rebuilding the block. The inverter's pivot floor drops to
+4 bits for a diagonal that held 4 or 5 bits at the hand-off, and stays at
+5 bits for every other diagonal. Five scan flops behind the inverter's unit
+gate hold the flags. The ECO added 922 cells (849 of the patch, the rest
+repair buffers), removed 80 dead gates, resized 117 cells, shifted 9 by at
+most one row and rerouted 1,684 nets. The abstract is unchanged, and the
+timing models of `wt0_ready`, `desc_valid` and the scan ports moved
+(integration notes). `make signoff` builds release 1.2 and then ECO 1 on it.
 
 Release 1.2 is the design of commit 6971b7e as run full-11 built it in one
 piece from a clean clone. It differs from release 1.1 only in the timing
@@ -118,10 +136,19 @@ record is `runs/full-4.rst`.
   (509 ps against 350) and the register spread (155.6 ps against 100). The
   tree builder balances unit and gate branches coarsely; `u_gj` runs 35 ps
   ahead of the mean and `u_align` 36 ps behind it (`runs/full-7.rst`).
-- The port register skew at SS is 47.3 ps against the limit of 50.
-- The inverter's pivot floor fails subbands with more than about 36 dB of
-  layer spread and sigma^2 below the weakest layer (design review G5,
-  accuracy notes).
+- The port register skew at SS is 47.8 ps against the limit of 50 (47.3 ps
+  in release 1.2).
+- Release 1.3 passes most subbands with a layer 36 to 40 dB down that
+  release 1.2 failed (G5), but the subbands it adds carry output errors of
+  up to 2.0e-1, above the 1.1e-1 that release 1.2 lets through. The cause
+  is a bit of the open group lost when the first rebalancing shift halves
+  an odd difference, which an ECO of the floor does not change (design
+  review, E1). Beyond about 42 dB subbands still fail.
+- The ECO's repair touched nets away from the inverter (slew buffers and
+  threshold swaps), which moved three ports' timing models, and its patch
+  is 849 gates because flat synthesis maps the changed cone afresh
+  (`runs/eco1.rst`).
+- DRC has run on part of the die only (note under the targets table).
 - Four mutants survive with no test at the ports found for them
   (verification notes, Surviving mutants).
 - The four-state run also passes with resets of 2 to 7 cycles, so it does
@@ -140,9 +167,10 @@ record is `runs/full-4.rst`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | signoff configuration, locked limits, pending list |
+| `signoff/` | signoff configurations of release 1.2 and ECO 1, locked limits, pending list |
 | `doc/` | specification, interface, floorplan, constraints, verification, review, accuracy, integration |
-| `views/` | abstract LEF and Liberty models at SS and FF, written by `make views` in run full-11 |
+| `eco/` | ECO 1: the patch of RTL, model, generator and vectors that `make` applies to a copy under `build/eco1/src`, and the ECO's design description for sign-off |
+| `views/` | abstract LEF and Liberty models at SS and FF of release 1.2, written by `make views` in run full-11; release 1.3's in `views/eco1/` |
 | `runs/` | run table, run records, report excerpts, sign-off figures, placement and layout pictures |
 
 ## Tools
@@ -162,15 +190,19 @@ make ci
 It runs `signoff run signoff/nannygai.toml --only lock,design,bench,mutants,coverage`
 beside the flow through global placement with the floorplan, scan, clock
 gating and four-state checks, then `signoff run --early` on the placed
-database. It took 12 minutes with the default of 4 threads. `.ci/run` installs what it
-needs and runs it.
+database. It then applies the ECO 1 patch (`make eco-src`) and runs
+`signoff run signoff/nannygai_eco1.toml --only lock,design,bench`. It took
+12 minutes with the default of 4 threads before the ECO's checks, which add
+about a minute. `.ci/run` installs what it needs and runs it.
 
 ## Building
 
 ```
 make flow                       # synthesis to final.gds in build/nannygai
 make views                      # SPEF, abstract LEF, netlist, Liberty at SS, TT and FF, SDC
-make signoff                    # the flow, the views, signoff run and the own checks
+make signoff                    # both releases: the flow, the views, signoff run and the own checks, then ECO 1
+make eco1 eco1-views            # ECO 1 on build/nannygai/final.odb, into build/eco1
+make eco1-signoff               # ECO 1's signoff run and own checks (eco1-check-final and the rest)
 make check-floorplan            # L utilization, notch, pins, macros, layers, scan (placed)
 make check-final check-scan check-clock-tree check-power check-four-state
 ```
@@ -180,5 +212,8 @@ are make variables. A stage is rerun when the content of its inputs changes.
 On 6 threads, with 8 for routing, `make signoff` took 2 h 44 min in run
 full-10 (detailed routing 27 minutes, peak 16 GB; the ECO with its full
 detailed route 32 minutes, peak 18 GB).
+The ECO's stages run at `ECO_THREADS` (default 4). In run eco1 the ECO
+stage took 18 minutes (its detailed route 9, peak 18 GB), the extracted
+repair 6 and the views about 10.
 `make pictures` draws `runs/placement.png` and `runs/layout.png` from the
-final database.
+final database, and `make eco1-picture` draws `runs/eco1.png`.

@@ -95,18 +95,15 @@ The ECO stage took 18 minutes, the extracted repair 6 and the views about
 
 A first run of the stage (with the first proposal's RTL) and a slew margin
 of 10% in the repair left pins at up to 351 ps against the 320 ps limit
-once extracted, on
-register outputs that had gained the patch's loads, and the base flow's
-slew fix then stopped on a bracketed pin name. A margin of 25% cleared them.
+once extracted, on register outputs that had gained the patch's loads, and
+the base flow's slew fix then stopped on a bracketed pin name. A margin of 25% cleared them.
 Before that, repair on global-route parasitics stopped on the routed
 database (RSZ-0074, GRT-0703), so repair works on placement parasitics.
 
 Sign-off
 --------
 
-``signoff run signoff/nannygai_eco1.toml`` on the ECO's build:
-
-The first sign-off run ended SIGNOFF FAIL with 28 checks passed. ``power``
+The first sign-off run of the ECO's build ended SIGNOFF FAIL with 28 checks passed. ``power``
 and ``ir`` could not run, because the configuration named the workload by
 its plusargs and not by the run's name, and ``record`` had no row yet. With
 the run's name in ``[power]``, ``signoff run
@@ -129,7 +126,12 @@ G5 case (corner record 58) passes there. Every own check passed on the ECO's
 database: floorplan and final, gating share (99.10%), four-state (3 cases,
 the two fault cases failing as they must), the scan flush of all eight
 chains, the clock tree at SS and FF, the three power figures and the
-Liberty check. ``runs/eco1/`` holds the excerpts. RELEASE_LINE
+Liberty check. ``runs/eco1/`` holds the excerpts.
+
+``signoff run signoff/nannygai_eco1.toml --release -j 6`` from a checkout of
+commit 45cf23d, on the same build, ended SIGNOFF PASS with 31 checks
+passed, ``lock``, ``rebuilt``, ``frozen`` and ``record`` among them
+(``runs/eco1/release_excerpt.txt``).
 
 Frozen figures (sign-off ``frozen``), with the plan's bounds as goals:
 
@@ -182,11 +184,8 @@ mutants caught, all / control       27 of 30 / 19 of 20   27 of 30 / 19 of 20
 coverage, lines / branches          98.97% / 96.89%       98.97% / 96.90%
 ==================================  ====================  ====================
 
-The port registers' clock arrivals moved with the register mean (476.7 to
-478.1 ps), by 0.5 ps at the worst (``u_gj.unit[1].u_renorm.sign_reg``, the
-end of scan chain 2). The new registers take no delay buffer and sit 16 to
-18 ps before the mean. The mean insertion rose by 1.5 ps, from the new
-leaf loads and the resized registers.
+The mean insertion rose by 1.5 ps, from the new leaf loads and the resized
+registers (Port registers and clock tree, below).
 
 Worst paths
 -----------
@@ -200,7 +199,7 @@ the same sessions that splits out the wire delays. The key lines, in ps:
    func  setup SS  +5.1   u_gj.diagonal_msb[1]...value[0]_reg -> u_gj.gate_enable_q[0]_reg
                           24 cells, 20 of them eco1* with 704 of the 946
    func  hold  FF  +7.9   wt1_ready -> u_readout1.skid_count[0]_reg, data path 57.7
-   shift setup SS  +56.7  u_regs.held_addr[3]_reg -> u_regs.read_data[22]_reg, 505 of 908 in five buffers
+   shift setup SS  +56.8  u_regs.held_addr[3]_reg -> u_regs.read_data[22]_reg, 505 of 908 in five buffers
    port skew SS    -47.8  u_gj.unit[1].u_renorm.sign_reg (end of scan chain 2), +38.2 u_ingest1.entry1_data[*]
 
 * Func setup (+5.1 to +6.5 ps) is a new list, and the ECO's cells set it.
@@ -217,7 +216,7 @@ the same sessions that splits out the wire delays. The key lines, in ps:
   the ``wt0_ready`` hold path from +15.8 to +11.7 ps. full-11's remedies
   still apply, one buffer ahead of ``skid_count[0]`` within its 31.6 and
   49.3 ps of setup slack and hold buffers on the ``u_chbank2.wdata`` pins.
-* Shift setup (+56.7 ps) keeps full-11's endpoints, 1.6 to 2.6 ps lower, and
+* Shift setup (+56.8 ps) keeps full-11's endpoints, 1.6 to 2.6 ps lower, and
   holds no ECO cell. A balanced tree in place of the five buffers behind
   ``held_addr[3]`` is still the step to try, though the path is not close.
 * Port skew (47.8 ps against 50) is 0.5 ps worse and is set by the same
@@ -254,8 +253,8 @@ What failed or went unchecked
 -----------------------------
 
 * The ECO's slew repair ran with a margin of 25% over the whole design, so
-  it also touched nets far from the inverter (the red marks in the top-left
-  of the picture are slew buffers on register-port nets). A net filter would
+  it also touched nets far from the inverter, where it added buffers and
+  upsized registers (the scattered red and orange marks of the picture). A net filter would
   keep the ECO to the patch. Threshold swaps by the base flow's extracted
   repair, with its 5 ps margin, sped up release 1.2's worst paths, which
   moved the ``wt0_ready`` and ``desc_valid`` models (integration notes).

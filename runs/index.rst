@@ -266,8 +266,8 @@ macros apart).
      - 14,066
      - full-11.rst
    * - eco1
-     - ECO_COMMIT
-     - ECO 1 on full-11's final database (``make eco1``, views, sign-off and own checks); ECO1_VERDICT
+     - 1e380b7
+     - ECO 1 on full-11's final database (``make eco1``, views, sign-off and own checks); SIGNOFF PASS (30 passed) and every own check passed; ``--release`` on its build: SIGNOFF PASS (31 passed)
      - +5.1
      - 0.0
      - +7.9 (FF)

@@ -21,7 +21,9 @@ strongest, and sigma^2 below it, passes where release 1.2 failed it (design
 review, G5). The ECO's own configuration, `signoff/nannygai_eco1.toml`,
 holds the same locked limits and freezes release 1.2's ports, pins,
 outline, placement and clock tree but for the cells it names. Run eco1
-ended RELEASE13_VERDICT (`runs/eco1.rst`).
+ended **SIGNOFF PASS** (30 checks passed), and `--release` on its build
+ended SIGNOFF PASS with 31 checks passed, `lock`, `rebuilt`, `frozen` and
+`record` among them (`runs/eco1.rst`).
 
 Release 1.2 stays as it was: run full-11, a clean `make signoff` in one
 piece of commit 6971b7e with `build/` an empty link, ended **SIGNOFF PASS**
@@ -78,7 +80,7 @@ moved. The sign-off figures of both are in `runs/signoff.csv`.
 | Weight accuracy | (reference) | worst relative output error 1.01e-3 at layer correlation 0.95 and 6.26e-3 at 0.99, unchanged by the ECO; layers 36 dB apart fail 5 of 1000 subbands (full-11: 236), the added subbands within 7.3e-2 (random classes) and 2.0e-1 (weak-path families) | accuracy notes, patched model | measured |
 | Coverage | 90% of lines and branches | 98.97% lines, 96.90% branches (full-11: 96.89%) | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in one piece (full-11) and with `--release` on its build | signoff | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for the ECO configuration (eco1) and with `--release` on its build; release 1.2 SIGNOFF PASS in one piece (full-11) and with `--release` | signoff | met |
 
 The sign-off reports state the limits of DRC and LVS. The DRC deck runs its
 258 rules on 80 of the die's 399 windows, and markers in 15 rules that stock
@@ -103,7 +105,7 @@ only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
 | 1.0 | ed1430b (design and flow; views and records in later commits) | full-4 | SIGNOFF FAIL (clocks, rtl) |
 | 1.1 | 7477282 (flow of df45676, views of full-9b) | full-9b | SIGNOFF PASS with `--release` |
 | 1.2 | 6971b7e | full-11 | SIGNOFF PASS in one piece and with `--release` |
-| 1.3 | RELEASE13_COMMIT (ECO 1 on release 1.2's database) | eco1 | RELEASE13_SHORT |
+| 1.3 | 1e380b7 (design, flow and views; records in 45cf23d and later) | eco1 (ECO 1 on full-11's database) | SIGNOFF PASS and with `--release` |
 
 Release 1.3 is ECO 1, a functional change made on release 1.2's routed
 database without rebuilding the block. The inverter's pivot floor drops to

@@ -98,8 +98,7 @@ first pivots is mostly rounding noise from the row products. Without
 rebalancing the renormalization rounds that noise to zero and the pivot
 fails. With rebalancing the noise is raised to a full mantissa and becomes a
 valid pivot, and the inverse comes out wrong with no flag. The pivot floor of
-the specification fails a pivot with fewer than 5 bits above the hand-off
-LSB. On the near-singular class of the table (correlation 0.9999) the three
+release 1.2 fails a pivot with fewer than 5 bits above the hand-off LSB. On the near-singular class of the table (correlation 0.9999) the three
 inverters compare as follows:
 
 =====================================  ====  ========  ==========  =========
@@ -188,9 +187,9 @@ Limits of the study
   rounding. With the pivot floor this extends to a regularized pivot with
   fewer than 5 bits above that LSB (two equal layers with sigma^2 below
   3328 at a diagonal of 2^28 in the corner vectors).
-* The floor of 5 bits rests on the classes above. A class with a smallest
-  margin below 5 bits would see subbands fail that now pass with a few
-  percent of error.
+* The floor of 5 bits rests on the classes above, and the floor of 4 bits
+  of release 1.3 on the floor study. A cancelled pivot below 5 bits still
+  fails in both releases.
 * The main classes go no further than 30 dB of layer spread, and the floor
   study above covers 36 to 44 dB. With release 1.2's floor a layer about
   36 dB or more below the strongest, with sigma^2 below it, failed the

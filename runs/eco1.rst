@@ -233,7 +233,26 @@ signoff/nannygai_eco1.toml --only drc --seed N`` with its own ``--out``
 folder. Windows were identified by the centre of their cell shapes on the
 21 x 19 grid.
 
-DRC_TABLE
+=====================  =======  ===========  ===========  =============  ==========
+Draw                   Windows  New windows  Windows so   Stock markers  Violations
+                                             far          (not judged)
+=====================  =======  ===========  ===========  =============  ==========
+sign-off run (record)  80       80           80           39,617         0
+``--seed 1``           80       58           138          40,657         0
+``--seed 2``           80       41           179          39,407         0
+``--seed 3``           80       27           206          36,112         0
+``--seed 4``           80       18           224          37,680         0
+``--seed 5``           80       17           241          39,817         0
+``--seed 6``           80       18           259          37,109         0
+``--seed 7``           80       5            264          39,416         0
+=====================  =======  ===========  ===========  =============  ==========
+
+Every draw passed, with no marker in a judged rule. The eight draws together
+covered 264 distinct windows of the 399 (two windows of seed 5 fell on one
+grid place and count once). 64 windows lie wholly in the notch, where
+nothing is drawn, and every window drawn held cells. The new windows a draw
+added fell from 58 to 5, so the draws seem to come from about 265 windows.
+About 70 windows outside the notch were never drawn and were not checked.
 
 Port registers and clock tree
 -----------------------------
@@ -262,11 +281,13 @@ What failed or went unchecked
   the changed cone afresh and only 215 of its nets match the frozen netlist.
   A cut at the floor mask's loads would have needed about 60 gates but is
   not what synthesis of the patched RTL gives.
-* DRC ran on 80 of the die's 399 windows in this run, with 39,617 markers in
-  15 stock rules not judged (38,928 in full-11). Further seeds are listed
-  under DRC coverage below.
+* DRC ran on 264 of the die's 399 windows over eight draws, with markers in
+  15 stock rules not judged (DRC coverage above). About 70 windows outside
+  the notch were never drawn.
 * LVS traced metal and vias to the cells' pins and extracted no device.
 * The rebalancing shift at its limits (design review, E6) is not tested.
 * This run is not a clean ``make signoff`` of both levels in one piece. It
-  worked on a copy of full-11's build, whose database is byte for byte the
-  one a clean rebuild gives (full-10 and full-11 repeated each other).
+  worked on a copy of full-11's build. Run full-12, a clean ``make signoff``
+  of commit 45cf23d that builds both levels, was still running when this
+  record was written. Its release 1.2 stages wrote a ``final.def`` byte for
+  byte equal to full-11's, so the ECO's start database repeats.

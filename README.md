@@ -85,7 +85,9 @@ moved. The sign-off figures of both are in `runs/signoff.csv`.
 The sign-off reports state the limits of DRC and LVS. The DRC deck runs its
 258 rules on 80 of the die's 399 windows, and markers in 15 rules that stock
 blocks also break are not judged (38,928 in full-11, 39,617 in eco1). For
-release 1.3 further seeds drew more windows (DRC_SEEDS). The kit has no LVS
+release 1.3 seven further seeds drew more windows, 264 of the 399 in all,
+with no violation (`runs/eco1.rst`, DRC coverage); about 70 windows outside
+the notch were never drawn. The kit has no LVS
 deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted
 no device. `runs/full-11.rst` lists the rules.
 
@@ -150,7 +152,9 @@ record is `runs/full-4.rst`.
   threshold swaps), which moved three ports' timing models, and its patch
   is 849 gates because flat synthesis maps the changed cone afresh
   (`runs/eco1.rst`).
-- DRC has run on part of the die only (note under the targets table).
+- DRC has run on 264 of the die's 399 windows (note under the targets
+  table). The clean `make signoff` of both levels in one piece (run
+  full-12) has not finished.
 - Four mutants survive with no test at the ports found for them
   (verification notes, Surviving mutants).
 - The four-state run also passes with resets of 2 to 7 cycles, so it does

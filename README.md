@@ -31,7 +31,8 @@ piece of commit 6971b7e with `build/` an empty link, ended **SIGNOFF PASS**
 applicable in that clone), and every own check passed. `signoff run
 signoff/nannygai.toml --release` on full-11's build ended SIGNOFF PASS with
 30 checks passed, `lock`, `rebuilt` and `record` among them
-(`runs/full-11.rst`). `make` still builds it from the frozen sources.
+(`runs/full-11.rst`), and again from a checkout of commit 45cf23d
+(`runs/eco1/base_release_excerpt.txt`). `make` still builds it from the frozen sources.
 
 Setup and hold are met in both modes at every corner in both releases,
 with extracted parasitics and 5% OCV. Two aims of the clock tree, the mean

@@ -289,5 +289,8 @@ What failed or went unchecked
 * This run is not a clean ``make signoff`` of both levels in one piece. It
   worked on a copy of full-11's build. Run full-12, a clean ``make signoff``
   of commit 45cf23d that builds both levels, was still running when this
-  record was written. Its release 1.2 stages wrote a ``final.def`` byte for
-  byte equal to full-11's, so the ECO's start database repeats.
+  record was written. Its release 1.2 level wrote a ``final.def`` byte for
+  byte equal to full-11's, ended SIGNOFF PASS (28 passed, lock not
+  applicable in the clone) and passed every own check. Its ECO stage then
+  printed every ``ECO1`` line of run eco1 unchanged, 0 router violations
+  included. Its later ECO stages, views and sign-off had not finished.

@@ -155,7 +155,8 @@ record is `runs/full-4.rst`.
   (`runs/eco1.rst`).
 - DRC has run on 264 of the die's 399 windows (note under the targets
   table). The clean `make signoff` of both levels in one piece (run
-  full-12) has not finished.
+  full-12) has not finished. Its release 1.2 level passed sign-off and
+  every own check, and its ECO stage repeated run eco1 line for line.
 - Four mutants survive with no test at the ports found for them
   (verification notes, Surviving mutants).
 - The four-state run also passes with resets of 2 to 7 cycles, so it does

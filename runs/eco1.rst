@@ -268,15 +268,49 @@ buffers ahead of ``u_readout0``'s unit gate (``delaybuf_135`` to
 ``delaybuf_139``) and on ``u_gj``'s launch side (``delaybuf_123`` to
 ``delaybuf_128``) are unchanged.
 
+Port arcs
+---------
+
+The three groups of ports whose models moved were traced in flat timing of
+both databases at SS (``scripts/liberty_check.tcl`` with
+``LIBERTY_CHECK_SIDE=flat`` and ``REPORT_PORTS``, excerpt in
+``runs/eco1/port_arcs.txt``). The clock paths differ by at most 1.4 ps, so
+each change lies on the data side.
+
+* ``wt0_ready`` lost setup slack because the extracted repair swapped its
+  input buffer ``input270`` from LVT to SLVT.
+* ``desc_valid`` kept every cell and every wire of its path. Its hold
+  buffer's output net ``net20684`` runs 43 um on M6, and in release 1.2 it
+  had 3.4 fF of coupling to the scan hop beside it (``_077413_``, from
+  ``u_regs.row[2].word[36]_reg``). The ECO's slew repair split that hop
+  with ``wire22124`` and it was rerouted, so the net's extracted
+  capacitance fell from 7.85 to 6.67 fF and its setup slack rose by 12 ps.
+* ``scan_in[5]`` and ``scan_in[6]`` each gained a wire buffer
+  (``wire22173``, ``wire22174``), which cost 33 and 16 ps of setup slack
+  and gave 34 and 29 ps of hold. ``scan_in[0]`` and ``scan_in[1]`` moved by
+  up to 13 ps through the loads of rerouted neighbours, and the other four
+  scan inputs by less than 3 ps.
+
+The repair added 68 cells on 36 nets, 66 by the slew repair and 2 by the
+timing repair. 30 of those nets are scan paths with 58 of the cells (28
+hops between registers, 20 of them in ``u_regs``'s register file, and two
+scan inputs), 3 are nets of the patch and 3 are nets of release 1.2's
+logic. Every buffered net met the slew limit in release 1.2's sign-off. On
+placement parasitics with the 25% margin the long scan hops read as
+violations, so the repair reached well beyond the inverter.
+
 What failed or went unchecked
 -----------------------------
 
 * The ECO's slew repair ran with a margin of 25% over the whole design, so
   it also touched nets far from the inverter, where it added buffers and
-  upsized registers (the scattered red and orange marks of the picture). A net filter would
-  keep the ECO to the patch. Threshold swaps by the base flow's extracted
-  repair, with its 5 ps margin, sped up release 1.2's worst paths, which
-  moved the ``wt0_ready`` and ``desc_valid`` models (integration notes).
+  upsized registers (the scattered red and orange marks of the picture).
+  Of its 68 cells, 58 sit on 30 scan paths (Port arcs). Holding every
+  frozen net with ``set_dont_touch`` before the repair would keep a later
+  ECO to the patch. Threshold swaps by the base flow's extracted repair,
+  with its 5 ps margin, sped up release 1.2's worst paths and moved the
+  ``wt0_ready`` model. The rerouted scan hops moved ``desc_valid`` and the
+  scan inputs (integration notes).
 * The patch is large for an ECO (849 gates), because flat synthesis maps
   the changed cone afresh and only 215 of its nets match the frozen netlist.
   A cut at the floor mask's loads would have needed about 60 gates but is

@@ -4,9 +4,9 @@ Runs
 One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
 from the flow's own report (placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on), and from the sign-off
-run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1). Hold, overflow and DRC
+run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12). Hold, overflow and DRC
 columns stay empty until the stages that measure them have run. Cells and
-cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11 and eco1 are the final database's (fillers, taps and
+cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1 and full-12 are the final database's (fillers, taps and
 macros apart).
 
 .. list-table::
@@ -276,3 +276,14 @@ macros apart).
      - 98,574
      - 14,149
      - eco1.rst
+   * - full-12
+     - 1e380b7
+     - clean ``make signoff`` of both levels, killed during the ECO's scan check and finished by ``make`` in the same tree; SIGNOFF PASS for release 1.2 (28 passed) and ECO 1 (29 passed), lock not applicable in the clone, and every own check passed; both levels equal full-11 and eco1
+     - +5.1
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 98,574
+     - 14,149
+     - full-12.rst

@@ -245,14 +245,30 @@ sign-off run (record)  80       80           80           39,617         0
 ``--seed 5``           80       17           241          39,817         0
 ``--seed 6``           80       18           259          37,109         0
 ``--seed 7``           80       5            264          39,416         0
+``--seed 8``           80       8            272          37,546         0
+``--seed 9``           80       5            277          36,681         0
+``--seed 10``          80       3            280          37,598         0
+``--seed 11``          80       6            286          38,393         0
+``--seed 12``          80       2            288          39,110         0
+``--seed 13``          80       3            291          37,868         0
+``--seed 14``          80       2            293          37,746         0
+``--seed 15``          80       0            293          35,240         0
+``--seed 16``          80       1            294          40,606         0
+``--seed 17``          80       0            294          40,222         0
+``--seed 18``          80       3            297          37,363         0
+``--seed 19``          80       0            297          39,066         0
 =====================  =======  ===========  ===========  =============  ==========
 
-Every draw passed, with no marker in a judged rule. The eight draws together
-covered 264 distinct windows of the 399 (two windows of seed 5 fell on one
-grid place and count once). 64 windows lie wholly in the notch, where
-nothing is drawn, and every window drawn held cells. The new windows a draw
-added fell from 58 to 5, so the draws seem to come from about 265 windows.
-About 70 windows outside the notch were never drawn and were not checked.
+Every draw passed, with no marker in a judged rule. The twenty draws
+together covered 297 distinct windows of the 399 (two windows of seeds 5
+and 9 fell on one grid place and count once). 64 windows lie wholly in the
+notch, where nothing is drawn. Of the 38 others that no draw reached, 34 lie
+over an SRAM, or over an SRAM's top edge and the notch, where the GDS holds
+only the empty SRAM cell, the power grid and the wires above it. The other
+4 lie over standard cells (one in the middle of the L, one on the top edge
+and two on the notch's lower edge). Those 38 windows were not checked. The new windows
+a draw added fell from 58 to between 0 and 3 over the last eight seeds, so
+further seeds were not run.
 
 Port registers and clock tree
 -----------------------------
@@ -315,9 +331,9 @@ What failed or went unchecked
   the changed cone afresh and only 215 of its nets match the frozen netlist.
   A cut at the floor mask's loads would have needed about 60 gates but is
   not what synthesis of the patched RTL gives.
-* DRC ran on 264 of the die's 399 windows over eight draws, with markers in
-  15 stock rules not judged (DRC coverage above). About 70 windows outside
-  the notch were never drawn.
+* DRC ran on 297 of the die's 399 windows over twenty draws, with markers
+  in 15 stock rules not judged (DRC coverage above). 38 windows outside the
+  notch, 34 of them over SRAMs, were never drawn.
 * LVS traced metal and vias to the cells' pins and extracted no device.
 * The rebalancing shift at its limits (design review, E6) is not tested.
 * This run is not a clean ``make signoff`` of both levels in one piece. It

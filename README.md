@@ -86,9 +86,9 @@ moved. The sign-off figures of both are in `runs/signoff.csv`.
 The sign-off reports state the limits of DRC and LVS. The DRC deck runs its
 258 rules on 80 of the die's 399 windows, and markers in 15 rules that stock
 blocks also break are not judged (38,928 in full-11, 39,617 in eco1). For
-release 1.3 seven further seeds drew more windows, 264 of the 399 in all,
-with no violation (`runs/eco1.rst`, DRC coverage); about 70 windows outside
-the notch were never drawn. The kit has no LVS
+release 1.3 nineteen further seeds drew more windows, 297 of the 399 in all,
+with no violation (`runs/eco1.rst`, DRC coverage). 64 windows lie in the
+notch, and 38 others were never drawn, 34 of them over SRAMs. The kit has no LVS
 deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted
 no device. `runs/full-11.rst` lists the rules.
 
@@ -153,7 +153,7 @@ record is `runs/full-4.rst`.
   threshold swaps), which moved three ports' timing models, and its patch
   is 849 gates because flat synthesis maps the changed cone afresh
   (`runs/eco1.rst`).
-- DRC has run on 264 of the die's 399 windows (note under the targets
+- DRC has run on 297 of the die's 399 windows (note under the targets
   table). The clean `make signoff` of both levels in one piece (run
   full-12) has not finished. Its release 1.2 level passed sign-off and
   every own check, and its ECO stage repeated run eco1 line for line.

@@ -337,10 +337,8 @@ What failed or went unchecked
 * LVS traced metal and vias to the cells' pins and extracted no device.
 * The rebalancing shift at its limits (design review, E6) is not tested.
 * This run is not a clean ``make signoff`` of both levels in one piece. It
-  worked on a copy of full-11's build. Run full-12, a clean ``make signoff``
-  of commit 45cf23d that builds both levels, was still running when this
-  record was written. Its release 1.2 level wrote a ``final.def`` byte for
-  byte equal to full-11's, ended SIGNOFF PASS (28 passed, lock not
-  applicable in the clone) and passed every own check. Its ECO stage then
-  printed every ``ECO1`` line of run eco1 unchanged, 0 router violations
-  included. Its later ECO stages, views and sign-off had not finished.
+  worked on a copy of full-11's build. Runs full-12 (commit 1e380b7,
+  finished after a restart) and full-13 (commit 6dd1dbd, in one piece)
+  built both levels from a clean clone and repeated this run's database,
+  views and sign-off figures exactly (``runs/full-12.rst``,
+  ``runs/full-13.rst``).

@@ -4,9 +4,9 @@ Runs
 One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
 from the flow's own report (placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on), and from the sign-off
-run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12). Hold, overflow and DRC
+run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13). Hold, overflow and DRC
 columns stay empty until the stages that measure them have run. Cells and
-cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1 and full-12 are the final database's (fillers, taps and
+cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12 and full-13 are the final database's (fillers, taps and
 macros apart).
 
 .. list-table::
@@ -287,3 +287,14 @@ macros apart).
      - 98,574
      - 14,149
      - full-12.rst
+   * - full-13
+     - 6dd1dbd
+     - clean ``make signoff`` of both levels in one piece; SIGNOFF PASS for release 1.2 (29 passed) and ECO 1 (30 passed), lock among them, and every own check passed; ``--release`` on its build: SIGNOFF PASS for both (30 and 31 passed); both levels equal full-11 and eco1
+     - +5.1
+     - 0.0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 98,574
+     - 14,149
+     - full-13.rst

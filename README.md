@@ -20,10 +20,15 @@ pivot floor so that a subband with a layer about 36 to 40 dB below the
 strongest, and sigma^2 below it, passes where release 1.2 failed it (design
 review, G5). The ECO's own configuration, `signoff/nannygai_eco1.toml`,
 holds the same locked limits and freezes release 1.2's ports, pins,
-outline, placement and clock tree but for the cells it names. Run eco1
-ended **SIGNOFF PASS** (30 checks passed), and `--release` on its build
-ended SIGNOFF PASS with 31 checks passed, `lock`, `rebuilt`, `frozen` and
-`record` among them (`runs/eco1.rst`).
+outline, placement and clock tree but for the cells it names. Run
+full-13, a clean `make signoff` in one piece of commit 6dd1dbd with
+`build/` an empty link, built release 1.2 and then ECO 1 on it. It ended
+**SIGNOFF PASS** for both configurations (29 and 30 checks passed, `lock`
+among them), and every own check passed at both levels. `--release` on
+its build ended SIGNOFF PASS for both, with 30 and 31 checks passed and
+`lock`, `rebuilt`, `frozen` and `record` among them (`runs/full-13.rst`). Its
+databases and views equal those of run eco1 (`runs/eco1.rst`), which
+first built the ECO on a copy of full-11's build.
 
 Release 1.2 stays as it was: run full-11, a clean `make signoff` in one
 piece of commit 6971b7e with `build/` an empty link, ended **SIGNOFF PASS**
@@ -48,7 +53,8 @@ which `make` applies to a copy.
 Every figure below comes from run eco1, release 1.3 (ECO 1 on release 1.2's
 database, `runs/eco1.rst`), unless its row names another. Release 1.2's
 figures (run full-11, commit 6971b7e) stand in parentheses where they
-moved. The sign-off figures of both are in `runs/signoff.csv`.
+moved. Run full-13, which built both releases in one piece, repeated every
+figure. The sign-off figures of both are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
@@ -81,7 +87,7 @@ moved. The sign-off figures of both are in `runs/signoff.csv`.
 | Weight accuracy | (reference) | worst relative output error 1.01e-3 at layer correlation 0.95 and 6.26e-3 at 0.99, unchanged by the ECO; layers 36 dB apart fail 5 of 1000 subbands (full-11: 236), the added subbands within 7.3e-2 (random classes) and 2.0e-1 (weak-path families) | accuracy notes, patched model | measured |
 | Coverage | 90% of lines and branches | 98.97% lines, 96.90% branches (full-11: 96.89%) | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for the ECO configuration (eco1) and with `--release` on its build; release 1.2 SIGNOFF PASS in one piece (full-11) and with `--release` | signoff | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations in one clean run and with `--release` on its build (full-13); release 1.2 also in full-11 | signoff | met |
 
 The sign-off reports state the limits of DRC and LVS. The DRC deck runs its
 258 rules on 80 of the die's 399 windows, and markers in 15 rules that stock
@@ -108,7 +114,7 @@ only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
 | 1.0 | ed1430b (design and flow; views and records in later commits) | full-4 | SIGNOFF FAIL (clocks, rtl) |
 | 1.1 | 7477282 (flow of df45676, views of full-9b) | full-9b | SIGNOFF PASS with `--release` |
 | 1.2 | 6971b7e | full-11 | SIGNOFF PASS in one piece and with `--release` |
-| 1.3 | 1e380b7 (design, flow and views; records in 45cf23d and later) | eco1 (ECO 1 on full-11's database) | SIGNOFF PASS and with `--release` |
+| 1.3 | 1e380b7 (design, flow and views; records in later commits) | eco1 (ECO 1 on full-11's database); full-13 (both levels in one piece, of 6dd1dbd) | SIGNOFF PASS in one piece and with `--release` |
 
 Release 1.3 is ECO 1, a functional change made on release 1.2's routed
 database without rebuilding the block. The inverter's pivot floor drops to
@@ -149,14 +155,13 @@ record is `runs/full-4.rst`.
   is a bit of the open group lost when the first rebalancing shift halves
   an odd difference, which an ECO of the floor does not change (design
   review, E1). Beyond about 42 dB subbands still fail.
-- The ECO's repair touched nets away from the inverter (slew buffers and
-  threshold swaps), which moved three ports' timing models, and its patch
-  is 849 gates because flat synthesis maps the changed cone afresh
-  (`runs/eco1.rst`).
+- The ECO's repair touched nets away from the inverter. 58 of its 68
+  buffers sit on 30 scan paths that met the slew limit before, and a
+  threshold swap and rerouted neighbours moved three ports' timing models.
+  Its patch is 849 gates because flat synthesis maps the changed cone
+  afresh (`runs/eco1.rst`).
 - DRC has run on 297 of the die's 399 windows (note under the targets
-  table). The clean `make signoff` of both levels in one piece (run
-  full-12) has not finished. Its release 1.2 level passed sign-off and
-  every own check, and its ECO stage repeated run eco1 line for line.
+  table).
 - Four mutants survive with no test at the ports found for them
   (verification notes, Surviving mutants).
 - The four-state run also passes with resets of 2 to 7 cycles, so it does
@@ -217,11 +222,10 @@ make check-final check-scan check-clock-tree check-power check-four-state
 
 `LANES` (default 2), `THREADS` (default 4) and `ROUTE_THREADS` (default 8)
 are make variables. A stage is rerun when the content of its inputs changes.
-On 6 threads, with 8 for routing, `make signoff` took 2 h 44 min in run
-full-10 (detailed routing 27 minutes, peak 16 GB; the ECO with its full
-detailed route 32 minutes, peak 18 GB).
-The ECO's stages run at `ECO_THREADS` (default 4). In run eco1 the ECO
-stage took 18 minutes (its detailed route 9, peak 18 GB), the extracted
-repair 6 and the views about 10.
+On 6 threads, with 8 for routing, `make signoff` of both levels took
+3 h 50 min in run full-13 (peak 18 GB). Release 1.2's stages took 1 h 53
+min of it (detailed routing 27 minutes), and ECO 1 from the patched
+sources to its GDS 26 minutes. The ECO's stages run at `ECO_THREADS`
+(default 4).
 `make pictures` draws `runs/placement.png` and `runs/layout.png` from the
 final database, and `make eco1-picture` draws `runs/eco1.png`.

@@ -5,7 +5,7 @@ Full-12 is ``make signoff THREADS=6 ROUTE_THREADS=8 SIGNOFF_CORES=6
 SIGNOFF_ARGS=--record`` in a fresh clone of commit 1e380b7, with ``build/``
 an empty link. That commit holds release 1.3's design, flow, configuration
 and views. It started at 06:47, and ``make`` was killed at 10:26, during
-the ECO's scan check, when the machine's session ended. Both sign-off runs
+the ECO's scan check, when every process on the machine was stopped. Both sign-off runs
 had ended by then. The four ECO checks that had not run (scan, clock tree,
 power and Liberty) were then run by ``make`` in the same tree from 10:42 to
 11:03. No stage was rebuilt, since no input had changed. So full-12 is not

@@ -10,6 +10,10 @@ PLACE_VT       ?= RVT LVT SLVT
 PLACE_DENSITY  ?= 0.60
 ROUTE_THREADS  ?= 8
 SRAM_CLOCK_LEAD    ?= 50
+CTS_SCRIPT     ?= flow/cts.tcl
+CTS_SETTINGS   ?=
+FINAL_DB       ?= $(OUT_DIR)/7_eco.odb
+GATESIM        ?= scripts/gatesim.py
 PYTHON_EXE     ?= python3
 
 YOSYS    ?= yosys
@@ -18,11 +22,11 @@ STAMPS   := $(OUT_DIR)/stamps
 LOGS     := $(OUT_DIR)/logs
 TIME     := /usr/bin/time -f '%e s elapsed, %M kB peak'
 
-export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DENSITY SRAM_CLOCK_LEAD
+export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DENSITY SRAM_CLOCK_LEAD FINAL_DB
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route eco final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power check-liberty ci signoff pictures clean FORCE eco-src eco-synth eco1 eco1-views eco1-signoff eco1-check-final eco1-check-gating eco1-check-four-state eco1-check-scan eco1-check-clock-tree eco1-check-power eco1-check-liberty eco1-picture
+.PHONY: synth floorplan place cts grt route eco final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power check-liberty power-breakdown eco1-power-breakdown ci signoff pictures clean FORCE eco-src eco-synth eco1 eco1-views eco1-signoff eco1-check-final eco1-check-gating eco1-check-four-state eco1-check-scan eco1-check-clock-tree eco1-check-power eco1-check-liberty eco1-picture lp-src lp-signoff
 
 synth: $(OUT_DIR)/1_synth.odb
 floorplan: $(OUT_DIR)/2_floorplan.odb
@@ -47,11 +51,12 @@ endef
 SYNTH_INPUTS     = $(RTL_FILES) flow/synth.tcl flow/abc.script flow/icg_map.v flow/scan_map.v flow/synth_odb.tcl flow/platform.tcl
 FLOORPLAN_INPUTS = $(OUT_DIR)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl flow/platform.tcl
 PLACE_INPUTS     = $(OUT_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/platform.tcl $(SDC)
-CTS_INPUTS       = $(OUT_DIR)/3_place.odb $(OUT_DIR)/3_place_chains.txt flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
+CTS_INPUTS       = $(OUT_DIR)/3_place.odb $(OUT_DIR)/3_place_chains.txt $(CTS_SCRIPT) flow/scan_reorder.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 GRT_INPUTS       = $(OUT_DIR)/4_cts.odb flow/grt.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 ROUTE_INPUTS     = $(OUT_DIR)/5_grt.odb flow/route.tcl flow/platform.tcl
+RECOVER_INPUTS   = $(OUT_DIR)/7_eco.odb flow/vt_recovery.tcl flow/vt_check.tcl flow/eco_swap.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 ECO_INPUTS       = $(OUT_DIR)/6_route.odb flow/eco.tcl flow/eco_swap.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
-FINAL_INPUTS     = $(OUT_DIR)/7_eco.odb flow/final.tcl flow/platform.tcl
+FINAL_INPUTS     = $(FINAL_DB) flow/final.tcl flow/platform.tcl
 GDS_INPUTS       = $(OUT_DIR)/final.def $(OUT_DIR)/final.odb flow/gds.py flow/gds_wires.py
 
 $(STAMPS)/synth.md5: FORCE
@@ -67,7 +72,7 @@ $(STAMPS)/place_ci.md5: $(OUT_DIR)/2_floorplan.odb FORCE
 	$(call stamp,place_ci,$(PLACE_INPUTS),VT=$(PLACE_VT) DENSITY=$(PLACE_DENSITY))
 
 $(STAMPS)/cts.md5: $(OUT_DIR)/3_place.odb FORCE
-	$(call stamp,cts,$(CTS_INPUTS),VT=$(PLACE_VT) LEAD=$(SRAM_CLOCK_LEAD))
+	$(call stamp,cts,$(CTS_INPUTS),VT=$(PLACE_VT) LEAD=$(SRAM_CLOCK_LEAD)$(if $(CTS_SETTINGS), $(CTS_SETTINGS)))
 
 $(STAMPS)/grt.md5: $(OUT_DIR)/4_cts.odb FORCE
 	$(call stamp,grt,$(GRT_INPUTS),VT=$(PLACE_VT))
@@ -78,7 +83,10 @@ $(STAMPS)/route.md5: $(OUT_DIR)/5_grt.odb FORCE
 $(STAMPS)/eco.md5: $(OUT_DIR)/6_route.odb FORCE
 	$(call stamp,eco,$(ECO_INPUTS),VT=$(PLACE_VT) THREADS=$(ROUTE_THREADS))
 
-$(STAMPS)/final.md5: $(OUT_DIR)/7_eco.odb FORCE
+$(STAMPS)/recover.md5: $(OUT_DIR)/7_eco.odb FORCE
+	$(call stamp,recover,$(RECOVER_INPUTS),VT=$(PLACE_VT) MARGIN=$(RECOVER_MARGIN))
+
+$(STAMPS)/final.md5: $(FINAL_DB) FORCE
 	$(call stamp,final,$(FINAL_INPUTS),)
 
 $(STAMPS)/gds.md5: $(OUT_DIR)/final.odb FORCE
@@ -106,7 +114,7 @@ $(OUT_DIR)/3_place.odb: $(STAMPS)/place.md5
 
 $(OUT_DIR)/4_cts.odb: $(STAMPS)/cts.md5
 	@mkdir -p $(LOGS)
-	$(TIME) $(OPENROAD) -exit -no_init flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -30 $(LOGS)/4_cts.log; exit 1; }
+	$(CTS_SETTINGS) $(TIME) $(OPENROAD) -exit -no_init $(CTS_SCRIPT) > $(LOGS)/4_cts.log 2>&1 || { tail -30 $(LOGS)/4_cts.log; exit 1; }
 	@grep '^CTS' $(LOGS)/4_cts.log; tail -1 $(LOGS)/4_cts.log
 	REPORT_STAGE=4_cts REPORT_PARASITICS=placement $(OPENROAD) -exit -no_init flow/report.tcl > $(LOGS)/4_cts_report.log 2>&1 || { tail -30 $(LOGS)/4_cts_report.log; exit 1; }
 
@@ -125,6 +133,18 @@ $(OUT_DIR)/7_eco.odb: $(STAMPS)/eco.md5
 	@mkdir -p $(LOGS)
 	ROUTE_THREADS=$(ROUTE_THREADS) $(TIME) $(OPENROAD) -exit -no_init flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -30 $(LOGS)/7_eco.log; exit 1; }
 	@grep '^ECO' $(LOGS)/7_eco.log; tail -1 $(LOGS)/7_eco.log
+
+# Threshold recovery on the extracted ECO database, for a build whose FINAL_DB names it
+RECOVER_MARGIN ?= 15
+$(OUT_DIR)/7_recovered.odb: $(STAMPS)/recover.md5
+	RECOVER_DB=$(OUT_DIR)/7_eco.odb RECOVER_SPEF=$(OUT_DIR)/7_eco_after.spef RECOVER_MARGIN=$(RECOVER_MARGIN) RECOVER_LIST=$(OUT_DIR)/7_recovered_swaps.txt \
+	  $(TIME) $(OPENROAD) -exit -no_init flow/vt_recovery.tcl > $(LOGS)/7_recover.log 2>&1 || { grep -v STA- $(LOGS)/7_recover.log | tail -30; exit 1; }
+	SWAP_DB=$(OUT_DIR)/7_eco.odb SWAP_LIST=$(OUT_DIR)/7_recovered_swaps.txt SWAP_OUT=$(OUT_DIR)/7_recovered_unchecked.odb \
+	  $(OPENROAD) -exit -no_init flow/eco_swap.tcl > $(LOGS)/7_recover_swap.log 2>&1 || { tail -20 $(LOGS)/7_recover_swap.log; exit 1; }
+	RECOVER_OUT=$(OUT_DIR)/7_recovered_unchecked.odb RECOVER_SPEF=$(OUT_DIR)/7_eco_after.spef RECOVER_MARGIN=$(RECOVER_MARGIN) RECOVER_LIST=$(OUT_DIR)/7_recovered_swaps.txt \
+	  $(OPENROAD) -exit -no_init flow/vt_check.tcl > $(LOGS)/7_recover_check.log 2>&1 || { grep -v STA- $(LOGS)/7_recover_check.log | tail -40; exit 1; }
+	mv $(OUT_DIR)/7_recovered_unchecked.odb $@
+	@grep -h '^RECOVER' $(LOGS)/7_recover.log $(LOGS)/7_recover_check.log; grep '^SWAP' $(LOGS)/7_recover_swap.log
 
 $(OUT_DIR)/final.odb $(OUT_DIR)/final.def &: $(STAMPS)/final.md5
 	@mkdir -p $(LOGS)
@@ -194,15 +214,30 @@ check-clock-tree: $(OUT_DIR)/final.odb $(VIEWS)/$(DESIGN)_SS.lib
 	done
 	@grep -h '^CLOCK TREE' $(OUT_DIR)/clock_tree_SS.txt $(OUT_DIR)/clock_tree_FF.txt
 
-$(POWER_RUNS:%=$(POWER_DIR)/%.vcd) &: $(OUT_DIR)/final.odb tb/nannygai_tb.sv scripts/gatesim.py
+$(POWER_RUNS:%=$(POWER_DIR)/%.vcd) &: $(OUT_DIR)/final.odb tb/nannygai_tb.sv $(GATESIM)
 	@mkdir -p $(POWER_DIR)
 	for run in $(POWER_RUNS); do \
-	  python3 scripts/gatesim.py $(OUT_DIR)/final.odb +test=$$run --window $$run --work $(POWER_DIR)/gatesim --dump $(POWER_DIR)/$$run.vcd --threads $(THREADS) || exit 1; \
+	  python3 $(GATESIM) $(OUT_DIR)/final.odb +test=$$run --window $$run --work $(POWER_DIR)/gatesim --dump $(POWER_DIR)/$$run.vcd --threads $(THREADS) || exit 1; \
 	done
 
 check-power: $(OUT_DIR)/final.odb $(VIEWS)/$(DESIGN)_SS.lib $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
 	python3 scripts/power_ratios.py $(OUT_DIR)/final.odb --spef $(FINAL_SPEF) --sdc $(SDC) --threads $(THREADS) --work $(POWER_DIR) \
 	  --full $(POWER_DIR)/workload.vcd --quarter $(POWER_DIR)/quarter.vcd --idle $(POWER_DIR)/idle.vcd
+
+# POWER BREAKDOWN
+# check-power's three windows split by part: the clk network by where a cell sits against the gates,
+# the registers' clock pins apart from their data, logic by unit and leakage by threshold. It reads
+# the windowed dumps that check-power leaves in its work folder.
+BREAKDOWN_RUNS = full quarter idle
+define breakdown
+	@for run in $(BREAKDOWN_RUNS); do test -f $(1)/$${run}_window.vcd || { echo "no $(1)/$${run}_window.vcd: run the power check first"; exit 1; }; done
+	ODB=$(2) SPEF=$(3) SDC=$(SDC) SCOPE=nannygai_tb/dut RUNS="$(foreach run,$(BREAKDOWN_RUNS),$(run) $(1)/$(run)_window.vcd)" OUT=$(4) \
+	  $(OPENROAD) -exit -no_init scripts/power_breakdown.tcl > $(basename $(4)).log 2>&1 || { grep -v STA-1212 $(basename $(4)).log | tail -20; exit 1; }
+	@cat $(4)
+endef
+
+power-breakdown:
+	$(call breakdown,$(POWER_DIR),$(OUT_DIR)/final.odb,$(FINAL_SPEF),$(OUT_DIR)/power_breakdown.txt)
 
 # SIGN-OFF
 # The whole flow, the hand-off views, the sign-off command and the own checks, for release 1.2 and
@@ -301,7 +336,7 @@ $(ECO_DIR)/7_eco.odb: $(ECO_DIR)/6_route.odb flow/eco.tcl flow/eco_swap.tcl flow
 	@grep '^ECO' $(ECO_DIR)/logs/7_eco.log; tail -1 $(ECO_DIR)/logs/7_eco.log
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def &: $(ECO_DIR)/7_eco.odb flow/final.tcl
-	THREADS=$(ECO_THREADS) OUT_DIR=$(ECO_DIR) $(TIME) $(OPENROAD) -exit -no_init flow/final.tcl > $(ECO_DIR)/logs/7_final.log 2>&1 || { tail -30 $(ECO_DIR)/logs/7_final.log; exit 1; }
+	THREADS=$(ECO_THREADS) OUT_DIR=$(ECO_DIR) FINAL_DB=$(ECO_DIR)/7_eco.odb $(TIME) $(OPENROAD) -exit -no_init flow/final.tcl > $(ECO_DIR)/logs/7_final.log 2>&1 || { tail -30 $(ECO_DIR)/logs/7_final.log; exit 1; }
 	@tail -1 $(ECO_DIR)/logs/7_final.log
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/final.def flow/gds.py flow/gds_wires.py
@@ -367,6 +402,9 @@ eco1-check-power: $(ECO_DIR)/final.odb $(ECO_VIEWS)/$(DESIGN)_SS.lib $(POWER_RUN
 	python3 scripts/power_ratios.py $(ECO_DIR)/final.odb --spef $(ECO_VIEWS)/$(DESIGN).spef --sdc $(SDC) --threads $(THREADS) --work $(ECO_POWER) \
 	  --full $(ECO_POWER)/workload.vcd --quarter $(ECO_POWER)/quarter.vcd --idle $(ECO_POWER)/idle.vcd
 
+eco1-power-breakdown:
+	$(call breakdown,$(ECO_POWER),$(ECO_DIR)/final.odb,$(ECO_VIEWS)/$(DESIGN).spef,$(ECO_DIR)/power_breakdown.txt)
+
 eco1-check-liberty: $(ECO_VIEW_LIBS)
 	@status=0; for corner in SS FF; do \
 	  CORNER=$$corner VIEWS=$(ECO_VIEWS) WORK=$(ECO_DIR)/liberty_check $(STA) -no_init -exit scripts/liberty_check.tcl \
@@ -381,6 +419,49 @@ eco1-signoff: eco1-views
 	tail -40 build/signoff-eco1.log; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# RELEASE 1.4
+# Release 1.3's function, the RTL with ECO 1's patch, built again in release 1.3's outline by the base
+# flow's stage rules in a build folder of its own. It differs in the clock tree (flow/cts_lp.tcl
+# and the settings below) and in threshold recovery after the ECO stage. Any base target runs for
+# this build as lp-TARGET (lp-gds, lp-views, lp-check-power and so on).
+LP_DIR  ?= build/nannygai_lp
+LP_SRC   = $(LP_DIR)/src
+LP_RTL   = $(addprefix $(LP_SRC)/,$(RTL_FILES))
+
+# The sources with ECO 1's patch, in a copy. The single gate level of trials cts-20 to cts-23 builds
+# with LP_PATCHES="eco/pivot_floor.patch lp/one_level_gating.patch" in a folder of its own. The
+# vectors are ECO 1's.
+LP_PATCHES ?= $(ECO_PATCH)
+$(LP_SRC)/applied: $(LP_PATCHES) $(RTL_FILES) $(ECO_SRC)/applied
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl model tests tb scripts $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -d $(LP_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	rm -rf $(LP_SRC)/tests/cases
+	cp -r $(ECO_SRC)/tests/cases $(LP_SRC)/tests/cases
+	touch $@
+
+lp-src: $(LP_SRC)/applied
+LP_CTS  := CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L" CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_L \
+  CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=20 CTS_MOVE_CHAINS=1
+LP_VARS  = OUT_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL)" CTS_SCRIPT=flow/cts_lp.tcl CTS_SETTINGS='$(LP_CTS)' \
+  FINAL_DB=$(LP_DIR)/7_recovered.odb GATESIM=$(LP_SRC)/scripts/gatesim.py MAX_DELAY_CHAIN=2
+LP_CHECKS := check-final check-gating check-four-state check-scan check-clock-tree check-power power-breakdown check-liberty
+
+lp-%: $(LP_SRC)/applied
+	$(MAKE) $* $(LP_VARS)
+
+# The release's sign-off and its own checks
+lp-signoff: $(LP_SRC)/applied
+	$(MAKE) views $(LP_VARS)
+	@status=0; \
+	signoff run signoff/$(DESIGN)_lp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-lp.log 2>&1 || status=1; \
+	tail -40 build/signoff-lp.log; \
+	for check in $(LP_CHECKS); do \
+	  $(MAKE) $$check $(LP_VARS) || status=1; \
 	done; \
 	exit $$status
 

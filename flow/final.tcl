@@ -1,7 +1,7 @@
 source [file dirname [info script]]/platform.tcl
 
 set out $::env(OUT_DIR)
-read_db $out/7_eco.odb
+read_db $::env(FINAL_DB)
 set block [ord::get_db_block]
 
 # FILLER CELLS

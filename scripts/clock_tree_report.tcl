@@ -195,6 +195,8 @@ lappend sections slew
 # The tree is walked from each clock port through buffers, inverters and clock gates. Every other
 # cell ends a branch. A cell other than a register or an SRAM at a branch end is listed. Loads are
 # the buffers and inverters that drive nothing, which the tree builder adds to balance its leaves.
+# Delay buffers are the tree builder's delaybuf cells, and a chain is a run of them in series. With
+# MAX_DELAY_CHAIN set, a longer chain fails.
 puts "\nClock tree cells"
 puts [format "%-8s %-9s %6s %6s %6s %6s  %s" Clock Kind Cells RVT LVT SLVT Masters]
 foreach clock $clocks {
@@ -203,7 +205,9 @@ foreach clock $clocks {
     lappend failures "no port $clock"
     continue
   }
-  set nets [list [list [$port getNet] 0]]
+  set nets [list [list [$port getNet] 0 0]]
+  set longest {0 {}}
+  set delay_buffers 0
   set seen {}
   set counts {}
   set masters {}
@@ -211,7 +215,7 @@ foreach clock $clocks {
   set others {}
   while {[llength $nets]} {
     set nets [lassign $nets head]
-    lassign $head net depth
+    lassign $head net depth run
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
       set inst [$term getInst]
@@ -241,9 +245,15 @@ foreach clock $clocks {
       dict incr counts $kind,$vt
       dict incr counts $kind
       dict incr masters $kind,$master
+      set chain 0
+      if {[string match delaybuf* [$inst getName]]} {
+        set chain [expr {$run + 1}]
+        incr delay_buffers
+        if {$chain > [lindex $longest 0]} {set longest [list $chain [$inst getName]]}
+      }
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend nets [list [$out getNet] [expr {$depth + 1}]]
+          lappend nets [list [$out getNet] [expr {$depth + 1}] $chain]
         }
       }
     }
@@ -258,6 +268,10 @@ foreach clock $clocks {
   set levels [lsort -integer [dict keys $depths]]
   puts "$clock cells from port to a register or SRAM: [lindex $levels 0] to [lindex $levels end] \
     ([join [lmap level $levels {expr {"$level: [dict get $depths $level]"}}] ", "])"
+  puts "$clock delay buffers: $delay_buffers, longest chain [lindex $longest 0][expr {[lindex $longest 0] ? " (ending at [lindex $longest 1])" : ""}]"
+  if {[info exists ::env(MAX_DELAY_CHAIN)] && [lindex $longest 0] > $::env(MAX_DELAY_CHAIN)} {
+    lappend failures "$clock has a chain of [lindex $longest 0] delay buffers, more than $::env(MAX_DELAY_CHAIN)"
+  }
   if {[llength $others]} {
     puts "$clock reaches [llength $others] other cells: [join [lrange $others 0 9] ", "]"
   }

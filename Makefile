@@ -485,3 +485,5 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(OUT_DIR)/3_place_ci.odb --out build/signoff-early -j $(SIGNOFF_CORES)
 	$(MAKE) eco-src
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1 -j $(SIGNOFF_CORES)
+	$(MAKE) lp-src
+	signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench --out build/signoff-ci-lp -j $(SIGNOFF_CORES)

@@ -5,7 +5,10 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second reading of the plan found four
 more cases. The pivot floor of ECO 1 (release 1.3) was reviewed the same way, from the
 requirements, the specification and the proposed rule alone, and the rule
-was changed after it (rows E1 to E6). Each finding below held for the plan. The table gives the failing
+was changed after it (rows E1 to E6). The power recovery plan of release 1.4
+was reviewed from the requirements, the specification, the plan and the
+power breakdown of release 1.3, before any trial changed the tree (rows L1
+to L7). Each finding below held for the plan. The table gives the failing
 case, its severity, the fix that the specification now carries and the bench
 run or flow run that covers it.
 
@@ -321,6 +324,67 @@ the same way, by a case worked through the design or the layout.
        its limits.
      - ``test=resets`` on the ECO configuration (resets in mid-traffic);
        the limits of t stay unchecked
+   * - L1
+     - The plan dropped three targets of release 1.4: the 350 ps insertion
+       aim, the 100 ps spread and no delay chain over two cells. The chain
+       of 13 delay buffers in front of the ungated registers stays.
+     - high
+     - The single gate level, the only option on record that shortens
+       every gated path, was trialled with three tree settings. It took
+       about 70 ps off the mean but missed both aims and kept chains of 9
+       to 13, so the three items stay open with this fourth approach.
+     - trials cts-20 to cts-23 (``runs/lp-trials.rst``)
+   * - L2
+     - Only the smaller tree cells act on full-load clock power, and their
+       claimed 0.6 to 1.0 mW gives 3.32 to 3.72 mW against the 3.45 mW
+       target.
+     - high
+     - The gain was measured before the full run: the BUFx6f tree with the
+       chains moved took the network from 4.39 to 3.28 mW at full load in
+       the placement estimate.
+     - trials cts-15 and cts-19, run lp-1
+   * - L3
+     - With BUFx4 leaves the leaf step's 45 ps trigger clones many leaves
+       (a BUFx4 reads 51 ps at 15 fF), and a cloned leaf saves 30% instead
+       of 65%.
+     - medium
+     - BUFx4 leaves were tried and set aside: 123 leaves cloned, 286 delay
+       buffers, a 228 ps spread and 3.45 mW against 3.38 mW with BUFx6f
+       leaves. The tree uses BUFx6f throughout.
+     - trials cts-16 and cts-17
+   * - L4
+     - The saving from moving delay chains below their gate was overstated:
+       on the traced paths only one buffer fed a single gate.
+     - medium
+     - Counted from the tree: 25 chains of 51 buffers qualified on release
+       1.2's placement, and the network at idle fell by 0.25 mW with the
+       smaller cells.
+     - trials cts-17 and cts-19
+   * - L5
+     - The case against a single gate level charged the idle cost of the
+       delay buffers that it removes, and weighed idle alone.
+     - high
+     - Both options were built with the same cells and measured at full
+       load and idle. One level cost 0.8 to 0.9 mW more at idle than two
+       and saved at most 0.03 mW at full load, because every row gate
+       hangs on the ungated tree, so two levels stay.
+     - trials cts-19 to cts-23
+   * - L6
+     - Port register skew (47.8 ps against 45) and the hold buffer budget
+       (1,778) had no step in the plan, and smaller leaves slow the port
+       registers' branches.
+     - medium
+     - Both are measured in each trial and in the full run, and any miss is
+       listed. No step was added for this release.
+     - trials cts-15 to cts-23, run lp-1
+   * - L7
+     - The plan counted 182 delay buffers where the breakdown's ``clk``
+       parts hold 180, and compared against 4.31 mW where the target's
+       4.32 mW is report_power's Clock group.
+     - low
+     - The floorplan notes give the breakdown's figures, and the run
+       record compares the Clock group with the target.
+     - ``runs/lp-breakdown.rst``
    * - F5
      - The floorplan derived W and H from each netlist, so any RTL change
        moved the outline.

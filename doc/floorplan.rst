@@ -373,75 +373,49 @@ cells keep their threshold flavour during repair. ``scan_en`` stays free,
 so the shift paths get hold repair, but its own setup paths are not timed,
 because both modes hold it constant.
 
-Power recovery plan (release 1.4)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Power recovery (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 spends 4.31 of its 15.97 mW at full load and 0.89 of its
 1.60 mW at idle in the ``clk`` network (``scripts/power_breakdown.tcl`` on
-run eco1's database and SPEF, ``runs/lp-breakdown.rst``). We split that
-network by where a cell sits against the gates:
+run eco1's database and SPEF, ``runs/lp-breakdown.rst``). Nearly every tree
+cell there is an LVT BUFx12, and at idle half of the ungated tree is delay
+buffers: a chain of 13 in front of the 125 ungated registers and chains of
+3 to 11 in front of the unit gates, which bring the shallow branches up to
+the deepest.
 
-=========================================  ==========  ==========
-Part of the ``clk`` network at SS (mW)     Full load   Idle
-=========================================  ==========  ==========
-root buffer and bank taps                  0.07        0.07
-tree above the gates, 33 buffers           0.29        0.29
-delay buffers above the gates, 52          0.34        0.34
-first-level and bank gates, 24             0.05        0.01
-tree between the gate levels, 158 cells    0.52        0.01
-second-level gates, 229                    0.08        0.01
-tree below the gates, 2,005 cells          2.95        0.16
-=========================================  ==========  ==========
+Release 1.4 builds the same netlist with ``flow/cts_lp.tcl`` and adds a
+threshold recovery after the ECO stage:
 
-Nearly every tree cell is an LVT BUFx12, including the 182 delay buffers,
-and a leaf's 20 sinks would need far less drive. At idle the cost is the
-ungated part of the tree, and half of that is delay buffers: a chain of 13
-in front of the 125 ungated registers, and chains of 3 to 11 in front of
-the unit gates, which the tree builder adds to bring the shallow units up
-to the deepest one. The remaining idle terms are leakage (0.75 mW, of which
-0.21 mW comes from the 1.5% of cells that are SLVT) and the registers'
-clock pins behind open gates and on the ungated branches (0.11 mW).
+* The tree is built of LVT BUFx6f, leaves included, with the root buffer
+  kept. On release 1.2's placed database this took the network from 4.39
+  to 3.28 mW at full load in the placement estimate (trials cts-15 and
+  cts-19, ``runs/lp-trials.rst``). BUFx4 leaves saved no more (3.45 against
+  3.38 mW) and balanced worse: the leaf step cloned 123 leaves and the tree
+  builder added 286 delay buffers.
+* A delay chain whose only load is one gate is moved to that gate's
+  output, so it stops with the gate. The gate's sinks keep their arrival
+  within the gate's own delay, and the gate's enable, registered a cycle
+  ahead, gives up the chain's delay from a budget of more than 500 ps.
+  Trial cts-19 moved 25 chains of 51 buffers, and the network at idle fell
+  from 0.92 to 0.67 mW with the smaller cells.
+* After the ECO stage SLVT cells go to LVT and LVT cells to RVT, away from
+  the tree and the port buffers, where the extracted setup slack at SS is
+  at least 30 ps before and 15 ps after the swap (``flow/vt_recovery.tcl``).
+  A swap keeps the footprint, so the routed wires stay, and
+  ``flow/vt_check.tcl`` times the swapped database afresh at both corners
+  and fails below either margin. On run eco1 it kept 6,947 swaps and took
+  leakage at the tool's default activity from 1.30 to 1.20 mW, with the
+  setup WNS at 5.2 ps before and after.
 
-The plan for release 1.4, with the gain that each change is expected to
-give at SS:
-
-* Smaller tree cells. The tree is built of BUFx4 at the leaves and BUFx4
-  and BUFx6f above them, with the root buffer kept. A leaf of 20 sinks
-  within 20 um is about 15 fF, which a BUFx4 drives within the 60 ps clock
-  pin slew at TT. Expected -0.6 to -1.0 mW at full load, since the internal
-  power of the tree below the gates (1.7 mW) scales with the cell size, and
-  about -0.1 mW of leakage at idle.
-* Delay buffers below the gate they serve. A chain of delay buffers whose
-  only load is one gate is moved to that gate's output, so it stops with
-  the gate. The arrival at the gate's sinks is the same within the gate's
-  own delay. Expected at idle about -0.15 to -0.25 mW, the part of the 0.34
-  mW that serves a single gate. Full load is unchanged.
-* Threshold recovery after routing. The ECO stage swaps SLVT cells to LVT
-  and LVT cells to RVT, away from the tree, where the extracted setup slack
-  at SS stays above 15 ps after the swap, and times both corners again.
-  Expected -0.15 mW of leakage at idle and at full load.
-
-Together these should bring the clock network to about 3.3 to 3.7 mW at
-full load, idle to about 1.2 to 1.3 mW and full load to about 14.8 to 15.2
-mW. We do not plan to reach the insertion aim of 350 ps or the spread of
-100 ps with them. The smaller cells change each stage's delay by a few
-picoseconds, and the gated paths stay about 12 stages deep.
-
-We weighed and set aside a single gate level. Merging each unit's enable
-into its row gates removes one gate and the tree between the levels from
-every gated path (about 90 ps) and most delay buffers. But the 229 row
-gates would then hang on the ungated tree, and the 158 cells between the
-levels (0.52 mW at full load) together with the gates' own clock pins
-would run at idle too, about +0.3 to +0.4 mW at idle against the 0.34 mW
-of delay buffers that it saves. Release 1.4 keeps two levels and takes
-the lower idle figure.
-
-Each change is judged first on release 1.2's placed database with the
-tree alone (``CTS_TREE_ONLY``), by ``scripts/clock_tree_report.tcl`` and by
-``scripts/power_breakdown.tcl`` on placement parasitics with release 1.3's
-bench activity. The threshold recovery is judged on run eco1's routed
-database. Every change that the trials justify goes into one full run of
-the ``nannygai-lp`` configuration.
+The clock gating stays in two levels. A single level with the unit enable
+merged into each row gate (trials cts-20 to cts-23, on a netlist of its own)
+shortened the mean insertion by about 70 ps, but every row gate then hangs
+on the ungated tree, and the network at idle rose to 1.50 to 1.81 mW in
+the same estimate, against 0.67 mW with two levels. Neither the 350 ps
+insertion aim nor the 100 ps spread was reached by any trial, and delay
+chains of 9 or more remained in each, so both aims and the chain limit
+stay open.
 
 Routing and hand-off
 --------------------

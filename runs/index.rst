@@ -298,3 +298,36 @@ macros apart).
      - 98,574
      - 14,149
      - full-13.rst
+   * - cts-15 to cts-19
+     - c8569e3
+     - tree alone (flow/cts_lp.tcl) on release 1.2's placed database: release 1.3's tree, BUFx6f trees with BUFx4 or BUFx6f leaves, delay chains moved below their gate
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - lp-trials.rst
+   * - cts-20 to cts-23
+     - c8569e3
+     - tree alone on a placement of the single-gate-level netlist (lp/one_level_gating.patch): release 1.3's tree, BUFx6f and BUFx8 trees
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - lp-trials.rst
+   * - vt-1
+     - c8569e3
+     - threshold recovery (flow/vt_recovery.tcl) on run eco1's final database and SPEF; 6,947 swaps kept, setup WNS 5.2 ps in a fresh session
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - lp-trials.rst

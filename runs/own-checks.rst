@@ -56,3 +56,24 @@ workload at 312 cycles a subband), then ``signoff run --early`` on the CI
 database (lock, taps, sdc, constrained and exceptions pass). The one
 surviving mutant holds ``u_sched``'s unit clock gate open, which changes
 power and nothing at the ports, and no port-level test can see it.
+
+Power breakdown and delay chains
+--------------------------------
+
+``scripts/power_breakdown.tcl`` checks that its parts add up to
+report_power's standard-cell total. With ``BREAKDOWN_DAMAGE=1`` it drops
+the hold buffers from the sum. On run eco1's database and SPEF, idle
+window only, it failed and exited with status 1:
+
+.. code-block:: text
+
+   Error: power_breakdown.tcl, 304 idle: the parts sum to 1.600261 mW, report_power gives 1.601243 mW
+
+``scripts/clock_tree_report.tcl`` fails a delay-buffer chain longer than
+``MAX_DELAY_CHAIN``. On release 1.3's tree rebuilt by trial cts-15
+(placement estimate), with the limit at 2:
+
+.. code-block:: text
+
+   FAIL clk has a chain of 13 delay buffers, more than 2
+   CLOCK TREE FAIL at SS (1 problems)

@@ -26,7 +26,7 @@ export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DEN
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route eco final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power check-liberty power-breakdown eco1-power-breakdown ci signoff pictures clean FORCE eco-src eco-synth eco1 eco1-views eco1-signoff eco1-check-final eco1-check-gating eco1-check-four-state eco1-check-scan eco1-check-clock-tree eco1-check-power eco1-check-liberty eco1-picture lp-src lp-signoff
+.PHONY: synth floorplan place cts grt route eco final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power check-liberty power-breakdown eco1-power-breakdown ci signoff pictures clean FORCE eco-src eco-synth eco1 eco1-views eco1-signoff eco1-check-final eco1-check-gating eco1-check-four-state eco1-check-scan eco1-check-clock-tree eco1-check-power eco1-check-liberty eco1-picture eco1-clock-picture lp-src lp-signoff
 
 synth: $(OUT_DIR)/1_synth.odb
 floorplan: $(OUT_DIR)/2_floorplan.odb
@@ -186,14 +186,27 @@ check-liberty: $(VIEW_LIBS)
 	done; exit $$status
 
 # LAYOUT PICTURES
-# A placement picture coloured by unit and the routed layout, both for the README.
-pictures: runs/placement.png
+# A placement picture coloured by unit and the routed layout, both for the README, and the clk
+# network with its trunk, gates and gated nets.
+PICTURE_DIR ?= runs
+pictures: $(PICTURE_DIR)/placement.png $(PICTURE_DIR)/clock_network.png
 
-runs/placement.png runs/layout.png &: $(OUT_DIR)/final.odb $(OUT_DIR)/final.def scripts/layout_units.py scripts/layout_png.py
+$(PICTURE_DIR)/placement.png $(PICTURE_DIR)/layout.png &: $(OUT_DIR)/final.odb $(OUT_DIR)/final.def scripts/layout_units.py scripts/layout_png.py
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -python -exit -no_init scripts/layout_units.py $(OUT_DIR)/final.odb $(OUT_DIR)/layout_units.txt > $(LOGS)/9_pictures.log 2>&1 || { tail -20 $(LOGS)/9_pictures.log; exit 1; }
-	$(PYTHON_EXE) scripts/layout_png.py $(OUT_DIR)/final.def $(OUT_DIR)/layout_units.txt runs/placement.png runs/layout.png >> $(LOGS)/9_pictures.log 2>&1 || { tail -20 $(LOGS)/9_pictures.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_png.py $(OUT_DIR)/final.def $(OUT_DIR)/layout_units.txt $(PICTURE_DIR)/placement.png $(PICTURE_DIR)/layout.png >> $(LOGS)/9_pictures.log 2>&1 || { tail -20 $(LOGS)/9_pictures.log; exit 1; }
 	@grep -h '^UNITS [0-9]\|^PICTURE' $(LOGS)/9_pictures.log
+
+CLOCK_PICTURE_TITLE ?= clk network of $(OUT_DIR)/final.odb
+define clock_picture
+	$(OPENROAD) -threads 1 -python -exit -no_init scripts/clock_units.py $(1) $(basename $(2)).txt > $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; exit 1; }
+	$(PYTHON_EXE) scripts/clock_png.py $(basename $(2)).txt $(3) "$(4)" >> $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; exit 1; }
+	@grep '^CLOCK UNITS' $(basename $(2)).log
+endef
+
+$(PICTURE_DIR)/clock_network.png: $(OUT_DIR)/final.odb scripts/clock_units.py scripts/clock_png.py
+	@mkdir -p $(LOGS)
+	$(call clock_picture,$(OUT_DIR)/final.odb,$(LOGS)/9_clock_units.txt,$@,$(CLOCK_PICTURE_TITLE))
 
 # OWN CHECKS ON THE FINAL DATABASE
 # Scan flush, clock tree figures, power ratios and the floorplan check, each failing on its own.
@@ -366,6 +379,12 @@ eco1-picture: runs/eco1.png
 runs/eco1.png: $(OUT_DIR)/final.def $(ECO_DIR)/final.def scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py $(OUT_DIR)/final.def $(ECO_DIR)/final.def $@
 
+# Release 1.3's clk network, against which release 1.4's is drawn
+eco1-clock-picture: runs/lp/clock_network_release13.png
+runs/lp/clock_network_release13.png: $(ECO_DIR)/final.odb scripts/clock_units.py scripts/clock_png.py
+	@mkdir -p $(dir $@)
+	$(call clock_picture,$(ECO_DIR)/final.odb,$(ECO_DIR)/logs/9_clock_units.txt,$@,release 1.3 clk network (ECO 1 database))
+
 # ECO 1 OWN CHECKS
 # The base flow's checks on the ECO's database and netlist. The floorplan is release 1.2's, the
 # chains are the ECO's, and the bench reads the patched vectors: the power runs use the copy of the
@@ -448,7 +467,7 @@ lp-src: $(LP_SRC)/applied
 LP_CTS  := CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L" CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_L \
   CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=20 CTS_MOVE_CHAINS=1
 LP_VARS  = OUT_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL)" CTS_SCRIPT=flow/cts_lp.tcl CTS_SETTINGS='$(LP_CTS)' \
-  FINAL_DB=$(LP_DIR)/7_recovered.odb GATESIM=$(LP_SRC)/scripts/gatesim.py MAX_DELAY_CHAIN=2
+  FINAL_DB=$(LP_DIR)/7_recovered.odb GATESIM=$(LP_SRC)/scripts/gatesim.py MAX_DELAY_CHAIN=2 PICTURE_DIR=runs/lp
 LP_CHECKS := check-final check-gating check-four-state check-scan check-clock-tree check-power power-breakdown check-liberty
 
 lp-%: $(LP_SRC)/applied

@@ -374,9 +374,12 @@ the same way, by a case worked through the design or the layout.
        (1,778) had no step in the plan, and smaller leaves slow the port
        registers' branches.
      - medium
-     - Both are measured in each trial and in the full run, and any miss is
-       listed. No step was added for this release.
-     - trials cts-15 to cts-23, run lp-1
+     - Run lp-1 missed the port skew limit itself (97.6 ps at SS). The
+       tree step then gained chain trims, leaf-gate retaps and port
+       register taps (floorplan notes, Power recovery), which run lp-2
+       judges. The hold buffers are counted in each run, and a miss is
+       listed.
+     - run lp-1 (``runs/lp-1.rst``), run lp-2
    * - L7
      - The plan counted 182 delay buffers where the breakdown's ``clk``
        parts hold 180, and compared against 4.31 mW where the target's

@@ -408,6 +408,21 @@ threshold recovery after the ECO stage:
   leakage at the tool's default activity from 1.30 to 1.20 mW, with the
   setup WNS at 5.2 ps before and after.
 
+* The smaller tree spreads further, and run lp-1 missed the 50 ps port
+  skew limit by far (97.6 ps at SS on a scan chain's end, 52 port
+  registers over). Three steps after the tree now bring the port registers
+  back to the register mean. A moved delay chain loses a buffer for each
+  buffer delay by which its gate's registers sit late. A leaf gate (one
+  that drives no other gate) whose port registers sit behind it, and whose
+  registers are more than 25 ps late as a whole, takes its clock from
+  higher in its own branch, never above its unit gate. Then the port
+  registers of each leaf that are more than 20 ps from the mean in the
+  placement estimate get a BUFx6f of their own, tapped from the net of
+  their own clock path that brings them nearest the mean, in two passes.
+  On run lp-2's placement the estimate went from -18.7 / +64.5 ps to
+  -18.7 / +28.8 ps around the mean, scan chain ends apart, with 8 gates
+  retapped and 104 port registers on taps of their own.
+
 The clock gating stays in two levels. A single level with the unit enable
 merged into each row gate (trials cts-20 to cts-23, on a netlist of its own)
 shortened the mean insertion by about 70 ps, but every row gate then hangs

@@ -132,6 +132,7 @@ detailed_placement
 # comes from a register a cycle ahead, loses the chain's delay from its setup budget.
 set chains_moved 0
 set chain_buffers_moved 0
+set moved_chains {}
 set gates_to_visit {}
 if {$::env(CTS_MOVE_CHAINS)} {
   set gates_to_visit $gates
@@ -173,6 +174,7 @@ foreach gate $gates_to_visit {
   }
   incr chains_moved
   incr chain_buffers_moved [llength $chain]
+  lappend moved_chains [list $gate $chain $link]
 }
 puts "CTS $chains_moved delay chains of $chain_buffers_moved buffers moved below their gate"
 detailed_placement
@@ -182,6 +184,78 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# CHAIN TRIM
+# A moved chain serves its gate alone, so its length sets that gate's registers against all others.
+# Where they sit later than the register mean by more than half a buffer's delay, buffers come off
+# the top of the chain, one for each buffer delay. On run lp-1 the late u_readout2 branch put its
+# port registers 60.7 ps after the mean at SS, over the 50 ps port skew limit, and one of them
+# missed hold at FF from the wt2_ready port.
+proc gate_registers {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master findMTerm SI] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {lappend nets [$output getNet]}
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set trimmed 0
+foreach entry $moved_chains {
+  lassign $entry gate chain link
+  set last [lindex $chain end]
+  set pins [gate_registers [[$last findITerm Y] getNet]]
+  if {![llength $pins]} continue
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival_at $pin slow]}]
+  }
+  set late [expr {$total / [llength $pins] - $mean}]
+  set step [expr {([arrival_at [get_pins [$last getName]/Y] slow] \
+    - [arrival_at [get_pins [[lindex $chain 0] getName]/A] slow]) / [llength $chain]}]
+  set count [expr {min([llength $chain], int(round($late / $step)))}]
+  if {$count < 1} continue
+  set gated [[$last findITerm Y] getNet]
+  set kept [lrange $chain $count end]
+  if {[llength $kept]} {
+    [[lindex $kept 0] findITerm A] disconnect
+    [[lindex $kept 0] findITerm A] connect $link
+  } else {
+    [$last findITerm Y] disconnect
+    [$gate findITerm GCLK] disconnect
+    [$gate findITerm GCLK] connect $gated
+    odb::dbNet_destroy $link
+  }
+  set outputs {}
+  foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+    lappend outputs [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+  }
+  foreach output $outputs {
+    if {$output ne "NULL" && $output ne $gated && [llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  puts [format "CTS chain of %s trimmed by %d of %d buffers, its %d registers %.1f ps after the mean" \
+    [$gate getName] $count [llength $chain] [llength $pins] $late]
+  incr trimmed $count
+}
+puts "CTS $trimmed delay buffers trimmed from moved chains"
 estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
@@ -246,7 +320,8 @@ detailed_placement
 # ends with clock pins above the slew limit. On full-7 one leaf buffer stood 35 um from its 14
 # flops: the placement estimate read 54.6 ps at SS, the routed SPEF 74.1 ps at SS and sign-off
 # 70.2 ps at TT. Among the clock pins above 45 ps the SPEF read up to 1.36 times the estimate, and
-# TT read 0.95 of SS on that wire-bound leaf, so any leaf with a clock pin above 45 ps at SS in the
+# TT read 0.95 of SS on that wire-bound leaf. The BUFx6f leaves of run lp-1 still reached 65.5 ps at
+# SS on the SPEF with a 45 ps trigger, so any leaf with a clock pin above 40 ps at SS in the
 # estimate is worked on. If its buffer stands more than 10 um (half the cluster diameter) from its
 # sinks' centroid, the buffer moves there. Otherwise the leaf is cloned: the clone hangs on the same
 # parent net, so the depth is unchanged, and takes the half of the sinks farther from the buffer,
@@ -272,7 +347,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set slew [get_property [get_pins [$sink getName]/CLK] slew_max]
       set worst [expr {max($worst, $slew)}]
     }
-    if {[llength $sinks] < 2 || $worst <= 45.0} continue
+    if {[llength $sinks] < 2 || $worst <= 40.0} continue
     lassign [$inst getLocation] bx by
     set x 0
     set y 0
@@ -331,6 +406,219 @@ for {set pass 0} {$pass < 3} {incr pass} {
 puts "CTS $moved leaf buffers moved to their sinks"
 puts "CTS $split leaf buffers cloned"
 detailed_placement
+
+# PORT REGISTER TAPS
+# The port budgets count from the register mean, and the clocks check holds every port register
+# within 50 ps of it. The smaller tree spreads further: on run lp-1 a scan chain's end sat 97.6 ps
+# late at SS on the SPEF, and 52 port registers were over the limit. The port registers of a leaf
+# that sit more than 20 ps from the mean in the estimate get a buffer of their own, tapped from the
+# net of their own clock path (the leaf itself, or a net above it up to their gate's output) that
+# brings them nearest the mean. Their gate stays the same. A second pass corrects the first. Late
+# gates are dealt with before that.
+# A port register is a flop whose data input is reached from an input port through logic alone, or
+# whose output reaches an output port the same way. The sign-off counts the scan chains' ends among
+# them, and release 1.3's port skew was set by one.
+set port_registers {}
+set front {}
+foreach port [$block getBTerms] {
+  if {[regexp {^(clk|reg_clk|scan_en|rst_n|reg_rst_n)$} [$port getName]]} continue
+  if {[$port getNet] ne "NULL"} {lappend front [list [$port getIoType] [$port getNet]]}
+}
+set visited {}
+while {[llength $front]} {
+  set front [lassign $front head]
+  lassign $head direction net
+  if {[dict exists $visited $direction,[$net getName]]} continue
+  dict set visited $direction,[$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set flop [expr {[$master findMTerm SI] ne "NULL"}]
+    if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+      if {$flop} {
+        if {[[$iterm getMTerm] getName] in {D SI}} {dict set port_registers [$inst getName] 1}
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {lappend front [list INPUT [$output getNet]]}
+      }
+    } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+      if {$flop} {
+        dict set port_registers [$inst getName] 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {lappend front [list OUTPUT [$input getNet]]}
+      }
+    }
+  }
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {return [$iterm getInst]}
+  }
+  return ""
+}
+
+proc release_net {block net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# A leaf gate (one that drives no other gate) with port registers, whose registers sit more than
+# 25 ps late as a whole, takes its clock from higher in its own branch, never above the gate that
+# drives it or the root buffer. Every register behind it moves with it, so a unit gate never moves.
+# On the first try of this step u_readout2's output gate held 78 port registers about 50 ps late,
+# and taps below the gate could not reach the mean.
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set by_gate {}
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+  if {[catch {arrival_at [get_pins $name/CLK] slow} arrival]} continue
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set source [clock_driver $net]
+    if {$source eq ""} break
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      dict lappend by_gate [$source getName] $arrival
+      break
+    }
+    if {![string match BUF* [[$source getMaster] getName]]} break
+    set net [[$source findITerm A] getNet]
+  }
+}
+set gate_plans {}
+dict for {gate_name arrivals} $by_gate {
+  set gate [$block findInst $gate_name]
+  set leaf_gate 1
+  foreach sink [gate_sinks $gate] {
+    if {[string match ICG* [[$sink getMaster] getName]]} {set leaf_gate 0}
+  }
+  if {!$leaf_gate} continue
+  set pins [gate_registers [[$gate findITerm GCLK] getNet]]
+  if {![llength $pins]} continue
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival_at $pin slow]}]
+  }
+  set late [expr {$total / [llength $pins] - $mean}]
+  if {$late <= 25.0} continue
+  set now [arrival_at [get_pins $gate_name/CLK] slow]
+  set best [list $late "" 0.0]
+  set net [[$gate findITerm CLK] getNet]
+  while {1} {
+    set source [clock_driver $net]
+    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} break
+    if {[$source getName] eq "clock_root_buffer"} break
+    set net [[$source findITerm A] getNet]
+    set shift [expr {$now - [arrival_at [get_pins [$source getName]/A] slow]}]
+    if {abs($late - $shift) < [lindex $best 0]} {set best [list [expr {abs($late - $shift)}] $net $shift]}
+    if {$shift > $late} break
+  }
+  lassign $best error tap shift
+  if {$tap ne "" && $error < $late - 5.0} {lappend gate_plans [list $gate $tap $late $shift [llength $pins]]}
+}
+foreach plan $gate_plans {
+  lassign $plan gate tap late shift count
+  set pin [$gate findITerm CLK]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $tap
+  release_net $block $old
+  puts [format "CTS gate %s with %d registers %+.1f ps late tapped from %s, %.1f ps earlier" \
+    [$gate getName] $count $late [$tap getName] $shift]
+}
+puts "CTS [llength $gate_plans] gates tapped higher for their port registers"
+detailed_placement
+
+set tap_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set tapped 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set groups {}
+  foreach name [dict keys $port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    # reg_clk registers have no clk arrival and are left alone
+    if {[catch {arrival_at [get_pins $name/CLK] slow} arrival]} continue
+    if {abs($arrival - $mean) <= 20.0} continue
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $arrival]
+  }
+  set index 0
+  set plans {}
+  foreach leaf_name [dict keys $groups] {
+    set members [dict get $groups $leaf_name]
+    set leaf [$block findNet $leaf_name]
+    set driver [clock_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set total 0.0
+    foreach member $members {
+      set total [expr {$total + [lindex $member 1]}]
+    }
+    set arrival [expr {$total / [llength $members]}]
+    set stage [expr {$arrival - [arrival_at [get_pins [$driver getName]/A] slow]}]
+    set best [list [expr {abs($arrival - $mean)}] "" 0.0]
+    set net $leaf
+    while {1} {
+      set source [clock_driver $net]
+      if {$source eq ""} break
+      set gate [string match ICG* [[$source getMaster] getName]]
+      set output [get_pins [$source getName]/[expr {$gate ? "GCLK" : "Y"}]]
+      set expected [expr {[arrival_at $output slow] + $stage}]
+      if {abs($expected - $mean) < [lindex $best 0] - 5.0} {
+        set best [list [expr {abs($expected - $mean)}] $net $expected]
+      }
+      if {$gate || ![string match BUF* [[$source getMaster] getName]]} break
+      set net [[$source findITerm A] getNet]
+    }
+    lassign $best error tap expected
+    if {$tap ne ""} {lappend plans [list $leaf_name $members $tap $arrival $expected]}
+  }
+
+  # Edits only after every plan is made, so that the timing is read once a pass
+  foreach plan $plans {
+    lassign $plan leaf_name members tap arrival expected
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign [[lindex $member 0] getLocation] mx my
+      incr x $mx
+      incr y $my
+    }
+    set buffer [odb::dbInst_create $block $tap_master port_tap_${pass}_$index]
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block port_tap_${pass}_${index}_clk]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $branch
+    foreach member $members {
+      set pin [[lindex $member 0] findITerm CLK]
+      $pin disconnect
+      $pin connect $branch
+    }
+    # A leaf left without sinks goes, with any buffer above it that it leaves without sinks
+    release_net $block [$block findNet $leaf_name]
+    puts [format "CTS %d port registers of %s (%+.1f ps) tapped from %s, %+.1f ps expected" \
+      [llength $members] $leaf_name [expr {$arrival - $mean}] [$tap getName] [expr {$expected - $mean}]]
+    incr index
+    incr tapped [llength $members]
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+puts "CTS [dict size $port_registers] port registers, $tapped taps made for those more than 20 ps from the mean"
 
 # SRAM INPUTS
 # A hold buffer on a net that also feeds flops slows their setup paths, so each bank input on a shared

@@ -331,3 +331,14 @@ macros apart).
      -
      -
      - lp-trials.rst
+   * - lp-1
+     - c8569e3
+     - sign-off of release 1.4's first build (BUFx6f tree, chains moved, threshold recovery); SIGNOFF FAIL on port skew (97.6 ps at SS) and hold at FF (-2.6 ps); build lost with its machine
+     - +10.4
+     -
+     - -2.6 (FF)
+     -
+     - 0
+     -
+     -
+     - lp-1.rst

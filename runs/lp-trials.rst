@@ -12,7 +12,9 @@ with each other and are estimates, not figures of the design. On release
 1.3's own tree (cts-15) the estimate read 4.39 and 0.92 mW where the SPEF
 of run eco1 reads 4.31 and 0.89 mW.
 
-Cts-15 to cts-19 ran on release 1.2's placed database (build of full-11).
+Cts-15 (release 1.3's own tree, as a baseline) and vt-1 ran while the plan
+was under review, and every other trial after it. Cts-15 to cts-19 ran on
+release 1.2's placed database (build of full-11).
 Cts-20 to cts-23 ran on a placement of their own of the netlist with a
 single gate level (``lp/one_level_gating.patch`` on top of ECO 1's patch,
 every row and stage gate on the root clock with the unit enable ANDed into

@@ -419,9 +419,11 @@ threshold recovery after the ECO stage:
   registers of each leaf that are more than 20 ps from the mean in the
   placement estimate get a BUFx6f of their own, tapped from the net of
   their own clock path that brings them nearest the mean, in two passes.
-  On run lp-2's placement the estimate went from -18.7 / +64.5 ps to
-  -18.7 / +28.8 ps around the mean, scan chain ends apart, with 8 gates
-  retapped and 104 port registers on taps of their own.
+  On run lp-2's placement the taps alone left the worst port register at
+  +64.5 ps in the estimate, behind a late gate. With the gate retaps as
+  well it read -18.7 / +28.8 ps around the mean (scan chain ends apart),
+  with 8 gates retapped and 104 port registers on taps of their own, and
+  sign-off read a port skew of 35.4 ps at SS.
 
 The clock gating stays in two levels. A single level with the unit enable
 merged into each row gate (trials cts-20 to cts-23, on a netlist of its own)

@@ -342,3 +342,14 @@ macros apart).
      -
      -
      - lp-1.rst
+   * - lp-2
+     - 0e0723e
+     - sign-off of release 1.4's second build (port register taps, leaf-gate retaps, chain trims); SIGNOFF FAIL on the slew limit (26 pins of one net at SS); setup +8.9 ps at SS, hold +5.9 ps at FF, port skew within 50 ps
+     - +8.9
+     - 0.0
+     - +5.9 (FF)
+     -
+     - 0
+     -
+     -
+     - lp-2.rst

@@ -39,3 +39,23 @@ nannygai-eco1,setup_slack_ns,0.005128
 nannygai-eco1,synth_cells,92168
 nannygai-eco1,timed_endpoints,61240
 nannygai-eco1,wire_length_um,605090
+nannygai-lp,bench_idle_end_ns,10770
+nannygai-lp,bench_idle_start_ns,770
+nannygai-lp,bench_quarter_end_ns,15174
+nannygai-lp,bench_quarter_start_ns,2886
+nannygai-lp,bench_subband_cycles,312
+nannygai-lp,bench_workload_end_ns,19414
+nannygai-lp,bench_workload_start_ns,9430
+nannygai-lp,cell_area_um2,13912.4
+nannygai-lp,core_area_um2,38743.1
+nannygai-lp,die_area_um2,39129.5
+nannygai-lp,excepted_endpoints,584
+nannygai-lp,exceptions,16
+nannygai-lp,hold_slack_ns,0.005851
+nannygai-lp,max_delays_ns,10.1063
+nannygai-lp,period_ns,1
+nannygai-lp,power_mw,29.5485
+nannygai-lp,setup_slack_ns,0.00888
+nannygai-lp,synth_cells,92168
+nannygai-lp,timed_endpoints,61240
+nannygai-lp,wire_length_um,606842

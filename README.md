@@ -15,6 +15,19 @@ The routed layout is in `runs/layout.png`.
 
 ## Status
 
+Release 1.4, a power recovery of release 1.3, is being built and is not
+signed off. It is release 1.3's function (the RTL with ECO 1's patch)
+built anew in release 1.3's outline with the same ports, pins and pin
+order, with a smaller clock tree and threshold recovery after the ECO stage
+(floorplan notes, Power recovery). Its configuration is
+`signoff/nannygai_lp.toml` (`nannygai-lp`), and its abstract equals release
+1.3's byte for byte, which `rebuilt` checks. Run lp-2, of commit 0e0723e,
+ended SIGNOFF FAIL on one check: 26 pins of one net (`net14969`, a BUFx10
+with 79 loads) read up to 329.4 ps of slew at SS against the 320 ps limit.
+Setup and hold are met in both modes at every corner, and the power goal is
+met. The release 1.4 targets and figures are in their own table below
+(`runs/lp-2.rst`). `make signoff` still builds releases 1.2 and 1.3.
+
 Release 1.3 is ECO 1 on release 1.2's database. It changes the inverter's
 pivot floor so that a subband with a layer about 36 to 40 dB below the
 strongest, and sigma^2 below it, passes where release 1.2 failed it (design
@@ -47,6 +60,40 @@ insertion and the register spread, are missed and stand in
 RTL freeze is declared at commit 38f5993, and the frozen RTL has not
 changed since. Release 1.3's RTL change is the patch `eco/pivot_floor.patch`,
 which `make` applies to a copy.
+
+## Release 1.4 targets
+
+Release 1.4's own targets, against release 1.3's figures (run eco1, equal
+in full-13). Figures are at SS with the sign-off SPEF and the bench windows
+of release 1.3, from run lp-2 (commit 0e0723e, `runs/lp-2.rst`). Power is
+standard cells only.
+
+| Target | Limit | Release 1.3 | Release 1.4 (lp-2) | Source | Status |
+|---|---|---|---|---|---|
+| Clock network power, full load | at most 3.45 mW | 4.32 mW | 3.199 mW | `make lp-check-power` | met |
+| Idle power | at most 1.36 mW | 1.60 mW | 1.207 mW (8.2% of full) | `make lp-check-power` | met |
+| Full-load power | at most 15.0 mW | 15.97 mW | 14.648 mW | `make lp-check-power` | met |
+| Quarter-load power | at most 4.37 mW | 4.37 mW | 3.818 mW (26.1% of full) | `make lp-check-power` | met |
+| Sign-off `power_mw` | at most 29.9 | 30.87 | 29.55 | signoff goals | met |
+| Mean `clk` insertion | aim: at most 350 ps | 510 ps | 459.6 ps (391.5 to 557.6) | `make lp-check-clock-tree` | missed by four approaches, listed |
+| Register spread | aim: at most 100 ps | 149.9 ps | 166.2 ps | `make lp-check-clock-tree` | missed by four approaches, listed |
+| Port register skew | at most 45 ps | 47.8 ps | 35.4 ps at SS (`u_ingest2.valid_seen_reg`), 24.6 at TT, 21.6 at FF | signoff clocks | met |
+| Hold buffers | at most 1,778 | 1,778 | 1,922 (1,921 after global route) | flow reports | missed, listed |
+| Dummy loads | none | none | none | `make lp-check-clock-tree` | met |
+| Delay-buffer chains | none longer than two cells | 13 | 16 | `make lp-check-clock-tree` | missed by three approaches, listed |
+| Setup, both modes, every corner | slack >= 0 | +5.1 ps (SS) | +8.9 ps func SS, +108.9 TT, +159.7 FF; shift +26.0 SS | signoff slack | met |
+| Hold, both modes, every corner | slack >= 0 | +7.9 ps (FF) | +5.9 ps at FF, +19.8 at TT, +21.1 at SS | signoff slack | met |
+| Slew and capacitance | at most 320 ps | no pin over | 26 pins of `net14969` over at SS (329.4 ps), 30 at FF (340.8 ps) | signoff electrical | failed |
+| Clock gating | at least 92% | 99.10% | 99.10% | `make lp-check-gating` | met |
+| SLVT share | at most 25% | 1.5% | 1.0% (RVT 92.4%, LVT 6.6%) | `make lp-check-final` | met |
+| Outline, ports and pins | release 1.3's | | abstract equal byte for byte | signoff rebuilt | met |
+| Throughput | 312 cycles a subband | 312 | 312 | signoff goals | met |
+| Scan shift | every flop on a chain | 8 chains | 8 chains flushed bit for bit | `make lp-check-scan` | met |
+| Sign-off | SIGNOFF PASS | PASS | SIGNOFF FAIL (electrical) | signoff | failed |
+
+The SRAM totals (estimates, typical-only SRAM view) are 17.49, 5.01 and
+1.98 mW at full load, quarter load and idle (release 1.3: 18.80, 5.57 and
+2.38).
 
 ## Targets and results
 
@@ -115,6 +162,7 @@ only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
 | 1.1 | 7477282 (flow of df45676, views of full-9b) | full-9b | SIGNOFF PASS with `--release` |
 | 1.2 | 6971b7e | full-11 | SIGNOFF PASS in one piece and with `--release` |
 | 1.3 | 1e380b7 (design, flow and views; records in later commits) | eco1 (ECO 1 on full-11's database); full-13 (both levels in one piece, of 6dd1dbd) | SIGNOFF PASS in one piece and with `--release` |
+| 1.4 (not released) | 0e0723e (views of lp-2 in `views/lp/`) | lp-2 | SIGNOFF FAIL (electrical: slew on one net) |
 
 Release 1.3 is ECO 1, a functional change made on release 1.2's routed
 database without rebuilding the block. The inverter's pivot floor drops to
@@ -143,6 +191,24 @@ record is `runs/full-4.rst`.
 
 ## Known limits and open items
 
+- Release 1.4 is not signed off. Run lp-2 failed the slew limit on
+  `net14969`, a BUFx10 from placement repair with 79 loads (329.4 ps at
+  SS against 320). The ECO stage's slew check has no margin for the
+  difference to sign-off's extraction. A scripted ECO that splits the net
+  on the routed database has not been written, and no clean `make signoff`
+  of release 1.4 has run.
+- Release 1.4 misses three of its own targets, listed in `signoff/pending`:
+  hold buffers (1,922 against 1,778), the delay-chain limit (a chain of 16
+  against two cells) and, as before, the insertion and spread aims (459.6
+  and 166.2 ps). The wider spread of the BUFx6f tree is the cause of the
+  extra hold buffers.
+- The leaf-gate test of the tree step's gate retaps reads a gate's direct
+  sinks only, so in lp-2 the unit gates of `u_readout1` and `u_readout2`
+  moved with their output gates, and the port register taps made up the
+  difference (`runs/lp-2.rst`).
+- DRC on release 1.4's database has drawn 209 of the die's 399 windows in
+  four draws, with no violation (`runs/lp-2.rst`). Further seeds were
+  stopped unfinished and are not counted.
 - Two clock tree aims stand in `signoff/pending`: the mean insertion
   (509 ps against 350) and the register spread (155.6 ps against 100). The
   tree builder balances unit and gate branches coarsely; `u_gj` runs 35 ps
@@ -180,10 +246,11 @@ record is `runs/full-4.rst`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | signoff configurations of release 1.2 and ECO 1, locked limits, pending list |
+| `signoff/` | signoff configurations of release 1.2, ECO 1 and release 1.4 (`nannygai_lp.toml`), locked limits, pending list |
+| `lp/` | release 1.4's design description for sign-off, and the single-gate-level patch of trials cts-20 to cts-23 |
 | `doc/` | specification, interface, floorplan, constraints, verification, review, accuracy, integration |
 | `eco/` | ECO 1: the patch of RTL, model, generator and vectors that `make` applies to a copy under `build/eco1/src`, and the ECO's design description for sign-off |
-| `views/` | abstract LEF and Liberty models at SS and FF of release 1.2, written by `make views` in run full-11; release 1.3's in `views/eco1/` |
+| `views/` | abstract LEF and Liberty models at SS and FF of release 1.2, written by `make views` in run full-11; release 1.3's in `views/eco1/`; release 1.4's (run lp-2, not signed off) in `views/lp/` |
 | `runs/` | run table, run records, report excerpts, sign-off figures, placement and layout pictures |
 
 ## Tools
@@ -227,5 +294,9 @@ On 6 threads, with 8 for routing, `make signoff` of both levels took
 min of it (detailed routing 27 minutes), and ECO 1 from the patched
 sources to its GDS 26 minutes. The ECO's stages run at `ECO_THREADS`
 (default 4).
-`make pictures` draws `runs/placement.png` and `runs/layout.png` from the
-final database, and `make eco1-picture` draws `runs/eco1.png`.
+`make pictures` draws `runs/placement.png`, `runs/layout.png` and
+`runs/clock_network.png` from the final database, and `make eco1-picture`
+draws `runs/eco1.png`. Release 1.4 builds in `build/nannygai_lp` with
+`make lp-gds`, `make lp-views` and `make lp-signoff` (any base target as
+`lp-TARGET`, its pictures under `runs/lp/`), and `make eco1-clock-picture`
+draws release 1.3's clock network for comparison.

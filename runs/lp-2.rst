@@ -89,9 +89,13 @@ from placement repair) drives into 79 loads. The ECO stage's own check on
 its extraction found no slew violator (``ECO slew and capacitance
 violators: none``), so its limit has no margin for the difference to
 sign-off's extraction. The net is not on the clock tree, and threshold
-recovery did not swap its driver. The fix is a scripted ECO on the routed
-database that splits the net's far loads onto a buffer of their own, and a
-margin on the ECO stage's slew check for later builds. Neither has run.
+recovery did not swap its driver. The sign-off's own timing session at
+SS, loaded again with the driver swapped in place, read 321.7 ps with an
+SLVT BUFx10 and 321.6 ps with a BUFx12f against 329.4 ps, so the wire sets
+the slew and a swap that keeps the routing cannot fix it. The fix is a
+scripted ECO on the routed database that splits the net's far loads onto
+a buffer of their own, and a margin on the ECO stage's slew check for
+later builds. Neither has run.
 
 The five worst setup and hold endpoints of each mode and corner are in
 ``runs/lp/worst_endpoints.txt``. Setup is worst at SS on the ``wt1_ready``

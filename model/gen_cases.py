@@ -356,7 +356,44 @@ def corner_records():
     if not covered.issuperset(range(18)):
         raise RuntimeError(f"row bit lengths {sorted(set(range(18)) - covered)} not reached")
 
+    # pivot floor by bits lost
+    def weakest_pivot(fail, bits, margin, pivots=4):
+        def check(r):
+            k = r["trace"][-1]["k"]
+            return (r["err"] == fail and len(r["trace"]) == pivots
+                    and (model.pos(r["mant"][k][0]), r["trace"][-1]["margin"]) == (bits, margin))
+        return check
+
+    add("orthogonal paths 32767, 30000, 28000 and 300, sigma2 0, last pivot of 4 bits, 4 at the hand-off",
+        single_paths([32767, 30000, 28000, 300]), 0, [0, 1024, 2048], weakest_pivot(False, 4, 4))
+    add("orthogonal paths, weakest 231, 3 bits at the hand-off rounded up to 4, fails on the floor of 5",
+        single_paths([32767, 30000, 28000, 231]), 0, [3072, 4095, 1], weakest_pivot(True, 3, 4))
+    H = single_paths([32767, 30000, 28000, 300])
+    H[3][2] = (400, 0)
+    add("weakest layer 400 on the third layer's port, 5 bits at the hand-off, last pivot of 4 bits",
+        H, 0, [1024, 2048, 3072], weakest_pivot(False, 5, 4))
+    H[3][2] = (425, 0)
+    add("weakest layer 425 on the third layer's port, 6 bits at the hand-off, last pivot of 4 bits, fails",
+        H, 0, [1024, 2048, 3072], weakest_pivot(True, 6, 4))
+    add("orthogonal paths 32767, 300, 280 and 250, three pivots of 4 bits",
+        single_paths([32767, 300, 280, 250]), 0, [2047, 2049, 3071],
+        lambda r: not r["err"] and [t["margin"] for t in r["trace"]] == [17, 4, 4, 4])
+    add("orthogonal paths 32767, 140, 130 and 120, fails at the second pivot",
+        single_paths([32767, 140, 130, 120]), 0, [0, 0, 0], weakest_pivot(True, 2, 2, pivots=2))
+    add("orthogonal paths 32767, 30000, 140 and 130, fails at the third pivot",
+        single_paths([32767, 30000, 140, 130]), 0, [0, 0, 0], weakest_pivot(True, 2, 2, pivots=3))
+    add("orthogonal paths 32767, 250, 240 and 230, fails at the third pivot with 3 bits",
+        single_paths([32767, 250, 240, 230]), 0, [1024, 0, 2048], weakest_pivot(True, 3, 3, pivots=3))
+
     return cases
+
+
+def single_paths(amplitudes):
+    """Orthogonal layers, layer i a single real path on port i."""
+    H = [[(0, 0)] * 24 for _ in range(4)]
+    for i, amplitude in enumerate(amplitudes):
+        H[i][i] = (amplitude, 0)
+    return H
 
 
 def main():

@@ -18,8 +18,13 @@ ROT_BITS = 38
 OUT_BITS = 16
 OUT_EXP_BITS = 8
 
-# Bits that a pivot must keep above the LSB of the hand-off
+# Pivot floor, in bits above the hand-off LSB. A diagonal that held 4 or 5 bits at the
+# hand-off has the lower floor PIVOT_FLOOR_NARROW, so its pivot passes at 4 bits when it
+# has lost at most one bit to cancellation. Every other diagonal keeps PIVOT_FLOOR.
+# PIVOT_FLOOR_NARROW = None gives release 1.2, which fails every pivot below PIVOT_FLOOR.
 PIVOT_FLOOR = 5
+PIVOT_FLOOR_NARROW = 4
+NARROW_BITS = (4, 5)
 
 CORDIC_GAIN = 159188
 CORDIC_ALPHA = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
@@ -179,10 +184,12 @@ def gj_invert(mant10, E0, s=0):
     pre-scale plus every rebalancing shift t. On a failure inv10 is all
     zero and Einv is 0; the hardware's values are then don't-care because
     the weights are forced to zero. A pivot fails when it is not positive
-    or keeps fewer than PIVOT_FLOOR bits above the hand-off LSB, measured
-    in units of G x 2^s0 with s0 the pre-scale. trace has one dict per pivot
-    that was attempted: pivot index k, pivot d, that margin in bits, n, q,
-    the shift t, the new exponent E, the mantissas D and A after
+    or keeps fewer bits above the hand-off LSB than its diagonal's floor:
+    PIVOT_FLOOR_NARROW when the diagonal held NARROW_BITS at the hand-off,
+    else PIVOT_FLOOR. Bits are counted in units of G x 2^s0 with s0 the
+    pre-scale, where the diagonal held pos(D) bits at the hand-off. trace has one dict per pivot that was
+    attempted: pivot index k, pivot d, that margin in bits, the bits lost,
+    n, q, the shift t, the new exponent E, the mantissas D and A after
     renormalization and the count of components that saturated there.
     """
     for e, v in enumerate(mant10):
@@ -192,6 +199,7 @@ def gj_invert(mant10, E0, s=0):
     A = {ENTRIES[e]: mant10[e] for e in range(LAYERS, 10)}
     E = E0
     s0 = s
+    handoff_bits = [pos(max(D[i], 0)) for i in range(LAYERS)]
     swept = [False] * LAYERS
     trace = []
 
@@ -203,8 +211,9 @@ def gj_invert(mant10, E0, s=0):
                 k = i
         d = D[k]
         margin = pos(d) + E - E0 - (s - s0) if d > 0 else None
-        if d <= 0 or margin < PIVOT_FLOOR:
-            trace.append({"step": step, "k": k, "d": d, "margin": margin, "fail": True})
+        lost = handoff_bits[k] - margin if d > 0 else None
+        if d <= 0 or margin < floor_of(handoff_bits[k]):
+            trace.append({"step": step, "k": k, "d": d, "margin": margin, "lost": lost, "fail": True})
             return [(0, 0)] * 10, 0, True, trace
 
         # reciprocal
@@ -266,7 +275,7 @@ def gj_invert(mant10, E0, s=0):
             D[i] = renormalize(value, grid)
         for pair, (value, grid) in new_A.items():
             A[pair] = (renormalize(value[0], grid), renormalize(value[1], grid))
-        trace.append({"step": step, "k": k, "d": d, "margin": margin, "n": n, "q": q, "E": E, "t": t,
+        trace.append({"step": step, "k": k, "d": d, "margin": margin, "lost": lost, "n": n, "q": q, "E": E, "t": t,
                       "D": list(D), "A": dict(A), "saturated": saturated, "fail": False})
 
     # unload
@@ -280,6 +289,12 @@ def gj_invert(mant10, E0, s=0):
             inv.append((max(-limit, min(limit, -v[0])), max(-limit, min(limit, -v[1]))))
     Einv = check(E + s, EXP_BITS, "Einv")
     return inv, Einv, False, trace
+
+
+def floor_of(handoff_bits):
+    if PIVOT_FLOOR_NARROW is not None and handoff_bits in NARROW_BITS:
+        return PIVOT_FLOOR_NARROW
+    return PIVOT_FLOOR
 
 
 def rebalance(new_D, new_A, swept):
@@ -596,8 +611,16 @@ def selftest():
     inv, Einv, fail, trace = gj_invert(mant, -16, 3)
     expect("pivot of 16 LSBs", (fail, trace[3]["margin"], trace[3]["d"]), (False, PIVOT_FLOOR, 1 << 16))
     expect("pivot of 16 LSBs, inverse", inv[3][0] * 2.0 ** Einv, 2.0 ** 15)
+    # One of 15 lost nothing since the hand-off, so it passes too, where the floor of release 1.2 failed it.
     mant[3] = (15, 0)
-    expect("pivot of 15 LSBs fails", gj_invert(mant, -16, 3)[2], True)
+    inv, Einv, fail, trace = gj_invert(mant, -16, 3)
+    expect("pivot of 15 LSBs", (fail, trace[3]["margin"], trace[3]["lost"]), (False, 4, 0))
+    expect("pivot of 15 LSBs, inverse", round(inv[3][0] * 2.0 ** Einv * 15), 2 ** 19)
+
+    # Two layers 4 LSBs apart cancel to a pivot of 2 bits, which has lost 15 bits and fails.
+    mant = [(1 << 16, 0), ((1 << 16) + 4, 0), (3 << 14, 0), (3 << 14, 0), ((1 << 16) + 1, 0)] + [(0, 0)] * 5
+    inv, Einv, fail, trace = gj_invert(mant, -16, 3)
+    expect("cancelled pivot", (fail, trace[-1]["margin"], trace[-1]["lost"]), (True, 2, 15))
 
     # one strong port per layer
     H = [[(0, 0)] * PORTS for _ in range(LAYERS)]

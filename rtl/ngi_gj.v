@@ -119,8 +119,9 @@ module ngi_gj (
   // PIVOT SEARCH
   // All six comparisons run side by side. A diagonal wins when it beats every other
   // unswept diagonal, a tie going to the lower index. The floor mask holds the bits
-  // that keep a pivot above the pivot floor, so a diagonal with none of them fails.
-  logic [16:0] floor_mask;
+  // that keep a pivot above its floor, so a diagonal with none of them fails.
+  logic [17:0] floor_mask;
+  logic [16:0] diagonal_mask [0:3];
   logic [3:0]  pivot_hot;
   logic [3:0]  pivot_bad;
   logic [1:0]  pivot_next;
@@ -136,8 +137,25 @@ module ngi_gj (
         else if (j > k)
           pivot_hot[k] = pivot_hot[k] && (swept_q[j] || $signed(diagonal_q[k]) >= $signed(diagonal_q[j]));
       end
-      pivot_bad[k] = diagonal_q[k][17] || (diagonal_q[k][16:0] & floor_mask) == 17'b0;
+      pivot_bad[k] = diagonal_q[k][17] || (diagonal_q[k][16:0] & diagonal_mask[k]) == 17'b0;
     end
+  end
+
+  // DIAGONAL FLOORS
+  // A diagonal that held 4 or 5 bits at the hand-off has a floor of 4 bits, so its pivot passes at
+  // 4 bits once it has lost at most one bit to cancellation. Every other diagonal keeps 5 bits.
+  logic [3:0] handoff_narrow_q;   // 4 or 5 bits at the hand-off
+
+  always_ff @(posedge unit_clk) begin
+    if (load) begin
+      for (int k = 0; k < 4; k++)
+        handoff_narrow_q[k] <= gjin_data[36*k+5 +: 12] == 12'b0 && gjin_data[36*k+3 +: 2] != 2'b0;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      diagonal_mask[k] = handoff_narrow_q[k] ? floor_mask[17:1] : floor_mask[16:0];
   end
 
   assign pivot_next = {pivot_hot[3] | pivot_hot[2], pivot_hot[3] | pivot_hot[1]};

@@ -32,7 +32,7 @@ module ngi_gj_exponent (
   output logic [11:0]  exponent,
   output logic [11:0]  scale,
   output logic [23:0]  amount,         // shift + 17 for each renormalization unit, clamped to 0..56
-  output logic [16:0]  floor_mask      // pivot bits that keep a pivot above the pivot floor
+  output logic [17:0]  floor_mask      // pivot bits that keep a pivot above a floor of 5, one bit wider for the floor of 4
 );
 
   // Tops are counted from the grid E + n - 16 of the eliminated entries. There an
@@ -312,19 +312,20 @@ module ngi_gj_exponent (
   assign pivot_amount_next = clamp(swept_level_q + pivot_offset_q);
 
   // PIVOT FLOOR
-  // margin_q is E - E0 - (s - s0), so a pivot d passes when pos(d) + margin_q >= 5.
+  // margin_q is E - E0 - (s - s0), so a pivot d passes a floor of 5 when pos(d) + margin_q >= 5.
   // The renormalization adds T + n - 33 to E and t to s, and T - t is open_level.
-  // Bit b of the mask is set when a pivot whose top bit is b passes.
+  // Bit b of the mask is set when a pivot whose top bit is b passes a floor of 5. Bit 17 serves
+  // the floor of 4, which reads the mask one bit up.
   logic signed [11:0] margin_q;
   logic signed [11:0] margin_base_q;
   logic signed [11:0] margin_next;
-  logic [16:0]        floor_mask_q;
-  logic [16:0]        floor_mask_next;
+  logic [17:0]        floor_mask_q;
+  logic [17:0]        floor_mask_next;
 
   assign margin_next = margin_base_q + open_level_q;
 
   always_comb begin
-    for (int b = 0; b < 17; b++)
+    for (int b = 0; b < 18; b++)
       floor_mask_next[b] = margin_next >= 12'sd4 - 12'(b);
   end
 
@@ -336,7 +337,7 @@ module ngi_gj_exponent (
       exponent_q <= exponent_in;
       scale_q <= {{4{scale_in[7]}}, scale_in};
       margin_q <= 12'sd0;
-      floor_mask_q <= 17'h1fff0;
+      floor_mask_q <= 18'h3fff0;
     end else begin
       if (update)
         exponent_q <= total_q + $signed({7'b0, pivot_shift}) - 12'sd33;

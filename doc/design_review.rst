@@ -53,8 +53,10 @@ listed in runs/.
        burst at the wrong words, or the slot never fills and its descriptor
        blocks every later subband.
      - high
-     - Framing errors drop beats up to the next last, mark the slot full
-       with an error bit and deliver the subband as failed.
+     - A burst with a framing error marks its slot full once, with an error
+       bit, and its subband is delivered as failed. The first burst after a
+       core reset that ends early is taken as the rest of a burst that the
+       reset cut off and marks nothing, so the sender's rest fills no slot.
      - ``test=framing``, ``test=resets``
    * - DR5
      - One lane places nearest 51,000 cells. A subband then takes 632
@@ -105,9 +107,10 @@ listed in runs/.
        to its last beat and slot 4 never fills, so its descriptor and every
        later one wait forever.
      - high
-     - An early last ends the dropping by itself. The slot named by the last
-       beat that ends the dropping is marked full with an error bit too,
-       once empty, and is delivered as failed.
+     - A missing last marks slot 3 failed on beat 15, and the next burst is
+       framed as a burst of its own, so slot 4 fills with its own data. A
+       next burst for the same slot that ends early is taken as the end of
+       a burst that ran long and marks nothing.
      - ``test=framing``
    * - R2-2
      - The reset synchronizer's first stage goes metastable and also drives

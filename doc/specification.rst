@@ -83,25 +83,53 @@ over the readout's read.
 Framing
 ~~~~~~~
 
-A burst is the sequence of beats from a beat with count 0 up to and
-including a beat with ``chP_last``. A correct burst is 16 beats with the same
-``chP_slot`` and ``chP_last`` on beat 15 only. Any other burst is a framing
-error:
+A correct burst is 16 beats with the same ``chP_slot`` and ``chP_last`` on
+beat 15 only. The ingest counts the beats of each burst from its first beat,
+and any other burst is a framing error:
 
-* ``chP_last`` on a beat other than 15 (an early last);
+* ``chP_last`` on a beat before beat 15 (an early last);
 * beat 15 without ``chP_last`` (a missing last);
-* ``chP_slot`` changing before the burst's last beat.
+* a later beat naming a slot other than the first beat's (a slot change).
 
-On a framing error the ingest marks the slot named on the burst's first beat
-full with its error bit set, counts the error, and drops beats up to and
-including the next beat with ``chP_last``. An early last ends the burst by
-itself, so nothing after it is dropped. If the beat with ``chP_last`` that
-ends the dropping names a different slot from the first beat, that slot is
-also marked full with its error bit set, once it is empty. A missing last is
-seen on beat 15, so the following burst's beats are dropped up to its own
-last beat and that burst's slot is delivered as failed, not lost. A slot
-marked in error is claimed and released like any other, and its subband is
-delivered as failed.
+Each burst that a sender sends fills its slot once. A burst with a framing
+error marks the slot named on its first beat full with its error bit set,
+and the ingest counts one error for it. The slot is claimed and released
+like any other, and its subband is delivered as failed. The error ends the
+burst at once, except that after a slot change the beats up to beat 15 are
+dropped whatever slots they name, and a last among them ends the burst
+there. A wrong slot on beat 15 alone therefore marks only the first beat's
+slot. Dropped beats are not written and wait for no slot.
+
+Every other beat after a burst begins the next burst, which is framed by
+the same rules and waits for its slot to be empty. When a burst ends in an
+error, the ingest cannot yet tell where the sender's burst really ended, so
+the next burst decides:
+
+* After a burst that ended at a last on beat k before beat 15 (an early
+  last, or a last after a slot change), a next burst that names the same
+  slot and has its last on beat 14 - k completes the 16 beats. It is taken
+  as the rest of the first burst and marks nothing.
+* After a missing last, a next burst that names the same slot and ends
+  early is taken as the end of a burst that ran long, and marks nothing.
+* Any other next burst is a burst of its own. A good burst for the same
+  slot after an early last or a missing last fills the slot again, once the
+  failed subband has released it, and is delivered with its own weights.
+
+The words that a burst taken as the end of another writes are never read,
+because the slot is not marked and the next burst for it writes all 16
+words. The rules serve a single error in a burst. Where two cases look the
+same, they serve the first of these, and the second costs a fill:
+
+* A last set early inside a burst, against two short bursts for one slot
+  whose beats add up to 16. The second short burst fills nothing.
+* A burst that runs long by fewer than 16 beats, against a missing last
+  followed by a short burst for the same slot. The short burst fills
+  nothing. A burst that runs long by 16 beats or more fills its slot again,
+  as failed, for each further 16 beats.
+
+A stream that is a fill short or over pairs its later bursts with the wrong
+descriptors until a core reset. A core reset also ends framing, as the
+section Clocks and resets describes.
 
 Descriptor order
 ~~~~~~~~~~~~~~~~
@@ -422,7 +450,12 @@ Eight cycles cover the three synchronizer stages, the clock gate enable
 register and the deepest reset path. The parameter table has no reset and
 keeps its contents over both resets.
 
-A core reset alone drops every job, beat and descriptor in flight. Ports
+A core reset alone drops every job, beat and descriptor in flight. A
+sender is not reset with the block, so it finishes a burst that the reset
+cut off. The first burst on each channel stream after a core reset is
+framed as usual, except that an early last ends it without marking a slot,
+because it is taken as the rest of such a burst. A first burst after a
+reset that really ends early therefore fills nothing. Ports
 show ready low from the second synchronizer stage until the reset ends. A
 register access in flight is delayed, never split: the core half of the
 crossing is reset by ``reg_rst_n`` synchronized into ``clk``, and it performs

@@ -47,10 +47,18 @@ module ngi_ingest (
   logic [1:0]  occupied;
   logic        head_ptr;
   logic [3:0]  count;
-  logic        dropping;
+  logic        failed;           // dropping the beats after a slot change
   logic [3:0]  first_slot;
   logic [15:0] full;
   logic [15:0] err;
+
+  // EXCUSE
+  // The next burst may be the end of an earlier one: the rest of a burst cut
+  // off by a core reset, the end of a burst that ran long, or the beats after
+  // an early last. If it ends early where that allows, it marks nothing.
+  logic        excused;
+  logic        excuse_any_slot;  // after a core reset
+  logic [3:0]  excuse_end;       // 15: any early last
 
   // WRITE STAGE
   logic        w_req;
@@ -147,44 +155,50 @@ module ngi_ingest (
   logic [3:0]  next_mark_slot;
   logic        frame_err;
   logic [3:0]  count_d;
-  logic        dropping_d;
+  logic        failed_d;
   logic [3:0]  first_slot_d;
+  logic        excused_first;
+  logic        excuse_hit;
+  logic        excused_d;
+  logic        excuse_any_slot_d;
+  logic [3:0]  excuse_end_d;
 
   // A mark still in the write stage counts as full, so a burst cannot reopen it.
   assign w_free = !w_req | wr_grant;
   assign full_head = head ? entry_full[1] : entry_full[0];
   assign act = head_valid & w_free & unit_en & !rst;
+  assign excused_first = excused & (excuse_any_slot | head_match);
+  assign excuse_hit = (excuse_end == 4'd15) | (excuse_end == count);
 
   always_comb begin
     pop = 1'b0;
     load_w = 1'b0;
     next_req = 1'b0;
     next_mark = 1'b0;
-    next_mark_err = 1'b0;
+    next_mark_err = 1'b1;
     next_mark_slot = first_slot;
     frame_err = 1'b0;
     count_d = count;
-    dropping_d = dropping;
+    failed_d = failed;
     first_slot_d = first_slot;
+    excused_d = excused;
+    excuse_any_slot_d = 1'b0;
+    excuse_end_d = 4'd15;
 
-    if (dropping) begin
-      // closing beat of a dropped burst
-      if (!head_last) begin
-        pop = 1'b1;
-      end else if (head_match) begin
-        pop = 1'b1;
-        dropping_d = 1'b0;
+    if (failed) begin
+      // beats after a slot change, up to beat 15
+      pop = 1'b1;
+      if (count == 4'd15) begin
         count_d = 4'd0;
-      end else if (full_head) begin
-        // wait for a release
+        failed_d = 1'b0;
+        excused_d = !head_last;
+      end else if (head_last) begin
+        count_d = 4'd0;
+        failed_d = 1'b0;
+        excused_d = 1'b1;
+        excuse_end_d = 4'd14 - count;
       end else begin
-        pop = 1'b1;
-        dropping_d = 1'b0;
-        count_d = 4'd0;
-        load_w = 1'b1;
-        next_mark = 1'b1;
-        next_mark_err = 1'b1;
-        next_mark_slot = head_slot;
+        count_d = count + 4'd1;
       end
     end else if (count == 4'd0) begin
       // first beat
@@ -192,26 +206,44 @@ module ngi_ingest (
         // wait for a release
       end else if (head_last) begin
         pop = 1'b1;
-        load_w = 1'b1;
-        next_mark = 1'b1;
-        next_mark_err = 1'b1;
-        next_mark_slot = head_slot;
-        frame_err = 1'b1;
+        first_slot_d = head_slot;
+        excused_d = 1'b0;
+        if (!(excused_first & excuse_hit)) begin
+          load_w = 1'b1;
+          next_mark = 1'b1;
+          next_mark_slot = head_slot;
+          frame_err = 1'b1;
+          excused_d = 1'b1;
+          excuse_end_d = 4'd14;
+        end
       end else begin
         pop = 1'b1;
         load_w = 1'b1;
         next_req = 1'b1;
         first_slot_d = head_slot;
         count_d = 4'd1;
+        excused_d = excused_first;
+        excuse_any_slot_d = excuse_any_slot;
+        excuse_end_d = excuse_end;
       end
     end else if (!head_match) begin
-      // Slot change: the beat stays at the head and is handled by the
-      // dropping rules next, since it may also close the burst.
+      // slot change
+      pop = 1'b1;
       load_w = 1'b1;
       next_mark = 1'b1;
-      next_mark_err = 1'b1;
       frame_err = 1'b1;
-      dropping_d = 1'b1;
+      excused_d = 1'b0;
+      if (count == 4'd15) begin
+        count_d = 4'd0;
+        excused_d = !head_last;
+      end else if (head_last) begin
+        count_d = 4'd0;
+        excused_d = 1'b1;
+        excuse_end_d = 4'd14 - count;
+      end else begin
+        count_d = count + 4'd1;
+        failed_d = 1'b1;
+      end
     end else if (count == 4'd15) begin
       pop = 1'b1;
       load_w = 1'b1;
@@ -219,24 +251,32 @@ module ngi_ingest (
       count_d = 4'd0;
       if (head_last) begin
         next_req = 1'b1;
+        next_mark_err = 1'b0;
+        excused_d = 1'b0;
       end else begin
-        next_mark_err = 1'b1;
         frame_err = 1'b1;
-        dropping_d = 1'b1;
+        excused_d = 1'b1;
       end
     end else if (head_last) begin
       // early last
       pop = 1'b1;
-      load_w = 1'b1;
-      next_mark = 1'b1;
-      next_mark_err = 1'b1;
-      frame_err = 1'b1;
       count_d = 4'd0;
+      if (excused & excuse_hit) begin
+        excused_d = 1'b0;
+      end else begin
+        load_w = 1'b1;
+        next_mark = 1'b1;
+        frame_err = 1'b1;
+        excused_d = 1'b1;
+        excuse_end_d = 4'd14 - count;
+      end
     end else begin
       pop = 1'b1;
       load_w = 1'b1;
       next_req = 1'b1;
       count_d = count + 4'd1;
+      excuse_any_slot_d = excuse_any_slot;
+      excuse_end_d = excuse_end;
     end
   end
 
@@ -261,18 +301,13 @@ module ngi_ingest (
   // and ready is low, so they are taken from the occupied entries alone,
   // which keeps the deep head logic out of the enable.
   logic stored_head;
-  logic stored_last;
-  logic stored_match;
   logic stored_full;
   logic stored_wait;
   logic ready_idle;
 
   assign stored_head = occupied[head_ptr] ? head_ptr : !head_ptr;
-  assign stored_last = stored_head ? entry1_last : entry0_last;
-  assign stored_match = stored_head ? entry_match[1] : entry_match[0];
   assign stored_full = stored_head ? entry_full[1] : entry_full[0];
-  assign stored_wait = dropping ? (stored_last & !stored_match & stored_full) :
-                       ((count == 4'd0) & stored_full);
+  assign stored_wait = !failed & (count == 4'd0) & stored_full;
   assign stall = stored_wait & !w_req & !w_mark & !rel_pending;
   assign ready_idle = !rdy_clr & valid_seen & !(occupied[0] & occupied[1]);
   assign unit_en_d = rst | ready_idle | ready_q | fresh_q | (|occupied & !stall) |
@@ -306,20 +341,26 @@ module ngi_ingest (
       occupied <= 2'b00;
       head_ptr <= 1'b0;
       count <= 4'd0;
-      dropping <= 1'b0;
+      failed <= 1'b0;
+      excused <= 1'b1;
+      excuse_any_slot <= 1'b1;
+      excuse_end <= 4'd15;
     end else begin
       occupied <= remain;
       if (head_valid)
         head_ptr <= (act & pop) ? !head : head;
-      if (act) begin
+      if (act & pop) begin
         count <= count_d;
-        dropping <= dropping_d;
+        failed <= failed_d;
+        excused <= excused_d;
+        excuse_any_slot <= excuse_any_slot_d;
+        excuse_end <= excuse_end_d;
       end
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (act)
+    if (act & pop)
       first_slot <= first_slot_d;
   end
 

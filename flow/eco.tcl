@@ -101,16 +101,31 @@ if {$hold_mid < 5.0} {
 # here on the routed database (RSZ-0074, a global route that misses a pin), so each net with a
 # violating pin gets a BUFx4 at its driver that takes the loads more than 20 um away. A new buffer
 # costs a full detailed route.
+# The slew check here runs at 300 ps against the library's 320: run lp-2 met 320 ps here on a BUFx10
+# net of 79 loads, which the sign-off extraction read at 329.4 ps. A net over 300 ps that has no far
+# loads to split is left alone unless it is over 320.
+set slew_limit 320
+set_max_transition 300 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set drv_report [string trim [sta::redirect_string_end]]
 puts "ECO slew and capacitance violators: [expr {$drv_report eq "" ? "none" : "\n$drv_report"}]"
 set drv_nets [dict create]
+set section ""
 foreach line [split $drv_report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-  set pin [get_pins $pin_name]
-  set net [get_nets -of_objects $pin]
-  dict set drv_nets [get_full_name $net] 1
+  regexp {^max (slew|capacitance)} $line -> section
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name value]} continue
+  if {$section eq ""} {error "ECO: violator line before a section header: $line"}
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set bterm [$block findBTerm $pin_name]
+    if {$bterm eq "NULL"} {error "ECO: no pin or port $pin_name"}
+    set net [[$bterm getNet] getName]
+  } else {
+    set net [get_full_name [get_nets -of_objects $pin]]
+  }
+  set over [expr {$section ne "slew" || $value > $slew_limit}]
+  if {![dict exists $drv_nets $net] || $over} {dict set drv_nets $net $over}
 }
 set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set far_buffers 0
@@ -123,7 +138,11 @@ foreach net_name [dict keys $drv_nets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {set driver $iterm}
   }
-  if {$driver eq ""} {error "ECO: net $net_name over its slew or capacitance limit has no driving cell"}
+  if {$driver eq ""} {
+    if {[dict get $drv_nets $net_name]} {error "ECO: net $net_name over its slew or capacitance limit has no driving cell"}
+    puts "ECO net $net_name: within 20 ps of the slew limit with no driving cell, left alone"
+    continue
+  }
   lassign [[$driver getInst] getLocation] dx dy
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -131,7 +150,11 @@ foreach net_name [dict keys $drv_nets] {
     if {abs($x - $dx) + abs($y - $dy) > 20 * $dbu} {lappend far $iterm}
   }
   if {[llength $far] == 0 || [llength $far] == [llength [$net getITerms]] - 1} {
-    error "ECO: net $net_name is over its limit with no split between near and far loads"
+    if {[dict get $drv_nets $net_name]} {
+      error "ECO: net $net_name is over its limit with no split between near and far loads"
+    }
+    puts "ECO net $net_name: within 20 ps of the slew limit with no split between near and far loads, left alone"
+    continue
   }
   set name "eco_far_$far_buffers"
   set buffer [odb::dbInst_create $block $far_master ${name}_buffer]
@@ -147,6 +170,7 @@ foreach net_name [dict keys $drv_nets] {
   puts "ECO net $net_name: [llength $far] loads beyond 20 um moved behind ${name}_buffer"
   incr far_buffers
 }
+set_max_transition $slew_limit [current_design]
 unset_dont_use $::tree_variants
 figures "after repair, before routing"
 

@@ -56,8 +56,10 @@ corner (``-reference_pin``). An input with a budget B thus leaves the block
 P - B - 30 ps from pin to register, whatever the insertion delay of the tree
 is. For a channel stream input that is 1000 - 350 - 30 = 620 ps, less the
 register's setup time, and for the register port 4000 - 1600 - 30 = 2370 ps.
-For the same reason the registers at the ports must be clocked within 30 ps
-of the mean arrival.
+The registers at the ports are closed to within 50 ps of the mean arrival,
+the limit of sign-off's clock check. Timing at the ports is met on the actual
+arrivals, so a register clocked away from the mean costs its own port path
+the difference, which the port slacks include.
 
 =====================================  ========  ==========  ==========  ============
 Ports                                  Clock     ``func``    ``shift``   Load

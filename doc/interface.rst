@@ -69,16 +69,19 @@ Channel streams
 A burst writes one slot of the point's channel bank: 16 beats, beat b
 carrying antenna port b / 2 and layers 2(b mod 2) and 2(b mod 2) + 1 in the
 layout of the specification, with ``chP_last`` on beat 15. A beat for a slot
-that is full or claimed waits, and so does every beat behind it. A burst may
-pause at any beat. The framing rules and the descriptor order rule are given
-in the specification.
+that is full or claimed waits, and so does every beat behind it. Up to two
+beats of such a burst are taken into the port's input registers and wait
+there. They are checked once the slot is empty. A burst may pause at any
+beat. The framing rules and the descriptor order rule are given in the
+specification.
 
 Descriptor
 ~~~~~~~~~~
 
 A descriptor names a slot and a cluster. It is taken into a holding register
 when ``desc_ready`` is high and accepted from there once the slot is full and
-unclaimed in all three channel banks and empty in all three weight banks.
+unclaimed in all three channel banks, empty in all three weight banks, and
+the scheduler's two-entry job queue has room.
 ``desc_ready`` stays low while the holding register is occupied. At
 acceptance the cluster's sigma^2 and phase offsets are copied, so a later
 write to the cluster affects later descriptors only. Descriptors are accepted
@@ -88,8 +91,8 @@ turn, the second after the first one's channel slot is released.
 Weight streams
 ~~~~~~~~~~~~~~
 
-Each stream sends the slots of its point in the order the aligner completes
-them, as 16 beats with ``wtP_last`` on beat 15. ``wtP_slot``, ``wtP_exp`` and
+Each stream sends the slots of its point in the order in which their
+descriptors were accepted, as 16 beats with ``wtP_last`` on beat 15. ``wtP_slot``, ``wtP_exp`` and
 ``wtP_err`` are constant over a slot. A weight of the slot has the value
 mantissa x 2^wtP_exp. One stalled stream blocks the others only once its
 pending slots hold back the slot interlock.
@@ -111,7 +114,8 @@ sees ``reg_ack``. An access takes about six ``reg_clk`` cycles.
 Registers
 ~~~~~~~~~
 
-Word addresses. Unlisted addresses read as zero and ignore writes. Counters
+Word addresses. Unlisted addresses read as zero and ignore writes. Unlisted
+bits read as zero. Counters
 wrap at 2^32, are cleared by a core reset and ignore writes.
 
 =================  ======  ===============  ==============================================
@@ -120,7 +124,7 @@ Address            Access  Reset            Contents
 0x000              RO      0x4E474931       identification
 0x001              RO      0                [0] a subband is in flight, [1] a descriptor waits
                                             in the holding register, [4:2] subbands in
-                                            flight (saturating at 7); a subband is in
+                                            flight (at most five); a subband is in
                                             flight from acceptance until its channel slot
                                             is released
 0x002              RO      0                subbands completed (all three weight slots
@@ -141,8 +145,8 @@ Address            Access  Reset            Contents
 A write to 0x100 + 4c or 0x010 loads the staged sigma^2, and a write to
 0x101 + 4c or 0x011 loads the staged phases, whatever the cluster. A write to
 0x102 + 4c commits the staged sigma^2, the staged phases and its own data
-[11:0] to cluster c in one cycle. Software therefore writes the three words
-of a cluster in address order. Reads of 0x100 to 0x17F return the committed
+[11:0] to cluster c in one cycle, and leaves the staged words unchanged.
+Software therefore writes the three words of a cluster in address order. Reads of 0x100 to 0x17F return the committed
 entry. The table has no reset and keeps its contents over both resets.
 
 Where requests meet

@@ -75,7 +75,8 @@ last write of the slot) and empty again once the readout has sent the slot's
 last beat.
 
 A descriptor waits until its slot is full and unclaimed in all three channel
-banks and empty in all three weight banks. A slot is therefore never used by
+banks and empty in all three weight banks, and the scheduler's two-entry job
+queue has room. A slot is therefore never used by
 two subbands at once. The fetch's read of a channel bank has priority over
 the ingest's write, and the aligner's write of a weight bank has priority
 over the readout's read.

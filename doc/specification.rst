@@ -99,7 +99,9 @@ like any other, and its subband is delivered as failed. The error ends the
 burst at once, except that after a slot change the beats up to beat 15 are
 dropped whatever slots they name, and a last among them ends the burst
 there. A wrong slot on beat 15 alone therefore marks only the first beat's
-slot. Dropped beats are not written and wait for no slot.
+slot, and a beat 15 without a last after a slot change is taken as a
+missing last, with no second error counted. Dropped beats are not written
+and wait for no slot.
 
 Every other beat after a burst begins the next burst, which is framed by
 the same rules and waits for its slot to be empty. When a burst ends in an
@@ -109,28 +111,29 @@ the next burst decides:
 * After a burst that ended at a last on beat k before beat 15 (an early
   last, or a last after a slot change), a next burst that names the same
   slot and has its last on beat 14 - k completes the 16 beats. It is taken
-  as the rest of the first burst and marks nothing.
+  as the rest of the first burst, marks nothing and counts no error.
 * After a missing last, a next burst that names the same slot and ends
-  early is taken as the end of a burst that ran long, and marks nothing.
+  early is taken as the end of a burst that ran long, marks nothing and
+  counts no error.
 * Any other next burst is a burst of its own. A good burst for the same
   slot after an early last or a missing last fills the slot again, once the
   failed subband has released it, and is delivered with its own weights.
 
-The words that a burst taken as the end of another writes are never read,
-because the slot is not marked and the next burst for it writes all 16
-words. The rules serve a single error in a burst. Where two cases look the
+The words that a burst taken as the end of another writes are never used,
+because the slot is not marked, and a later fill of the slot either writes
+all 16 words or fails. The rules serve a single error in a burst. Where two cases look the
 same, they serve the first of these, and the second costs a fill:
 
 * A last set early inside a burst, against two short bursts for one slot
   whose beats add up to 16. The second short burst fills nothing.
 * A burst that runs long by fewer than 16 beats, against a missing last
   followed by a short burst for the same slot. The short burst fills
-  nothing. A burst that runs long by 16 beats or more fills its slot again,
-  as failed, for each further 16 beats.
+  nothing. A burst that runs long by 16 beats or more fills its slot again
+  for each further 16 beats, which are framed as a burst of their own.
 
 A stream that is a fill short or over pairs its later bursts with the wrong
-descriptors until a core reset. A core reset also ends framing, as the
-section Clocks and resets describes.
+descriptors until a core reset, which restarts the framing as described
+under Clocks and resets.
 
 Descriptor order
 ~~~~~~~~~~~~~~~~
@@ -454,8 +457,8 @@ keeps its contents over both resets.
 A core reset alone drops every job, beat and descriptor in flight. A
 sender is not reset with the block, so it finishes a burst that the reset
 cut off. The first burst on each channel stream after a core reset is
-framed as usual, except that an early last ends it without marking a slot,
-because it is taken as the rest of such a burst. A first burst after a
+framed as usual, except that an early last ends it without marking a slot
+or counting an error, because it is taken as the rest of such a burst. A first burst after a
 reset that really ends early therefore fills nothing. Ports
 show ready low from the second synchronizer stage until the reset ends. A
 register access in flight is delayed, never split: the core half of the

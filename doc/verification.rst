@@ -5,7 +5,9 @@ The top-level testbench ``nannygai_tb`` checks the block through its ports
 alone. It holds one instance, ``dut``, with its default parameters, and it
 reads nothing inside it. Every expected weight comes from the vectors that the
 reference model writes into ``tests/cases`` (``random.hex`` with 64 records and
-``corners.hex`` with 58). The bench was written from the specification and the
+``corners.hex`` with 66). The slot fills that the framing and reset cases
+expect agree with ``frame_stream`` in the model, whose self-test holds the
+same beat sequences. The bench was written from the specification and the
 interface document, not from the RTL.
 
 Testbench
@@ -19,10 +21,11 @@ sampled on rising edges.
 We drive the block with these parts:
 
 * Three channel drivers send bursts from per-stream lists. Each burst is a
-  good one or one of the framing errors below. A driver holds a beat until it
-  moves, and it leaves gaps at a rate that the run sets. Between beats the
-  data, slot and last inputs carry random values, except in the runs that
-  measure power.
+  good one, one of the framing errors below, or a list of up to 48 beats with
+  the slot and last of each beat. A driver holds a beat until it moves, and it
+  leaves gaps at a rate that the run sets. A test can also stop a driver
+  before a chosen beat. Between beats the data, slot and last inputs carry
+  random values, except in the runs that measure power.
 * The descriptor thread sends descriptors in list order, with random values in
   the reserved bits [31:9]. Before it sends a descriptor, it makes sure that the
   cluster holds the record's sigma^2 and phases. If the cluster holds something
@@ -30,6 +33,7 @@ We drive the block with these parts:
   the holding register, then writes the three table words. A descriptor counts
   as accepted once ``desc_ready`` is high again or a beat of its subband has
   left. The block may keep ``desc_ready`` low until the next valid arrives.
+  The framing run can hold back every descriptor for a while.
 * The register host runs the four-phase handshake on ``reg_clk``. It raises a
   request only after ``reg_ack`` is low, and never while ``reg_rst_n`` is low.
   A lock keeps the three writes of a cluster together. An acknowledge that
@@ -120,16 +124,16 @@ Runs
      - Every beat, and the count of pivot failures at 0x003. Fails if the file holds no pivot failure.
      - Numerics, failed subbands
    * - ``+test=framing``
-     - Early last on beat 9, early last on beat 0, missing last on slot 3 followed by a good burst for slot 4, slot change from 5 to 6 on beat 7, change from 7 to 8 and back (slot 8 untouched), errors on two streams of one subband. Then every case again on stream 0, 1 and 2 in turn, each on its own three slots. On each stream a last case follows a good burst on the second slot with a burst on the first slot that changes to the third slot on beat 7 and puts its last beat on the second slot, while that slot is still full.
-     - Failed subbands give zero weights, exponent 0 and ``wtP_err`` on all three streams. Later subbands on the same slots are correct. In the last case the good subband on the second slot is correct, the closing beat fails the next subband on that slot, and the third slot is untouched. Counters 0x004 to 0x007 are checked after each case.
+     - Each case has its errors on one stream and good bursts on the other two. Six cases run first on a mix of streams, then every case on stream 0, 1 and 2 in turn, on slots that move with the stream. Early last on beat 9 and on beat 0, each followed by a good burst for the same slot. Last on beat k and on beat 15 of one burst of 16 beats on consecutive cycles, followed by three good bursts for the slot (k = 11, 2, 14 on stream 0, 7, 12, 0 on stream 1 and 5, 9, 1 on stream 2). Two short bursts of 6 and 10 beats for one slot, 40 cycles apart. An early last on beat 9 followed by a short burst of 3 beats for the same slot, or of the 6 completing beats for another slot. A missing last followed by a good burst for another slot, a good burst for the same slot, or a short burst for another slot. Bursts of 20, 17 and 29 beats, and of 36, 33 and 47 beats, with the last on their final beat. A slot change on beat 7 to a full slot up to beat 15, a change to a third slot with beat 15 on the full slot, a change and return, a change on beat 5 ended by a last on beat 9 followed by the 6 beats of its rest, and a wrong slot on beat 15 alone, followed by three good bursts for that slot. Errors on two streams of one subband.
+     - A burst with an error fails the subband of its first beat's slot, with zero weights, exponent 0 and ``wtP_err`` on all three streams. Every other subband carries its own weights, since the good subbands of a case use records whose weights differ. The rest of a burst after an early last, the end of a long burst and the beats after a slot change fill nothing, and a burst of 33 to 47 beats fills its slot twice, both failed. In the cases on a full slot, descriptors are held until the stream has sent the burst after the slot change, which must happen within 3,000 cycles, and the full slot's subband is correct. Counters 0x004 to 0x007 are checked after each case.
      - Framing, failed subbands
    * - ``+test=regs``
      - Reset values, the whole table, staging through 0x010 and 0x011 and through another cluster's words, and writes to unlisted and read-only addresses. Then 40 subbands, every third on a cluster that a second thread stages with junk and recommits between two entries while they are in flight.
      - Read-back of every word. Unlisted addresses read zero, and a write to a read-only or unlisted address changes nothing. A subband on the changing cluster matches one whole entry, never a mix. If the entry was committed before the descriptor was sent, only that entry is accepted. Both entries must be used.
      - Registers, and where requests meet (commit against acceptance, staging against a descriptor in flight)
    * - ``+test=resets +seed=3``
-     - Core reset alone (8 cycles) three times from random traffic, then mid-burst, mid-subband and mid-readout. Register port reset alone (8 ``reg_clk`` cycles) three times during traffic, and both together twice. Core reset at each of 36 ``clk`` offsets into a read and a write, and register port reset at each of 40 offsets. Bursts and a descriptor wait across the end of each core reset from traffic, a register access waits across the end of each core reset in the offset loops, and the next access follows each register port reset in its first cycle.
-     - Ready and acknowledge windows. New traffic is correct after every reset, and the counters restart from zero. The table survives both resets, and traffic across a register port reset alone is untouched. An access across a core reset completes with the right data, and the staged words survive it. An access cut by a register port reset leaves the old value or the new one, and the staged words read zero after it. The next access returns its own data, and a repeated access would show in the read-back.
+     - Core reset alone (8 cycles) three times from random traffic, then mid-burst, mid-subband and mid-readout. Register port reset alone (8 ``reg_clk`` cycles) three times during traffic, and both together twice. Core reset inside a burst for slot 5 that the sender finishes after the reset, first on stream 1 after beat 0, then on each stream after beat 0, after a later beat, inside a pause of 120 cycles, and with the next beat presented as the reset starts and held across it. The subband is then sent again, and two more follow on slot 5. On each stream, a core reset followed by a burst of 5 beats on another slot and one of 4 beats ahead of a good burst. Core reset at each of 36 ``clk`` offsets into a read and a write, and register port reset at each of 40 offsets. Bursts and a descriptor wait across the end of each core reset from traffic, a register access waits across the end of each core reset in the offset loops, and the next access follows each register port reset in its first cycle.
+     - Ready and acknowledge windows. New traffic is correct after every reset, and the counters restart from zero. The rest of a burst cut by a reset fills nothing and counts no framing error, so the three subbands after it carry their own weights. The first short burst after a reset fills nothing, and the second fails its subband. The table survives both resets, and traffic across a register port reset alone is untouched. An access across a core reset completes with the right data, and the staged words survive it. An access cut by a register port reset leaves the old value or the new one, and the staged words read zero after it. The next access returns its own data, and a repeated access would show in the read-back.
      - Clocks and resets, and where requests meet (core reset during a register access, register port reset during an access)
 
 The runs are deterministic for a given ``+seed`` (1 when absent). The bench
@@ -143,11 +147,21 @@ Where the documents leave a choice open, the bench accepts either outcome or
 avoids the case:
 
 * Across a reset, the bench drops its valid inputs at once. It presents new
-  traffic from the fifth edge, when every ready is known to be low.
-* Framing cases use slots that are empty when the errors occur. The
-  specification does not say whether beats being dropped wait for a full
-  slot. Only the closing beat of the last case on each stream names a full
-  slot, because the specification marks that slot once it is empty.
+  traffic from the fifth edge, when every ready is known to be low. Only in
+  the cases of a burst cut by a reset does the sender finish its burst.
+* A burst that is taken as the end of an earlier one marks nothing, so it is
+  not counted as a framing error. Nor is a first burst after a reset that
+  ends early.
+* The same slot, in the rules for the burst after an error, is the slot of
+  the earlier burst's first beat. A burst that ends early without an error,
+  such as the first one after a reset, leaves nothing for the next burst to
+  complete.
+* The long bursts of the bench are long by 1 to 15 or 17 to 31 beats. A
+  burst long by exactly 16 or 32 beats, whose further 16 beats end with a
+  last on their beat 15 and so fill the slot as a correct burst, is not
+  driven.
+* A slot change that runs to beat 15 without a last, which the
+  specification takes as a missing last, is not driven.
 * No subband has both a framing error and a pivot failure, because which
   counter counts it is not fixed.
 * Subband order across different slots is not checked against descriptor
@@ -171,6 +185,7 @@ What the bench does not check
 * That no access is performed twice is seen only where it would change a
   value that is read back.
 * Counter wrap at 2^32, scan, and ``scan_out``.
+* Framing beyond the listed cases. No run draws random beat sequences.
 * Clock gating and toggle activity. The idle run checks that the outputs
   stay still, not the activity inside the block.
 * ``reg_clk`` keeps one phase to ``clk`` in every run. The offsets in the
@@ -180,8 +195,9 @@ Surviving mutants
 -----------------
 
 The sign-off command's mutant draw (run full-4) left five survivors. The
-last framing case was added for 111 (``u_ingest2.head`` held at 0 in the
-full-slot lookup), which a run with the case then caught.
+framing case with its last beat on a full slot was added for 111
+(``u_ingest2.head`` held at 0 in the full-slot lookup), which a run with the
+case then caught.
 
 The mutant draw of 2026-12-23 on commit 57215c2 (``--only bench,mutants``, the
 default seed) caught 27 of 30 mutants over all modules and 19 of 20 in
@@ -267,9 +283,14 @@ A run passes when its last line is ``BENCH PASS``. Every failed check prints a
 line that starts with ``BENCH FAIL``, and the run stops after 20 of them.
 ``+random_hex=`` and ``+corners_hex=`` select other vector files, and
 ``+subbands=`` changes the length of the workload and random runs.
+``+case=`` runs one group of cases of the framing or reset run, for example
+``+test=framing +case=early_last_inside`` or
+``+test=resets +case=reset_in_burst``. The group names are those passed to
+``case_on`` in the bench.
 
-With an optimised Verilator build, the eleven runs above take 5 to 7 s
-together on the RTL. The longest, the reset run, takes under 2 s.
+With an optimised Verilator build, the eleven runs above take about 8 s
+together on the RTL. The longest, the framing and reset runs, take about
+1.5 s each.
 
 ECO 1
 -----
@@ -285,6 +306,33 @@ record 58 (``got ... err 1, expected ... exp 7 err 0``), and the patched RTL
 passes every run, the pivot budget assertion included. Coverage and
 mutants of the ECO configuration gave the same figures as release 1.2
 (run eco1).
+
+Framing rules of release 1.4
+----------------------------
+
+The framing and reset cases follow the framing rules of release 1.4. The
+ingest of release 1.3 (``rtl/ngi_ingest.v`` of commit 68d836b) was run with the
+same bench in a copy of the tree, each case alone with ``+case=``. It fails
+the four cases that the new rules were written for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Earlier ingest
+   * - Last on beats 11 and 15 of one burst on stream 0 (slot 3)
+     - The next subband fails, and the two after it leave with weights of other bursts and ``wtP_err`` low. A copy of the bench with the last on beat 2 or on beat 12 in the first case failed in the same way.
+   * - Missing last before a good burst for the same slot on stream 0 (slot 11)
+     - Hang: the second descriptor for slot 11 is never accepted.
+   * - Core reset after beat 0 of a burst on stream 1 (slot 5), the rest sent after the reset
+     - The subband sent again fails, the two after it leave with weights of other bursts and ``wtP_err`` low, and 0x006 reads 1.
+   * - Beat 15 alone on slot 10 in a burst for slot 5 on stream 0
+     - The first subband for slot 10 fails, and the other two leave with weights of other bursts and ``wtP_err`` low.
+
+Run whole, the framing run on the earlier ingest first fails in the missing
+last of the mixed cases, and the reset run first fails in the core reset
+after beat 0 on stream 1. The current ingest passes every run.
 
 Netlist checks
 --------------

@@ -546,6 +546,80 @@ def output_values(result):
     return W
 
 
+# CHANNEL STREAM FRAMING
+
+def frame_stream(beats):
+    """Fills of one channel stream under the framing rules.
+
+    beats holds (slot, last, reset) for each beat in the order sent, with reset
+    set when a core reset comes before the beat. Returns the fills in order as
+    (slot, err) and the count of framing errors. A core reset clears the slot
+    flags and the counters, so the fills and the count before it are dropped.
+    A slot change that runs to beat 15 without a last is taken as a missing
+    last too, with one error counted.
+    """
+    fills = []
+    errors = 0
+    count = 0
+    first = None
+    dropping = False
+    ended = "reset"                    # None, "reset", ("early", slot, k) or ("long", slot)
+    excuse = None
+    for slot, last, reset in beats:
+        if reset:
+            fills, errors = [], 0
+            count, dropping, ended = 0, False, "reset"
+        if count == 0:
+            first, excuse, ended = slot, ended, None
+        at_end = last or count == 15
+
+        # slot change and the beats dropped after it
+        if dropping or slot != first:
+            if not dropping:
+                fills.append((first, 1))
+                errors += 1
+            dropping = not at_end
+            if at_end and count < 15:
+                ended = ("early", first, count)
+            elif at_end and not last:
+                ended = ("long", first)
+
+        # early last, unless it ends an earlier burst
+        elif last and count < 15:
+            if not rest_of_burst(excuse, first, count):
+                fills.append((first, 1))
+                errors += 1
+                ended = ("early", first, count)
+
+        # beat 15
+        elif count == 15:
+            if last:
+                fills.append((first, 0))
+            else:
+                fills.append((first, 1))
+                errors += 1
+                ended = ("long", first)
+
+        count = 0 if at_end else count + 1
+    return fills, errors
+
+
+def rest_of_burst(excuse, slot, k):
+    """Whether a burst on slot with its last on beat k before 15 ends the burst before it."""
+    if excuse == "reset":
+        return True
+    if excuse is None or excuse[1] != slot:
+        return False
+    return excuse[0] == "long" or k == 14 - excuse[2]
+
+
+def burst_beats(slot, length=16, lasts=(15,), slots=None, reset=None):
+    """Beats of one sender burst. slots maps a beat to another slot, reset is the beat
+    that a core reset comes before."""
+    slots = slots or {}
+    return [(slots.get(b, slot), b in lasts, b == reset) for b in range(length)]
+
+
 # SELF-TEST
 
 def _random_channel(rng, amplitude=12000):
@@ -654,6 +728,69 @@ def selftest():
     expect("channel packing", unpack_channel(pack_channel(H)), H)
     mant = [(rng.randint(-2 ** 17, 2 ** 17 - 1), rng.randint(-2 ** 17, 2 ** 17 - 1)) for _ in range(10)]
     expect("entry bus packing", unpack_hermitian(pack_hermitian(mant)), mant)
+
+    # framing: early last inside a burst, missing last, core reset inside a burst, wrong slot on beat 15
+    def good(slot):
+        return burst_beats(slot)
+
+    for k in (0, 1, 2, 5, 7, 9, 11, 12, 14):
+        beats = burst_beats(3, lasts=(k, 15)) + good(3) + good(3) + good(3)
+        expect(f"early last on beat {k} inside a burst", frame_stream(beats),
+               ([(3, 1), (3, 0), (3, 0), (3, 0)], 1))
+    expect("missing last, then a burst for the same slot",
+           frame_stream(burst_beats(11, lasts=()) + good(11)), ([(11, 1), (11, 0)], 1))
+    expect("first burst ends early", frame_stream(burst_beats(3, 12, (11,)) + good(3)), ([(3, 0)], 0))
+    for beat in (1, 3, 4, 6, 8, 9, 10, 12, 15):
+        beats = good(5)[:beat] + burst_beats(5, reset=beat)[beat:] + good(5) + good(5) + good(5)
+        expect(f"core reset before beat {beat}", frame_stream(beats), ([(5, 0)] * 3, 0))
+    beats = burst_beats(5, slots={15: 10}) + good(10) + good(10) + good(10)
+    expect("wrong slot on beat 15 alone", frame_stream(beats), ([(5, 1), (10, 0), (10, 0), (10, 0)], 1))
+
+    # framing: other rules
+    expect("good bursts", frame_stream(good(2) + good(7)), ([(2, 0), (7, 0)], 0))
+    expect("early last on beat 9, then a good burst",
+           frame_stream(good(4) + burst_beats(2, 10, (9,)) + good(2)), ([(4, 0), (2, 1), (2, 0)], 1))
+    expect("single beat, then a good burst",
+           frame_stream(good(4) + burst_beats(9, 1, (0,)) + good(9)), ([(4, 0), (9, 1), (9, 0)], 1))
+    expect("two short bursts that add up to 16",
+           frame_stream(good(4) + burst_beats(1, 6, (5,)) + burst_beats(1, 10, (9,)) + good(1)),
+           ([(4, 0), (1, 1), (1, 0)], 1))
+    expect("short burst of another length after an early last",
+           frame_stream(good(4) + burst_beats(1, 10, (9,)) + burst_beats(1, 3, (2,)) + good(1)),
+           ([(4, 0), (1, 1), (1, 1), (1, 0)], 2))
+    expect("rest of a burst for another slot",
+           frame_stream(good(4) + burst_beats(1, 10, (9,)) + burst_beats(2, 6, (5,)) + good(1)),
+           ([(4, 0), (1, 1), (2, 1), (1, 0)], 2))
+    expect("missing last, then a good burst for another slot",
+           frame_stream(good(4) + burst_beats(3, lasts=()) + good(4)), ([(4, 0), (3, 1), (4, 0)], 1))
+    for length in (17, 20, 29):
+        expect(f"burst of {length} beats", frame_stream(good(4) + burst_beats(6, length, (length - 1,)) + good(6)),
+               ([(4, 0), (6, 1), (6, 0)], 1))
+    for length in (33, 36, 47):
+        expect(f"burst of {length} beats", frame_stream(good(4) + burst_beats(6, length, (length - 1,)) + good(6)),
+               ([(4, 0), (6, 1), (6, 1), (6, 0)], 2))
+    expect("missing last, then a short burst for another slot",
+           frame_stream(good(4) + burst_beats(6, lasts=()) + burst_beats(7, 4, (3,))),
+           ([(4, 0), (6, 1), (7, 1)], 2))
+    changed = {b: 6 for b in range(7, 16)}
+    expect("slot change on beat 7 to beat 15",
+           frame_stream(good(4) + burst_beats(5, slots=changed) + good(5) + good(6)),
+           ([(4, 0), (5, 1), (5, 0), (6, 0)], 1))
+    changed = {b: 8 for b in range(5, 10)}
+    expect("slot change and return",
+           frame_stream(good(4) + burst_beats(7, slots=changed) + good(8)), ([(4, 0), (7, 1), (8, 0)], 1))
+    changed = {b: 13 for b in range(5, 10)}
+    expect("slot change ended by a last on beat 9, then its rest",
+           frame_stream(good(4) + burst_beats(11, 10, (9,), changed) + burst_beats(11, 6, (5,)) + good(11)),
+           ([(4, 0), (11, 1), (11, 0)], 1))
+    changed = {b: 13 for b in range(7, 15)}
+    changed[15] = 12
+    expect("slot change to a third slot, last beat on the second",
+           frame_stream(good(12) + burst_beats(11, slots=changed) + good(11) + good(12) + good(13)),
+           ([(12, 0), (11, 1), (11, 0), (12, 0), (13, 0)], 1))
+    expect("first burst after a core reset ends early",
+           frame_stream(good(3) + burst_beats(15, 5, (4,), reset=0) + burst_beats(8, 4, (3,)) + good(8)),
+           ([(8, 1), (8, 0)], 1))
 
     # inverse times G near identity
     for trial in range(40):

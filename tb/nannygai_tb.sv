@@ -9,6 +9,7 @@ module nannygai_tb;
   localparam int ITMAX = 4096;
   localparam int RING = 64;
   localparam int ORDER_RING = 256;
+  localparam int BEATMAX = 48;                 // longest burst of listed beats
 
   // CLOCKS AND RESETS
 
@@ -121,6 +122,12 @@ module nannygai_tb;
 
   int errors = 0;
   string test_name = "";
+  string case_name = "";                       // +case= runs one group of cases of the framing or reset run
+  string case_label = "";                      // case under way, named in subband failures
+
+  function automatic bit case_on(input string name);
+    return case_name == "" || case_name == name;
+  endfunction
 
   function automatic void fail(input string msg);
     errors++;
@@ -367,10 +374,13 @@ module nannygai_tb;
   int it_sb [3][ITMAX];
   int it_slot [3][ITMAX];
   int it_kind [3][ITMAX];                      // 0 good, 1 early last, 2 missing last, 3 slot change, 4 change and return,
-                                               // 5 slot change with the last beat on a third slot
-  int it_arg [3][ITMAX];
+                                               // 5 slot change with the last beat on a third slot, 6 listed beats
+  int it_arg [3][ITMAX];                       // beat of the error, or the length of listed beats
   int it_slot2 [3][ITMAX];
   int it_slot3 [3][ITMAX];
+  logic [BEATMAX-1:0] it_lasts [3][ITMAX];
+  logic [4*BEATMAX-1:0] it_slots [3][ITMAX];
+  bit it_free [3][ITMAX];                      // expected to fill no slot
 
   int dl_n = 0;
   int dl_cur = 0;
@@ -404,8 +414,10 @@ module nannygai_tb;
     return id;
   endfunction
 
+  // A free burst is expected to fill no slot. It takes its data from subband id without
+  // being one of its bursts.
   function automatic void add_item(input int point, input int id, input int slot, input int kind,
-                                   input int arg, input int slot2, input int slot3 = 0);
+                                   input int arg, input int slot2, input int slot3 = 0, input bit free = 1'b0);
     int k;
     k = it_n[point];
     if (k >= ITMAX)
@@ -416,8 +428,34 @@ module nannygai_tb;
     it_arg[point][k] = arg;
     it_slot2[point][k] = slot2;
     it_slot3[point][k] = slot3;
-    sb_item[point][id] = k;
+    it_free[point][k] = free;
+    if (!free)
+      sb_item[point][id] = k;
     it_n[point] = k + 1;
+  endfunction
+
+  // Burst of listed beats: length beats on slot, last on the beats set in lasts, and beats
+  // from change_from up to change_to on slot2.
+  function automatic void add_beats(input int point, input int id, input int slot, input int length,
+                                    input logic [BEATMAX-1:0] lasts, input int change_from = BEATMAX,
+                                    input int change_to = BEATMAX, input int slot2 = 0, input bit free = 1'b0);
+    int k;
+    if (length < 1 || length > BEATMAX)
+      fatal($sformatf("burst of %0d beats", length));
+    k = it_n[point];
+    add_item(point, id, slot, 6, length, slot2, 0, free);
+    it_lasts[point][k] = lasts;
+    for (int b = 0; b < BEATMAX; b++)
+      it_slots[point][k][4 * b +: 4] = 4'(b >= change_from && b < change_to ? slot2 : slot);
+  endfunction
+
+  function automatic logic [BEATMAX-1:0] last_on(input int beat, input int beat2 = -1);
+    logic [BEATMAX-1:0] lasts;
+    lasts = '0;
+    lasts[beat] = 1'b1;
+    if (beat2 >= 0)
+      lasts[beat2] = 1'b1;
+    return lasts;
   endfunction
 
   function automatic void add_desc(input int id);
@@ -435,7 +473,11 @@ module nannygai_tb;
   endfunction
 
   function automatic int item_length(input int point, input int k);
-    return it_kind[point][k] == 1 ? it_arg[point][k] + 1 : 16;
+    case (it_kind[point][k])
+      1: return it_arg[point][k] + 1;
+      6: return it_arg[point][k];
+      default: return 16;
+    endcase
   endfunction
 
   function automatic bit bursts_done(input int id);
@@ -492,7 +534,7 @@ module nannygai_tb;
   function automatic void on_desc_sent(input int id);
     int s;
     for (int p = 0; p < 3; p++) begin
-      while (order_ptr[p] < it_n[p] && sb_sent[it_sb[p][order_ptr[p]]])
+      while (order_ptr[p] < it_n[p] && (it_free[p][order_ptr[p]] || sb_sent[it_sb[p][order_ptr[p]]]))
         order_ptr[p]++;
       if (order_ptr[p] < sb_item[p][id])
         fail($sformatf("bench traffic breaks the descriptor order rule: subband %0d (slot %0d) sent before subband %0d, whose burst is ahead of it on stream %0d",
@@ -530,6 +572,12 @@ module nannygai_tb;
       m_framing++;
     else if (rec_err(sb_crec[id][sb_alive[id][0] ? 0 : 1]))
       m_pivot++;
+  endfunction
+
+  function automatic string in_case();
+    if (case_label == "")
+      return "";
+    return {", in ", case_label};
   endfunction
 
   function automatic string subband_notes(input int id);
@@ -607,9 +655,10 @@ module nannygai_tb;
     if (alive == 0 && !sb_reported[id]) begin
       sb_reported[id] = 1'b1;
       expected_beat(sb_crec[id][0], sb_crot[id][0], sb_fail[id], p, b, want, amb, want_exp, want_err);
-      fail($sformatf("stream %0d subband %0d (slot %0d, %s, quarter turns %0d %0d %0d%s) beat %0d: got data %016h exp %0d err %0d, expected data %016h exp %0d err %0d",
+      fail($sformatf("stream %0d subband %0d (slot %0d, %s, quarter turns %0d %0d %0d%s) beat %0d: got data %016h exp %0d err %0d, expected data %016h exp %0d err %0d%s",
                      p, id, sb_slot[id], rec_name(sb_crec[id][0]), sb_crot[id][0] & 3, (sb_crot[id][0] >> 2) & 3,
-                     sb_crot[id][0] >> 4, subband_notes(id), b, data, $signed(exponent), err, want, $signed(want_exp), want_err));
+                     sb_crot[id][0] >> 4, subband_notes(id), b, data, $signed(exponent), err, want, $signed(want_exp), want_err,
+                     in_case()));
     end
     if (alive != 0)
       sb_alive[id] = alive;
@@ -648,6 +697,12 @@ module nannygai_tb;
   int ch_rate [3];                             // chance of presenting a beat, out of 256
   bit ch_hold_off = 1'b1;
   bit junk_on = 1'b0;
+  int stop_item [3] = '{-1, -1, -1};           // the stream pauses before this beat of this burst
+  int stop_beat [3];
+
+  function automatic bit stopped(input int p);
+    return it_cur[p] == stop_item[p] && it_beat[p] == stop_beat[p];
+  endfunction
 
   always @(posedge clk) begin : channel_side
     for (int p = 0; p < 3; p++) begin
@@ -661,7 +716,7 @@ module nannygai_tb;
       end
       if (ch_valid[p] && !ch_ready[p] && !ch_hold_off) begin
         // hold the beat until it moves
-      end else if (!ch_hold_off && it_cur[p] < it_n[p] && chance(R_CH + p, ch_rate[p])) begin
+      end else if (!ch_hold_off && it_cur[p] < it_n[p] && !stopped(p) && chance(R_CH + p, ch_rate[p])) begin
         int k;
         int b;
         int id;
@@ -669,8 +724,10 @@ module nannygai_tb;
         b = it_beat[p];
         id = it_sb[p][k];
         ch_valid[p] <= 1'b1;
-        ch_data[64 * p +: 64] <= vw(sb_crec[id][0], 2 + 16 * p + b);
-        if (it_kind[p][k] == 5 && b == 15)
+        ch_data[64 * p +: 64] <= vw(sb_crec[id][0], 2 + 16 * p + b % 16);
+        if (it_kind[p][k] == 6)
+          ch_slot[4 * p +: 4] <= it_slots[p][k][4 * b +: 4];
+        else if (it_kind[p][k] == 5 && b == 15)
           ch_slot[4 * p +: 4] <= 4'(it_slot3[p][k]);
         else if (((it_kind[p][k] == 3 || it_kind[p][k] == 5) && b >= it_arg[p][k]) ||
                  (it_kind[p][k] == 4 && b >= it_arg[p][k] && b < it_arg[p][k] + 5))
@@ -680,6 +737,7 @@ module nannygai_tb;
         case (it_kind[p][k])
           1: ch_last[p] <= (b == it_arg[p][k]);
           2: ch_last[p] <= 1'b0;
+          6: ch_last[p] <= it_lasts[p][k][b];
           default: ch_last[p] <= (b == 15);
         endcase
       end else begin
@@ -967,6 +1025,7 @@ module nannygai_tb;
   int desc_gap_max = 0;
   bit desc_programming = 1'b0;
   int desc_long_gap = 0;                       // chance of a long gap, out of 256
+  bit desc_hold = 1'b0;                        // no descriptor is sent while set
   int flush_gen = 0;
 
   task automatic desc_engine();
@@ -976,7 +1035,7 @@ module nannygai_tb;
       int gap;
       bit moved;
       gen = flush_gen;
-      while (dl_cur >= dl_n || ch_hold_off)
+      while (dl_cur >= dl_n || ch_hold_off || desc_hold)
         @(posedge clk);
       id = dl_sb[dl_cur];
       while (sb_after_bursts[id] && !bursts_done(id) && gen == flush_gen)
@@ -1585,92 +1644,24 @@ module nannygai_tb;
     return id;
   endfunction
 
+  // Failed subband whose burst on bad_point is listed beats, good bursts on the other streams.
+  function automatic int plan_failed_beats(input int slot, input int bad_point, input int length,
+                                           input logic [BEATMAX-1:0] lasts, input int change_from = BEATMAX,
+                                           input int change_to = BEATMAX, input int slot2 = 0);
+    int id;
+    id = new_subband(random_record(), slot, random_cluster(), -1, 1'b1);
+    for (int p = 0; p < 3; p++)
+      if (p == bad_point)
+        add_beats(p, id, slot, length, lasts, change_from, change_to, slot2);
+      else
+        add_item(p, id, slot, 0, 0, 0);
+    add_desc(id);
+    return id;
+  endfunction
+
   task automatic framing_good(input int count);
     for (int n = 0; n < count; n++)
       void'(plan_subband(urange(R_MAIN, 0, n_rand - 1), urange(R_MAIN, 0, 15), urange(R_MAIN, 0, 31), -1));
-  endtask
-
-  task automatic test_framing();
-    int a;
-    int b;
-    junk_on = 1'b1;
-    full_rate();
-    framing_good(3);
-    wait_drain(20000, "traffic before the framing cases");
-
-    // early last on beat 9, then good bursts for the same slot
-    void'(plan_failed(2, 0, 1, 9, 0));
-    m_frame[0]++;
-    void'(plan_subband(0, 2, 8, -1));
-    framing_good(2);
-    wait_drain(20000, "early last");
-    check_counters("after an early last");
-
-    // early last on beat 0
-    void'(plan_failed(9, 2, 1, 0, 0));
-    m_frame[2]++;
-    framing_good(2);
-    wait_drain(20000, "single-beat burst");
-    check_counters("after a single-beat burst");
-
-    // missing last on slot 3: the good burst for slot 4 behind it is dropped, both fail
-    a = new_subband(urange(R_MAIN, 0, n_rand - 1), 3, 9, -1, 1'b1);
-    b = new_subband(urange(R_MAIN, 0, n_rand - 1), 4, 10, -1, 1'b1);
-    for (int p = 0; p < 3; p++)
-      add_item(p, a, 3, p == 1 ? 2 : 0, 0, 0);
-    for (int p = 0; p < 3; p++)
-      add_item(p, b, 4, 0, 0, 0);
-    add_desc(a);
-    add_desc(b);
-    m_frame[1]++;
-    void'(plan_subband(1, 3, 11, -1));
-    void'(plan_subband(2, 4, 12, -1));
-    framing_good(2);
-    wait_drain(20000, "missing last");
-    check_counters("after a missing last");
-
-    // slot changes from 5 to 6 on beat 7: both slots fail
-    a = new_subband(urange(R_MAIN, 0, n_rand - 1), 5, 13, -1, 1'b1);
-    b = new_subband(urange(R_MAIN, 0, n_rand - 1), 6, 14, -1, 1'b1);
-    for (int p = 0; p < 2; p++)
-      add_item(p, a, 5, 0, 0, 0);
-    add_item(2, a, 5, 3, 7, 6);
-    sb_item[2][b] = sb_item[2][a];
-    for (int p = 0; p < 2; p++)
-      add_item(p, b, 6, 0, 0, 0);
-    add_desc(a);
-    add_desc(b);
-    m_frame[2]++;
-    void'(plan_subband(3, 5, 15, -1));
-    void'(plan_subband(4, 6, 16, -1));
-    wait_drain(20000, "slot change");
-    check_counters("after a slot change");
-
-    // slot changes from 7 to 8 and back, last on beat 15 names slot 7: slot 8 is untouched
-    a = new_subband(urange(R_MAIN, 0, n_rand - 1), 7, 17, -1, 1'b1);
-    for (int p = 0; p < 3; p++)
-      add_item(p, a, 7, p == 0 ? 4 : 0, 5, 8);
-    add_desc(a);
-    m_frame[0]++;
-    void'(plan_subband(5, 8, 18, -1));
-    void'(plan_subband(6, 7, 19, -1));
-    wait_drain(20000, "slot change and return");
-    check_counters("after a slot change and return");
-
-    // two streams in error on one subband count once as a failed subband
-    a = new_subband(urange(R_MAIN, 0, n_rand - 1), 10, 20, -1, 1'b1);
-    add_item(0, a, 10, 1, 12, 0);
-    add_item(1, a, 10, 0, 0, 0);
-    add_item(2, a, 10, 1, 5, 0);
-    add_desc(a);
-    m_frame[0]++;
-    m_frame[2]++;
-    framing_good(4);
-    wait_drain(20000, "errors on two streams");
-    check_counters("after errors on two streams");
-
-    for (int p = 0; p < 3; p++)
-      framing_on_stream(p);
   endtask
 
   function automatic int random_record();
@@ -1681,106 +1672,351 @@ module nannygai_tb;
     return urange(R_MAIN, 0, 30);
   endfunction
 
-  // Every framing case on stream p, on two slots that move with the stream.
+  // Records of one case that have weights of their own, so that a subband computed from
+  // another subband's burst cannot pass.
+  int case_rec [16];
+  int case_rec_n = 0;
+
+  function automatic int own_record();
+    for (int n = 0; n < 1000; n++) begin
+      int rec;
+      bit clash;
+      rec = random_record();
+      clash = !telling(rec);
+      for (int i = 0; i < case_rec_n; i++)
+        if (same_channel(rec, case_rec[i]) || same_weights(rec, case_rec[i]))
+          clash = 1'b1;
+      if (!clash) begin
+        if (case_rec_n < 16) begin
+          case_rec[case_rec_n] = rec;
+          case_rec_n++;
+        end
+        return rec;
+      end
+    end
+    fatal("random.hex has too few records with weights of their own");
+    return 0;
+  endfunction
+
+  function automatic int own_subband(input int slot);
+    return plan_subband(own_record(), slot, random_cluster(), -1);
+  endfunction
+
+  // CASES
+
+  // A failed check names the case that was running.
+  task automatic begin_case(input string what);
+    case_label = what;
+    case_rec_n = 0;
+    step(what);
+  endtask
+
+  task automatic end_case();
+    wait_drain(20000, case_label);
+    check_counters({"after ", case_label});
+    case_label = "";
+  endtask
+
+  // Waits until stream p has sent its burst k.
+  task automatic wait_burst_sent(input int p, input int k, input int limit);
+    for (int n = 0; n < limit && it_cur[p] <= k; n++)
+      @(posedge clk);
+    if (it_cur[p] <= k)
+      fail($sformatf("%s: stream %0d did not send its burst %0d within %0d cycles (at burst %0d beat %0d)",
+                     case_label, p, k, limit, it_cur[p], it_beat[p]));
+  endtask
+
+  // Waits until stream p stands at its stop with valid low.
+  task automatic wait_stopped(input int p);
+    for (int n = 0; n < 20000 && !(stopped(p) && !ch_valid[p]); n++)
+      @(posedge clk);
+    if (!stopped(p))
+      fatal($sformatf("%s: stream %0d never reached beat %0d of burst %0d", case_label, p, stop_beat[p], stop_item[p]));
+  endtask
+
+  task automatic test_framing();
+    int a;
+    junk_on = 1'b1;
+    full_rate();
+
+    // The first burst after a reset may end early without an error, so every stream starts good.
+    framing_good(3);
+    wait_drain(20000, "traffic before the framing cases");
+
+    if (case_on("mixed")) begin
+      // early last on beat 9, then a good burst for the same slot
+      begin_case("an early last");
+      void'(plan_failed(2, 0, 1, 9, 0));
+      m_frame[0]++;
+      void'(own_subband(2));
+      framing_good(2);
+      end_case();
+
+      // early last on beat 0, then a good burst for the same slot
+      begin_case("a single-beat burst");
+      void'(plan_failed(9, 2, 1, 0, 0));
+      m_frame[2]++;
+      void'(own_subband(9));
+      framing_good(2);
+      end_case();
+
+      // missing last on slot 3: the good burst for slot 4 behind it is its own
+      begin_case("a missing last");
+      void'(plan_failed(3, 1, 2, 0, 0));
+      m_frame[1]++;
+      void'(own_subband(4));
+      void'(own_subband(3));
+      void'(own_subband(4));
+      end_case();
+
+      // slot change from 5 to 6 on beat 7, up to beat 15: only slot 5 is marked
+      begin_case("a slot change");
+      void'(plan_failed(5, 2, 3, 7, 6));
+      m_frame[2]++;
+      void'(own_subband(6));
+      void'(own_subband(5));
+      void'(own_subband(6));
+      end_case();
+
+      // slot change from 7 to 8 and back, last on beat 15 names slot 7: slot 8 is untouched
+      begin_case("a slot change and return");
+      a = new_subband(random_record(), 7, 17, -1, 1'b1);
+      for (int p = 0; p < 3; p++)
+        add_item(p, a, 7, p == 0 ? 4 : 0, 5, 8);
+      add_desc(a);
+      m_frame[0]++;
+      void'(own_subband(8));
+      void'(own_subband(7));
+      end_case();
+
+      // two streams in error on one subband count once as a failed subband
+      begin_case("errors on two streams");
+      a = new_subband(random_record(), 10, 20, -1, 1'b1);
+      add_item(0, a, 10, 1, 12, 0);
+      add_item(1, a, 10, 0, 0, 0);
+      add_item(2, a, 10, 1, 5, 0);
+      add_desc(a);
+      m_frame[0]++;
+      m_frame[2]++;
+      framing_good(4);
+      end_case();
+    end
+
+    for (int p = 0; p < 3; p++)
+      framing_on_stream(p);
+  endtask
+
+  // Early last positions inside a burst, and lengths of long bursts, by stream
+  int early_beat [3][3] = '{'{11, 2, 14}, '{7, 12, 0}, '{5, 9, 1}};
+  int long_length [3][2] = '{'{20, 36}, '{17, 33}, '{29, 47}};
+
+  // Every framing case on stream p, on slots that move with the stream.
   task automatic framing_on_stream(input int p);
     int first;
     int second;
     int third;
+    int slot;
+    int slot2;
+    int length;
     int a;
     int b;
-    int holder;
+    int after;
     string where;
     first = (11 + 5 * p) % 16;
     second = (12 + 5 * p) % 16;
     third = (13 + 5 * p) % 16;
     where = $sformatf(" on stream %0d", p);
 
-    // early last on beat 9
-    void'(plan_failed(first, p, 1, 9, 0));
-    m_frame[p]++;
-    void'(plan_subband(random_record(), first, random_cluster(), -1));
-    framing_good(2);
-    wait_drain(20000, {"early last", where});
-    check_counters({"after an early last", where});
+    // early last on beat 9, then a good burst for the same slot
+    if (case_on("early_last")) begin
+      begin_case({"an early last", where});
+      void'(plan_failed(first, p, 1, 9, 0));
+      m_frame[p]++;
+      void'(own_subband(first));
+      framing_good(2);
+      end_case();
+    end
 
-    // early last on beat 0
-    void'(plan_failed(second, p, 1, 0, 0));
-    m_frame[p]++;
-    void'(plan_subband(random_record(), second, random_cluster(), -1));
-    framing_good(2);
-    wait_drain(20000, {"single-beat burst", where});
-    check_counters({"after a single-beat burst", where});
+    // a single beat, then a good burst for the same slot
+    if (case_on("single_beat")) begin
+      begin_case({"a single-beat burst", where});
+      void'(plan_failed(second, p, 1, 0, 0));
+      m_frame[p]++;
+      void'(own_subband(second));
+      framing_good(2);
+      end_case();
+    end
 
-    // missing last, then a good burst for the second slot that is dropped
-    a = new_subband(random_record(), first, random_cluster(), -1, 1'b1);
-    b = new_subband(random_record(), second, random_cluster(), -1, 1'b1);
-    for (int q = 0; q < 3; q++)
-      add_item(q, a, first, q == p ? 2 : 0, 0, 0);
-    for (int q = 0; q < 3; q++)
-      add_item(q, b, second, 0, 0, 0);
-    add_desc(a);
-    add_desc(b);
-    m_frame[p]++;
-    void'(plan_subband(random_record(), first, random_cluster(), -1));
-    void'(plan_subband(random_record(), second, random_cluster(), -1));
-    framing_good(2);
-    wait_drain(20000, {"missing last", where});
-    check_counters({"after a missing last", where});
+    // A last early inside a burst of 16 beats on consecutive cycles. The beats after it end
+    // the burst with the 16th beat, so they mark nothing.
+    if (case_on("early_last_inside")) begin
+      slot = (3 + 5 * p) % 16;
+      for (int n = 0; n < 3; n++) begin
+        int k;
+        k = early_beat[p][n];
+        begin_case($sformatf("a last on beats %0d and 15 of one burst%s", k, where));
+        void'(plan_failed_beats(slot, p, 16, last_on(k, 15)));
+        m_frame[p]++;
+        for (int m = 0; m < 3; m++)
+          void'(own_subband(slot));
+        end_case();
+      end
+    end
 
-    // slot change from the second slot to the first on beat 7
-    a = new_subband(random_record(), second, random_cluster(), -1, 1'b1);
-    b = new_subband(random_record(), first, random_cluster(), -1, 1'b1);
-    for (int q = 0; q < 3; q++)
-      add_item(q, a, second, q == p ? 3 : 0, 7, first);
-    sb_item[p][b] = sb_item[p][a];
-    for (int q = 0; q < 3; q++)
-      if (q != p)
-        add_item(q, b, first, 0, 0, 0);
-    add_desc(a);
-    add_desc(b);
-    m_frame[p]++;
-    void'(plan_subband(random_record(), second, random_cluster(), -1));
-    void'(plan_subband(random_record(), first, random_cluster(), -1));
-    wait_drain(20000, {"slot change", where});
-    check_counters({"after a slot change", where});
+    // two short bursts for one slot that add up to 16 beats: the second fills nothing
+    if (case_on("short_pair")) begin
+      begin_case({"two short bursts that add up to 16 beats", where});
+      a = plan_failed_beats(second, p, 6, last_on(5));
+      add_beats(p, a, second, 10, last_on(9), BEATMAX, BEATMAX, 0, 1'b1);
+      stop_item[p] = it_n[p] - 1;
+      stop_beat[p] = 0;
+      m_frame[p]++;
+      void'(own_subband(second));
+      wait_stopped(p);
+      wait_cycles(40);
+      stop_item[p] = -1;
+      end_case();
+    end
 
-    // change to the second slot and back, which leaves the second slot untouched
-    a = new_subband(random_record(), first, random_cluster(), -1, 1'b1);
-    for (int q = 0; q < 3; q++)
-      add_item(q, a, first, q == p ? 4 : 0, 5, second);
-    add_desc(a);
-    m_frame[p]++;
-    void'(plan_subband(random_record(), second, random_cluster(), -1));
-    void'(plan_subband(random_record(), first, random_cluster(), -1));
-    wait_drain(20000, {"slot change and return", where});
-    check_counters({"after a slot change and return", where});
+    // a short burst that does not complete the 16 beats is a burst of its own
+    if (case_on("short_other")) begin
+      begin_case({"a short burst of another length after an early last", where});
+      void'(plan_failed_beats(first, p, 10, last_on(9)));
+      void'(plan_failed_beats(first, p, 3, last_on(2)));
+      m_frame[p] += 2;
+      void'(own_subband(first));
+      end_case();
 
-    // change to the third slot on beat 7, last beat on the second slot while it is still full
-    // The dropped beats name an empty slot, since the specification leaves open whether they wait for a full one.
-    holder = plan_subband(random_record(), second, random_cluster(), -1);
-    a = new_subband(random_record(), first, random_cluster(), -1, 1'b1);
-    b = new_subband(random_record(), second, random_cluster(), -1, 1'b1);
-    for (int q = 0; q < 3; q++)
-      add_item(q, a, first, q == p ? 5 : 0, 7, third, second);
-    sb_item[p][b] = sb_item[p][a];
-    for (int q = 0; q < 3; q++)
-      if (q != p)
-        add_item(q, b, second, 0, 0, 0);
-    add_desc(a);
-    add_desc(b);
-    m_frame[p]++;
-    void'(plan_subband(random_record(), first, random_cluster(), -1));
-    void'(plan_subband(random_record(), second, random_cluster(), -1));
-    void'(plan_subband(random_record(), third, random_cluster(), -1));
+      begin_case({"a short burst for another slot after an early last", where});
+      void'(plan_failed_beats(first, p, 10, last_on(9)));
+      void'(plan_failed_beats(second, p, 6, last_on(5)));
+      m_frame[p] += 2;
+      void'(own_subband(first));
+      void'(own_subband(second));
+      end_case();
+    end
 
-    // closing beat offered before the good subband on the second slot leaves
-    for (int n = 0; n < 20000 && it_cur[p] <= sb_item[p][a] && !(it_cur[p] == sb_item[p][a] && it_beat[p] == 15 && ch_valid[p]); n++)
-      @(posedge clk);
-    if (sb_started[holder])
-      fail($sformatf("closing beat offered after subband %0d on slot %0d began to leave, so the slot was not full%s",
-                     holder, second, where));
-    wait_drain(20000, {"last beat on a full slot", where});
-    check_counters({"after a last beat on a full slot", where});
+    // missing last, then a good burst for another slot, which is its own
+    if (case_on("missing_last")) begin
+      begin_case({"a missing last", where});
+      void'(plan_failed(first, p, 2, 0, 0));
+      m_frame[p]++;
+      void'(own_subband(second));
+      void'(own_subband(first));
+      void'(own_subband(second));
+      end_case();
+
+      // a short burst for another slot after a missing last is a burst of its own
+      begin_case({"a short burst for another slot after a missing last", where});
+      void'(plan_failed(first, p, 2, 0, 0));
+      void'(plan_failed_beats(second, p, 4, last_on(3)));
+      m_frame[p] += 2;
+      void'(own_subband(first));
+      void'(own_subband(second));
+      end_case();
+    end
+
+    // missing last, then a good burst for the same slot
+    if (case_on("missing_last_same_slot")) begin
+      begin_case({"a missing last before a burst for the same slot", where});
+      slot = (11 + 5 * p) % 16;
+      void'(plan_failed(slot, p, 2, 0, 0));
+      m_frame[p]++;
+      void'(own_subband(slot));
+      framing_good(1);
+      end_case();
+    end
+
+    // A burst long by fewer than 16 beats fills once. One long by 17 to 31 fills twice, both
+    // failed, and its second fill has no burst of its own on stream p.
+    if (case_on("long_burst")) begin
+      length = long_length[p][0];
+      begin_case($sformatf("a burst of %0d beats%s", length, where));
+      void'(plan_failed_beats(first, p, length, last_on(length - 1)));
+      m_frame[p]++;
+      void'(own_subband(first));
+      end_case();
+
+      length = long_length[p][1];
+      begin_case($sformatf("a burst of %0d beats%s", length, where));
+      a = plan_failed_beats(second, p, length, last_on(length - 1));
+      b = new_subband(random_record(), second, random_cluster(), -1, 1'b1);
+      for (int q = 0; q < 3; q++)
+        if (q != p)
+          add_item(q, b, second, 0, 0, 0);
+      sb_item[p][b] = sb_item[p][a];
+      add_desc(b);
+      m_frame[p] += 2;
+      void'(own_subband(second));
+      end_case();
+    end
+
+    // Slot change on beat 7 to a full slot up to beat 15. The dropped beats must not wait for
+    // the full slot, write it or mark it, so descriptors are held until the burst behind has gone.
+    if (case_on("slot_change")) begin
+      begin_case({"a slot change to a full slot", where});
+      desc_hold = 1'b1;
+      void'(own_subband(second));
+      void'(plan_failed(first, p, 3, 7, second));
+      m_frame[p]++;
+      after = own_subband(third);
+      void'(own_subband(second));
+      void'(own_subband(first));
+      wait_burst_sent(p, sb_item[p][after], 3000);
+      desc_hold = 1'b0;
+      end_case();
+
+      // beats 7 to 14 on the third slot and beat 15 on the second, which is full
+      begin_case({"a last beat on a full slot after a slot change", where});
+      desc_hold = 1'b1;
+      void'(own_subband(second));
+      a = new_subband(random_record(), first, random_cluster(), -1, 1'b1);
+      for (int q = 0; q < 3; q++)
+        add_item(q, a, first, q == p ? 5 : 0, 7, third, second);
+      add_desc(a);
+      m_frame[p]++;
+      after = own_subband((14 + 5 * p) % 16);
+      void'(own_subband(first));
+      void'(own_subband(second));
+      void'(own_subband(third));
+      wait_burst_sent(p, sb_item[p][after], 3000);
+      desc_hold = 1'b0;
+      end_case();
+
+      // change to the second slot and back, which leaves the second slot untouched
+      begin_case({"a slot change and return", where});
+      a = new_subband(random_record(), first, random_cluster(), -1, 1'b1);
+      for (int q = 0; q < 3; q++)
+        add_item(q, a, first, q == p ? 4 : 0, 5, second);
+      add_desc(a);
+      m_frame[p]++;
+      void'(own_subband(second));
+      void'(own_subband(first));
+      end_case();
+    end
+
+    // slot change on beat 5 ended by a last on beat 9, then the rest of the burst
+    if (case_on("slot_change_last")) begin
+      begin_case({"a slot change ended by a last", where});
+      a = plan_failed_beats(first, p, 10, last_on(9), 5, 10, third);
+      add_beats(p, a, first, 6, last_on(5), BEATMAX, BEATMAX, 0, 1'b1);
+      m_frame[p]++;
+      void'(own_subband(first));
+      void'(own_subband(third));
+      end_case();
+    end
+
+    // only beat 15 names another slot: the first slot fails, the other is untouched
+    if (case_on("last_beat_slot")) begin
+      begin_case({"a wrong slot on beat 15", where});
+      slot = (5 + 5 * p) % 16;
+      slot2 = (10 + 5 * p) % 16;
+      void'(plan_failed_beats(slot, p, 16, last_on(15), 15, 16, slot2));
+      m_frame[p]++;
+      for (int m = 0; m < 3; m++)
+        void'(own_subband(slot2));
+      end_case();
+    end
   endtask
 
   // Staging and commits while descriptors for the cluster are in flight.
@@ -2009,6 +2245,90 @@ module nannygai_tb;
     check_table(what);
   endtask
 
+  // Stops for a later beat, inside a pause and with the beat presented, by stream
+  int reset_beat [3][3] = '{'{12, 6, 9}, '{15, 3, 15}, '{8, 10, 4}};
+
+  // Core reset inside a burst on stream p, which the sender finishes after the reset. The
+  // stream stops before beat `beat`. Mode 0 resets at once and resumes at once, mode 1 resets
+  // inside a pause of 120 cycles, and mode 2 presents the beat as the reset starts and holds it
+  // across the reset. The rest of the burst must fill nothing, so the subband sent again and
+  // the two after it carry their own weights.
+  task automatic reset_in_burst(input int p, input int beat, input int mode);
+    int slot;
+    int rec;
+    int a;
+    int k;
+    string how;
+    slot = 5;
+    case (mode)
+      0: how = "paused";
+      1: how = "inside a pause";
+      default: how = "beat presented";
+    endcase
+    begin_case($sformatf("a core reset before beat %0d of a burst on stream %0d (%s)", beat, p, how));
+    rec = own_record();
+    a = new_subband(rec, slot, random_cluster(), -1, 1'b0);
+    for (int q = 0; q < 3; q++)
+      add_item(q, a, slot, 0, 0, 0);
+    k = sb_item[p][a];
+    stop_item[p] = k;
+    stop_beat[p] = beat;
+    wait_stopped(p);
+    for (int q = 0; q < 3; q++)
+      if (q != p)
+        wait_burst_sent(q, sb_item[q][a], 3000);
+    wait_cycles(mode == 1 ? 60 : 10);
+
+    // reset of 8 cycles, stream p kept where it stands
+    @(negedge clk);
+    rst_n = 1'b0;
+    wt_ignore = 1'b1;
+    flush_core();
+    it_cur[p] = k;
+    it_beat[p] = beat;
+    if (mode == 2)
+      stop_item[p] = -1;
+    repeat (8)
+      @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge clk);
+    @(negedge clk);
+    for (int q = 0; q < 3; q++)
+      cur_id[q] = -1;
+    wt_ignore = 1'b0;
+    if (mode == 1)
+      wait_cycles(60);
+    stop_item[p] = -1;
+
+    // the subband again, then two more on its slot
+    void'(plan_subband(rec, slot, random_cluster(), -1));
+    void'(own_subband(slot));
+    void'(own_subband(slot));
+    end_case();
+  endtask
+
+  // After a core reset the first burst on stream p ends early on a slot of its own and fills
+  // nothing, and the short burst after it is framed as usual.
+  task automatic reset_first_burst(input int p);
+    int slot;
+    int a;
+    slot = (2 + 5 * p) % 16;
+    begin_case($sformatf("short bursts first after a core reset on stream %0d", p));
+    core_reset(8, 1'b0, 0);
+    a = new_subband(random_record(), slot, random_cluster(), -1, 1'b1);
+    add_beats(p, a, (slot + 7) % 16, 5, last_on(4), BEATMAX, BEATMAX, 0, 1'b1);
+    for (int q = 0; q < 3; q++)
+      if (q == p)
+        add_beats(q, a, slot, 4, last_on(3));
+      else
+        add_item(q, a, slot, 0, 0, 0);
+    add_desc(a);
+    m_frame[p]++;
+    void'(own_subband(slot));
+    end_case();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] got;
@@ -2022,200 +2342,230 @@ module nannygai_tb;
     ch_rate[1] = 150;
     desc_gap_max = 20;
 
-    // core reset from random traffic states, new traffic held across its end
-    for (int n = 0; n < 3; n++) begin
-      traffic_for(12, urange(R_MAIN, 200, 3000));
-      core_reset(8, 1'b1, 6);
-      after_reset_checks($sformatf("after core reset %0d", n));
-    end
+    if (case_on("traffic")) begin
+      // core reset from random traffic states, new traffic held across its end
+      for (int n = 0; n < 3; n++) begin
+        traffic_for(12, urange(R_MAIN, 200, 3000));
+        core_reset(8, 1'b1, 6);
+        after_reset_checks($sformatf("after core reset %0d", n));
+      end
 
-    // core reset in the middle of a channel burst
-    step("core reset mid-burst");
-    plan_random(6, 1'b0);
-    while (!(ch_valid[1] && it_beat[1] == 7))
-      @(posedge clk);
-    core_reset(8, 1'b1, 4);
-    after_reset_checks("after a core reset mid-burst");
-
-    // core reset while a subband is being computed
-    step("core reset mid-subband");
-    plan_random(6, 1'b0);
-    while (dl_cur < 2)
-      @(posedge clk);
-    wait_cycles(150);
-    core_reset(8, 1'b1, 4);
-    after_reset_checks("after a core reset mid-subband");
-
-    // core reset while a weight burst is on its way out
-    step("core reset mid-readout");
-    plan_random(6, 1'b0);
-    while (!(cur_id[0] >= 0 && cur_beat[0] == 6))
-      @(posedge clk);
-    core_reset(8, 1'b1, 4);
-    after_reset_checks("after a core reset mid-readout");
-
-    // register port reset alone: traffic goes on untouched
-    step("register port resets during traffic");
-    reader_on = 1'b1;
-    fork
-      reader();
-    join_none
-    for (int n = 0; n < 3; n++) begin
+      // core reset in the middle of a channel burst
+      step("core reset mid-burst");
       plan_random(6, 1'b0);
-      wait_cycles(urange(R_MAIN, 100, 1500));
-      @(negedge clk);
-      reg_reset(8);
-      wait_cycles(urange(R_MAIN, 50, 400));
-    end
-    reader_on = 1'b0;
-    wait_drain(60000, "traffic across register port resets");
-    check_counters("after register port resets");
-    check_table("after register port resets");
+      while (!(ch_valid[1] && it_beat[1] == 7))
+        @(posedge clk);
+      core_reset(8, 1'b1, 4);
+      after_reset_checks("after a core reset mid-burst");
 
-    // both together
-    step("both resets");
-    for (int n = 0; n < 2; n++) begin
-      traffic_for(10, urange(R_MAIN, 200, 2500));
+      // core reset while a subband is being computed
+      step("core reset mid-subband");
+      plan_random(6, 1'b0);
+      while (dl_cur < 2)
+        @(posedge clk);
+      wait_cycles(150);
+      core_reset(8, 1'b1, 4);
+      after_reset_checks("after a core reset mid-subband");
+
+      // core reset while a weight burst is on its way out
+      step("core reset mid-readout");
+      plan_random(6, 1'b0);
+      while (!(cur_id[0] >= 0 && cur_beat[0] == 6))
+        @(posedge clk);
+      core_reset(8, 1'b1, 4);
+      after_reset_checks("after a core reset mid-readout");
+
+      // register port reset alone: traffic goes on untouched
+      step("register port resets during traffic");
+      reader_on = 1'b1;
       fork
-        core_reset(8, 1'b1, 4);
+        reader();
+      join_none
+      for (int n = 0; n < 3; n++) begin
+        plan_random(6, 1'b0);
+        wait_cycles(urange(R_MAIN, 100, 1500));
+        @(negedge clk);
         reg_reset(8);
-      join
-      after_reset_checks($sformatf("after both resets %0d", n));
-    end
+        wait_cycles(urange(R_MAIN, 50, 400));
+      end
+      reader_on = 1'b0;
+      wait_drain(60000, "traffic across register port resets");
+      check_counters("after register port resets");
+      check_table("after register port resets");
 
-    // core reset in every cycle of a register read and of a register write
-    step("core reset across register accesses");
-    c = 17;
-    program_cluster(c, urand(R_MAIN), 12'(urand(R_MAIN)), 12'(urand(R_MAIN)), 12'(urand(R_MAIN)), ok);
-    for (bit [1:0] pass = 0; pass < 2; pass++) begin
-      bit we;
-      we = pass[0];
-      for (int offset = 0; offset < 36; offset++) begin
-        logic [31:0] sigma2;
-        logic [31:0] phases;
-        logic [11:0] phase2;
-        logic [11:0] phase2_next;
-        sigma2 = urand(R_MAIN);
-        phases = phases01(12'(urand(R_MAIN)), 12'(urand(R_MAIN)));
-        phase2 = 12'(urand(R_MAIN));
-        phase2_next = phase2 ^ 12'h5A5;
-        if (we) begin
-          reg_write(12'h010, sigma2);
-          reg_write(12'h011, phases);
-        end
-        reg_acquire();
+      // both together
+      step("both resets");
+      for (int n = 0; n < 2; n++) begin
+        traffic_for(10, urange(R_MAIN, 200, 2500));
         fork
-          begin
-            reg_raw(we, we ? 12'h102 + 12'(4 * c) : 12'h100 + 12'(4 * c), {20'h0, phase2}, got, ok);
-          end
-          begin
-            @(posedge reg_clk);
-            repeat (offset)
-              @(posedge clk);
-            core_reset(8, 1'b0, 0);
-          end
+          core_reset(8, 1'b1, 4);
+          reg_reset(8);
         join
-        reg_release();
-        if (!ok)
-          fail("register access lost across a core reset");
-        if (!we) begin
-          if (tab_known[c] && got != tab_sigma[c])
-            fail($sformatf("read across a core reset (offset %0d) returned 0x%08h, expected 0x%08h", offset, got, tab_sigma[c]));
-        end else begin
-          wait_cycles(40);
-          reg_expect(12'h100 + 12'(4 * c), sigma2, $sformatf("sigma^2 committed across a core reset, offset %0d", offset));
-          reg_expect(12'h101 + 12'(4 * c), phases, $sformatf("phases committed across a core reset, offset %0d", offset));
-          reg_expect(12'h102 + 12'(4 * c), {20'h0, phase2}, $sformatf("write across a core reset, offset %0d", offset));
-          reg_expect(12'h010, sigma2, $sformatf("staged sigma^2 after a core reset, offset %0d", offset));
-          reg_expect(12'h011, phases, $sformatf("staged phases after a core reset, offset %0d", offset));
-          reg_write(12'h102 + 12'(4 * c), {20'h0, phase2_next});
-          wait_cycles(40);
-          reg_expect(12'h102 + 12'(4 * c), {20'h0, phase2_next}, $sformatf("write after a core reset, offset %0d", offset));
-          reg_write(12'h010, sigma2);
-          reg_write(12'h011, phases);
-          reg_write(12'h102 + 12'(4 * c), {20'h0, phase2});
-          tab_known[c] = 1'b1;
-          tab_rec[c] = -1;
-          tab_sigma[c] = sigma2;
-          tab_phase[c][0] = phases[11:0];
-          tab_phase[c][1] = phases[27:16];
-          tab_phase[c][2] = phase2;
-        end
+        after_reset_checks($sformatf("after both resets %0d", n));
       end
     end
-    check_table("after core resets across register accesses");
 
-    step("register port reset across register accesses");
+    // core reset inside a burst that the sender finishes, on each stream in turn
+    if (case_on("reset_in_burst")) begin
+      full_rate();
+      reset_in_burst(1, 1, 0);
+      for (int p = 0; p < 3; p++) begin
+        if (p != 1)
+          reset_in_burst(p, 1, 0);
+        reset_in_burst(p, reset_beat[p][0], 0);
+        reset_in_burst(p, reset_beat[p][1], 1);
+        reset_in_burst(p, reset_beat[p][2], 2);
+      end
+    end
 
-    // register port reset in every cycle of a register read and of a register write; the next
-    // access is raised in the first cycle after the reset ends
-    c = 18;
-    for (bit [1:0] pass = 0; pass < 2; pass++) begin
-      bit we;
-      we = pass[0];
-      for (int offset = 0; offset < 40; offset++) begin
-        logic [31:0] sigma2;
-        logic [31:0] phases;
-        logic [11:0] phase2_old;
-        logic [11:0] phase2;
-        sigma2 = urand(R_MAIN);
-        phases = phases01(12'(urand(R_MAIN)), 12'(urand(R_MAIN)));
-        phase2 = 12'(urand(R_MAIN));
-        reg_read(12'h102 + 12'(4 * c), got);
-        phase2_old = got[11:0];
-        reg_acquire();
-        fork
-          begin
-            reg_raw(we, we ? 12'h102 + 12'(4 * c) : 12'h100 + 12'(4 * c), {20'h0, phase2}, got, ok);
+    // short bursts first after a core reset
+    if (case_on("reset_first_burst")) begin
+      full_rate();
+      for (int p = 0; p < 3; p++)
+        reset_first_burst(p);
+    end
+
+    // rates of this run again
+    for (int p = 0; p < 3; p++)
+      wt_rate[p] = 200;
+    ch_rate[1] = 150;
+    desc_gap_max = 20;
+
+    if (case_on("accesses")) begin
+      // core reset in every cycle of a register read and of a register write
+      step("core reset across register accesses");
+      c = 17;
+      program_cluster(c, urand(R_MAIN), 12'(urand(R_MAIN)), 12'(urand(R_MAIN)), 12'(urand(R_MAIN)), ok);
+      for (bit [1:0] pass = 0; pass < 2; pass++) begin
+        bit we;
+        we = pass[0];
+        for (int offset = 0; offset < 36; offset++) begin
+          logic [31:0] sigma2;
+          logic [31:0] phases;
+          logic [11:0] phase2;
+          logic [11:0] phase2_next;
+          sigma2 = urand(R_MAIN);
+          phases = phases01(12'(urand(R_MAIN)), 12'(urand(R_MAIN)));
+          phase2 = 12'(urand(R_MAIN));
+          phase2_next = phase2 ^ 12'h5A5;
+          if (we) begin
+            reg_write(12'h010, sigma2);
+            reg_write(12'h011, phases);
           end
-          begin
-            @(posedge reg_clk);
-            repeat (offset)
-              @(posedge clk);
-            @(negedge clk);
-            fork
-              reg_reset(8);
-              begin
-                repeat (5)
-                  @(posedge reg_clk);
-                wait (reg_rst_n);
-                if (we)
-                  reg_raw(1'b1, 12'h010, sigma2, value, ok);
-                else
-                  reg_raw(1'b0, 12'h000, 32'h0, value, ok);
-                if (!ok)
-                  fail("access held across the end of a register port reset was lost");
-                if (!we && value != ID_VALUE)
-                  fail($sformatf("first read after a register port reset (offset %0d) returned 0x%08h", offset, value));
-              end
-            join
+          reg_acquire();
+          fork
+            begin
+              reg_raw(we, we ? 12'h102 + 12'(4 * c) : 12'h100 + 12'(4 * c), {20'h0, phase2}, got, ok);
+            end
+            begin
+              @(posedge reg_clk);
+              repeat (offset)
+                @(posedge clk);
+              core_reset(8, 1'b0, 0);
+            end
+          join
+          reg_release();
+          if (!ok)
+            fail("register access lost across a core reset");
+          if (!we) begin
+            if (tab_known[c] && got != tab_sigma[c])
+              fail($sformatf("read across a core reset (offset %0d) returned 0x%08h, expected 0x%08h", offset, got, tab_sigma[c]));
+          end else begin
+            wait_cycles(40);
+            reg_expect(12'h100 + 12'(4 * c), sigma2, $sformatf("sigma^2 committed across a core reset, offset %0d", offset));
+            reg_expect(12'h101 + 12'(4 * c), phases, $sformatf("phases committed across a core reset, offset %0d", offset));
+            reg_expect(12'h102 + 12'(4 * c), {20'h0, phase2}, $sformatf("write across a core reset, offset %0d", offset));
+            reg_expect(12'h010, sigma2, $sformatf("staged sigma^2 after a core reset, offset %0d", offset));
+            reg_expect(12'h011, phases, $sformatf("staged phases after a core reset, offset %0d", offset));
+            reg_write(12'h102 + 12'(4 * c), {20'h0, phase2_next});
+            wait_cycles(40);
+            reg_expect(12'h102 + 12'(4 * c), {20'h0, phase2_next}, $sformatf("write after a core reset, offset %0d", offset));
+            reg_write(12'h010, sigma2);
+            reg_write(12'h011, phases);
+            reg_write(12'h102 + 12'(4 * c), {20'h0, phase2});
+            tab_known[c] = 1'b1;
+            tab_rec[c] = -1;
+            tab_sigma[c] = sigma2;
+            tab_phase[c][0] = phases[11:0];
+            tab_phase[c][1] = phases[27:16];
+            tab_phase[c][2] = phase2;
           end
-        join
-        reg_release();
-        if (!we) begin
-          reg_expect(12'h010, 32'h0, $sformatf("staged sigma^2 after a register port reset, offset %0d", offset));
-          reg_expect(12'h011, 32'h0, $sformatf("staged phases after a register port reset, offset %0d", offset));
-        end else begin
+        end
+      end
+      check_table("after core resets across register accesses");
+
+      step("register port reset across register accesses");
+
+      // register port reset in every cycle of a register read and of a register write; the next
+      // access is raised in the first cycle after the reset ends
+      c = 18;
+      for (bit [1:0] pass = 0; pass < 2; pass++) begin
+        bit we;
+        we = pass[0];
+        for (int offset = 0; offset < 40; offset++) begin
+          logic [31:0] sigma2;
+          logic [31:0] phases;
+          logic [11:0] phase2_old;
+          logic [11:0] phase2;
+          sigma2 = urand(R_MAIN);
+          phases = phases01(12'(urand(R_MAIN)), 12'(urand(R_MAIN)));
+          phase2 = 12'(urand(R_MAIN));
           reg_read(12'h102 + 12'(4 * c), got);
-          if (got[11:0] != phase2_old && got[11:0] != phase2)
-            fail($sformatf("write cut by a register port reset (offset %0d) left 0x%08h", offset, got));
-          reg_expect(12'h011, 32'h0, $sformatf("staged phases after a register port reset, offset %0d", offset));
-          reg_write(12'h011, phases);
-          reg_write(12'h102 + 12'(4 * c), {20'h0, phase2 ^ 12'hFFF});
-          wait_cycles(60);
-          reg_expect(12'h100 + 12'(4 * c), sigma2, $sformatf("sigma^2 after a register port reset, offset %0d", offset));
-          reg_expect(12'h101 + 12'(4 * c), phases, $sformatf("phases after a register port reset, offset %0d", offset));
-          reg_expect(12'h102 + 12'(4 * c), {20'h0, phase2 ^ 12'hFFF}, $sformatf("phase 2 after a register port reset, offset %0d", offset));
-          tab_known[c] = 1'b1;
-          tab_rec[c] = -1;
-          tab_sigma[c] = sigma2;
-          tab_phase[c][0] = phases[11:0];
-          tab_phase[c][1] = phases[27:16];
-          tab_phase[c][2] = phase2 ^ 12'hFFF;
+          phase2_old = got[11:0];
+          reg_acquire();
+          fork
+            begin
+              reg_raw(we, we ? 12'h102 + 12'(4 * c) : 12'h100 + 12'(4 * c), {20'h0, phase2}, got, ok);
+            end
+            begin
+              @(posedge reg_clk);
+              repeat (offset)
+                @(posedge clk);
+              @(negedge clk);
+              fork
+                reg_reset(8);
+                begin
+                  repeat (5)
+                    @(posedge reg_clk);
+                  wait (reg_rst_n);
+                  if (we)
+                    reg_raw(1'b1, 12'h010, sigma2, value, ok);
+                  else
+                    reg_raw(1'b0, 12'h000, 32'h0, value, ok);
+                  if (!ok)
+                    fail("access held across the end of a register port reset was lost");
+                  if (!we && value != ID_VALUE)
+                    fail($sformatf("first read after a register port reset (offset %0d) returned 0x%08h", offset, value));
+                end
+              join
+            end
+          join
+          reg_release();
+          if (!we) begin
+            reg_expect(12'h010, 32'h0, $sformatf("staged sigma^2 after a register port reset, offset %0d", offset));
+            reg_expect(12'h011, 32'h0, $sformatf("staged phases after a register port reset, offset %0d", offset));
+          end else begin
+            reg_read(12'h102 + 12'(4 * c), got);
+            if (got[11:0] != phase2_old && got[11:0] != phase2)
+              fail($sformatf("write cut by a register port reset (offset %0d) left 0x%08h", offset, got));
+            reg_expect(12'h011, 32'h0, $sformatf("staged phases after a register port reset, offset %0d", offset));
+            reg_write(12'h011, phases);
+            reg_write(12'h102 + 12'(4 * c), {20'h0, phase2 ^ 12'hFFF});
+            wait_cycles(60);
+            reg_expect(12'h100 + 12'(4 * c), sigma2, $sformatf("sigma^2 after a register port reset, offset %0d", offset));
+            reg_expect(12'h101 + 12'(4 * c), phases, $sformatf("phases after a register port reset, offset %0d", offset));
+            reg_expect(12'h102 + 12'(4 * c), {20'h0, phase2 ^ 12'hFFF}, $sformatf("phase 2 after a register port reset, offset %0d", offset));
+            tab_known[c] = 1'b1;
+            tab_rec[c] = -1;
+            tab_sigma[c] = sigma2;
+            tab_phase[c][0] = phases[11:0];
+            tab_phase[c][1] = phases[27:16];
+            tab_phase[c][2] = phase2 ^ 12'hFFF;
+          end
         end
       end
+      check_table("after register port resets across accesses");
     end
-    check_table("after register port resets across accesses");
 
     // traffic after all of it
     step("traffic after the resets");
@@ -2233,6 +2583,7 @@ module nannygai_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    void'($value$plusargs("case=%s", case_name));
     for (int i = 0; i < 16; i++)
       rng[i] = (64'h9E37_79B9_7F4A_7C15 * longint'(seed * 16 + i + 1)) ^ 64'h2545_F491_4F6C_DD1D;
     for (int p = 0; p < 3; p++) begin
@@ -2280,6 +2631,8 @@ module nannygai_tb;
     last_progress = cycle;
 
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    if (case_name != "")
+      $display("cases %s only", case_name);
     case (test_name)
       "workload", "quarter", "idle", "random", "backpressure", "slotreuse", "numeric", "framing", "regs", "resets":
         started = 1'b1;

@@ -26,7 +26,7 @@ export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DEN
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route eco final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power check-liberty power-breakdown eco1-power-breakdown ci signoff pictures clean FORCE eco-src eco-synth eco1 eco1-views eco1-signoff eco1-check-final eco1-check-gating eco1-check-four-state eco1-check-scan eco1-check-clock-tree eco1-check-power eco1-check-liberty eco1-picture eco1-clock-picture lp-src lp-signoff
+.PHONY: synth floorplan place cts grt route eco final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power check-liberty power-breakdown ci signoff pictures clean FORCE lp-src lp-signoff
 
 synth: $(OUT_DIR)/1_synth.odb
 floorplan: $(OUT_DIR)/2_floorplan.odb
@@ -253,9 +253,8 @@ power-breakdown:
 	$(call breakdown,$(POWER_DIR),$(OUT_DIR)/final.odb,$(FINAL_SPEF),$(OUT_DIR)/power_breakdown.txt)
 
 # SIGN-OFF
-# The whole flow, the hand-off views, the sign-off command and the own checks, for release 1.2 and
-# then for ECO 1 on its database. Every step runs even when an earlier one fails, and the target
-# fails if any did. SIGNOFF_ARGS=--record renews
+# The whole flow, the hand-off views, the sign-off command and the own checks. Every step runs even
+# when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: views
@@ -265,7 +264,6 @@ signoff: views
 	for check in check-final check-gating check-four-state check-scan check-clock-tree check-power check-liberty; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # The CI database is placed without timing and without repair, and goes to a file of its own.
@@ -291,176 +289,23 @@ check-four-state: $(OUT_DIR)/1_synth.odb
 check-gating: $(OUT_DIR)/1_synth.odb
 	python3 scripts/gating_share.py $(OUT_DIR)/synth.v
 
-# ECO 1
-# The pivot floor change, applied to release 1.2's routed database. The frozen sources stay as
-# release 1.2 has them, and the patch applies to a copy under build/eco1/src. The patched model
-# must write the patched vectors again byte for byte.
-ECO_DIR   ?= build/eco1
-ECO_SRC   := $(ECO_DIR)/src
-ECO_PATCH := eco/pivot_floor.patch
-ECO_RTL    = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-# The ECO's stages run at a fixed thread count of their own, so a rebuild repeats run eco1 whatever
-# THREADS the base flow takes.
-ECO_THREADS ?= 4
-
-$(ECO_SRC)/applied: $(ECO_PATCH) $(RTL_FILES) $(wildcard model/*.py tests/cases/* tb/* scripts/*)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tests tb scripts $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
-	cp -r $(ECO_SRC)/tests/cases $(ECO_DIR)/cases_patched
-	python3 $(ECO_SRC)/model/gen_cases.py
-	diff -r $(ECO_DIR)/cases_patched $(ECO_SRC)/tests/cases
-	rm -rf $(ECO_DIR)/cases_patched
-	python3 $(ECO_SRC)/model/nannygai_model.py --selftest
-	touch $@
-
-eco-src: $(ECO_SRC)/applied
-
-$(ECO_DIR)/stamps/eco1_synth.md5: $(ECO_SRC)/applied FORCE
-	$(call stamp,eco1_synth,$(ECO_RTL) flow/synth.tcl flow/abc.script flow/icg_map.v flow/scan_map.v,LANES=$(LANES) VT=$(SYNTH_VT))
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/eco1_synth.md5
-	@mkdir -p $(ECO_DIR)/logs
-	THREADS=$(ECO_THREADS) OUT_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $(TIME) $(YOSYS) -c flow/synth.tcl > $(ECO_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/1_synth.log; exit 1; }
-	@tail -1 $(ECO_DIR)/logs/1_synth.log
-
-eco-synth: $(ECO_DIR)/synth.v
-
-# The patch: cones of every register that the new logic reaches, from the patched netlist.
-$(ECO_DIR)/patch.json: $(OUT_DIR)/synth.v $(ECO_DIR)/synth.v flow/eco_cones.py
-	python3 flow/eco_cones.py $(OUT_DIR)/synth.v $(ECO_DIR)/synth.v $@ > $(ECO_DIR)/logs/eco_cones.log
-	@head -1 $(ECO_DIR)/logs/eco_cones.log
-
-ECO1_INPUTS = $(OUT_DIR)/final.odb $(OUT_DIR)/4_cts_chains.txt $(ECO_DIR)/patch.json flow/eco1.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
-
-$(ECO_DIR)/stamps/eco1.md5: $(ECO_DIR)/patch.json $(OUT_DIR)/final.odb FORCE
-	$(call stamp,eco1,$(ECO1_INPUTS),VT=$(PLACE_VT) THREADS=$(ROUTE_THREADS))
-
-# The patch placed, repaired and routed on release 1.2's final database
-$(ECO_DIR)/6_route.odb: $(ECO_DIR)/stamps/eco1.md5
-	THREADS=$(ECO_THREADS) BASE_DIR=$(OUT_DIR) ECO_DIR=$(ECO_DIR) ROUTE_THREADS=$(ROUTE_THREADS) $(TIME) $(OPENROAD) -exit -no_init flow/eco1.tcl > $(ECO_DIR)/logs/6_eco1.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_eco1.log; exit 1; }
-	@grep '^ECO1' $(ECO_DIR)/logs/6_eco1.log; tail -1 $(ECO_DIR)/logs/6_eco1.log
-
-# The base flow's last stages: timing repair on extracted parasitics, fillers, GDS
-$(ECO_DIR)/7_eco.odb: $(ECO_DIR)/6_route.odb flow/eco.tcl flow/eco_swap.tcl flow/extract.tcl
-	THREADS=$(ECO_THREADS) OUT_DIR=$(ECO_DIR) ROUTE_THREADS=$(ROUTE_THREADS) $(TIME) $(OPENROAD) -exit -no_init flow/eco.tcl > $(ECO_DIR)/logs/7_eco.log 2>&1 || { tail -30 $(ECO_DIR)/logs/7_eco.log; exit 1; }
-	@grep '^ECO' $(ECO_DIR)/logs/7_eco.log; tail -1 $(ECO_DIR)/logs/7_eco.log
-
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def &: $(ECO_DIR)/7_eco.odb flow/final.tcl
-	THREADS=$(ECO_THREADS) OUT_DIR=$(ECO_DIR) FINAL_DB=$(ECO_DIR)/7_eco.odb $(TIME) $(OPENROAD) -exit -no_init flow/final.tcl > $(ECO_DIR)/logs/7_final.log 2>&1 || { tail -30 $(ECO_DIR)/logs/7_final.log; exit 1; }
-	@tail -1 $(ECO_DIR)/logs/7_final.log
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/final.def flow/gds.py flow/gds_wires.py
-	$(TIME) $(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $@ > $(ECO_DIR)/logs/7_gds.log 2>&1 || { tail -30 $(ECO_DIR)/logs/7_gds.log; exit 1; }
-	@tail -2 $(ECO_DIR)/logs/7_gds.log
-
-eco1: $(ECO_DIR)/final.gds
-
-# ECO 1 HAND-OFF VIEWS
-# Written by the base flow's script from the ECO's final database, one session a corner.
-ECO_VIEWS := $(ECO_DIR)/views
-ECO_VIEW_LIBS := $(foreach corner,SS TT FF,$(ECO_VIEWS)/$(DESIGN)_$(corner).lib $(ECO_VIEWS)/$(DESIGN)_$(corner)_early.lib)
-eco1-views: $(ECO_VIEW_LIBS) $(ECO_DIR)/final.gds
-
-$(ECO_VIEWS)/$(DESIGN)_SS.lib $(ECO_VIEWS)/$(DESIGN)_SS_early.lib &: $(ECO_DIR)/final.odb flow/views.tcl flow/input_drivers.tcl $(SDC)
-	OUT_DIR=$(ECO_DIR) VIEW_CORNER=SS $(TIME) $(OPENROAD) -exit -no_init flow/views.tcl > $(ECO_DIR)/logs/8_views_SS.log 2>&1 || { tail -30 $(ECO_DIR)/logs/8_views_SS.log; exit 1; }
-	@grep -E '^(ABSTRACT|MODEL)' $(ECO_DIR)/logs/8_views_SS.log
-
-$(ECO_VIEWS)/$(DESIGN)_TT.lib $(ECO_VIEWS)/$(DESIGN)_TT_early.lib &: $(ECO_VIEWS)/$(DESIGN)_SS.lib flow/views.tcl $(SDC)
-	OUT_DIR=$(ECO_DIR) VIEW_CORNER=TT $(TIME) $(OPENROAD) -exit -no_init flow/views.tcl > $(ECO_DIR)/logs/8_views_TT.log 2>&1 || { tail -30 $(ECO_DIR)/logs/8_views_TT.log; exit 1; }
-
-$(ECO_VIEWS)/$(DESIGN)_FF.lib $(ECO_VIEWS)/$(DESIGN)_FF_early.lib &: $(ECO_VIEWS)/$(DESIGN)_SS.lib flow/views.tcl $(SDC)
-	OUT_DIR=$(ECO_DIR) VIEW_CORNER=FF $(TIME) $(OPENROAD) -exit -no_init flow/views.tcl > $(ECO_DIR)/logs/8_views_FF.log 2>&1 || { tail -30 $(ECO_DIR)/logs/8_views_FF.log; exit 1; }
-
-eco1-picture: runs/eco1.png
-
-runs/eco1.png: $(OUT_DIR)/final.def $(ECO_DIR)/final.def scripts/eco_picture.py
-	$(PYTHON_EXE) scripts/eco_picture.py $(OUT_DIR)/final.def $(ECO_DIR)/final.def $@
-
-# Release 1.3's clk network, against which release 1.4's is drawn
-eco1-clock-picture: runs/lp/clock_network_release13.png
-runs/lp/clock_network_release13.png: $(ECO_DIR)/final.odb scripts/clock_units.py scripts/clock_png.py
-	@mkdir -p $(dir $@)
-	$(call clock_picture,$(ECO_DIR)/final.odb,$(ECO_DIR)/logs/9_clock_units.txt,$@,release 1.3 clk network (ECO 1 database))
-
-# ECO 1 OWN CHECKS
-# The base flow's checks on the ECO's database and netlist. The floorplan is release 1.2's, the
-# chains are the ECO's, and the bench reads the patched vectors: the power runs use the copy of the
-# scripts beside them, which finds the vectors at its own tests/cases.
-ECO_POWER := $(ECO_DIR)/power
-ECO_CHECKS := eco1-check-final eco1-check-gating eco1-check-four-state eco1-check-scan eco1-check-clock-tree eco1-check-power eco1-check-liberty
-
-eco1-check-final: $(ECO_DIR)/final.odb
-	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --floorplan $(OUT_DIR)/2_floorplan.odb --placed $(ECO_DIR)/final.odb
-
-eco1-check-gating: $(ECO_DIR)/synth.v
-	python3 scripts/gating_share.py $(ECO_DIR)/synth.v
-
-eco1-check-four-state: $(ECO_DIR)/synth.v
-	python3 scripts/four_state.py --netlist $(ECO_DIR)/synth.v --out $(ECO_DIR)/four_state --platform $(PLATFORM_DIR) --negative
-
-eco1-check-scan: $(ECO_DIR)/final.odb
-	python3 scripts/scan_shift.py $(ECO_DIR)/final.odb --chains $(ECO_DIR)/eco1_chains.txt --work $(ECO_DIR)/scan --threads $(THREADS)
-
-eco1-check-clock-tree: $(ECO_DIR)/final.odb $(ECO_VIEWS)/$(DESIGN)_SS.lib
-	for corner in SS FF; do \
-	  ODB=$(ECO_DIR)/final.odb CORNER=$$corner SPEF=$(ECO_VIEWS)/$(DESIGN).spef $(OPENROAD) -exit -no_init scripts/clock_tree_report.tcl > $(ECO_DIR)/clock_tree_$$corner.txt 2>&1 \
-	    || { grep -E '^(FAIL|Error)' $(ECO_DIR)/clock_tree_$$corner.txt; exit 1; }; \
-	done
-	@grep -h '^CLOCK TREE' $(ECO_DIR)/clock_tree_SS.txt $(ECO_DIR)/clock_tree_FF.txt
-
-$(POWER_RUNS:%=$(ECO_POWER)/%.vcd) &: $(ECO_DIR)/final.odb tb/nannygai_tb.sv scripts/gatesim.py $(ECO_SRC)/applied
-	@mkdir -p $(ECO_POWER)
-	for run in $(POWER_RUNS); do \
-	  python3 $(ECO_SRC)/scripts/gatesim.py $(ECO_DIR)/final.odb +test=$$run --window $$run --work $(ECO_POWER)/gatesim --dump $(ECO_POWER)/$$run.vcd --threads $(THREADS) || exit 1; \
-	done
-
-eco1-check-power: $(ECO_DIR)/final.odb $(ECO_VIEWS)/$(DESIGN)_SS.lib $(POWER_RUNS:%=$(ECO_POWER)/%.vcd)
-	python3 scripts/power_ratios.py $(ECO_DIR)/final.odb --spef $(ECO_VIEWS)/$(DESIGN).spef --sdc $(SDC) --threads $(THREADS) --work $(ECO_POWER) \
-	  --full $(ECO_POWER)/workload.vcd --quarter $(ECO_POWER)/quarter.vcd --idle $(ECO_POWER)/idle.vcd
-
-eco1-power-breakdown:
-	$(call breakdown,$(ECO_POWER),$(ECO_DIR)/final.odb,$(ECO_VIEWS)/$(DESIGN).spef,$(ECO_DIR)/power_breakdown.txt)
-
-eco1-check-liberty: $(ECO_VIEW_LIBS)
-	@status=0; for corner in SS FF; do \
-	  CORNER=$$corner VIEWS=$(ECO_VIEWS) WORK=$(ECO_DIR)/liberty_check $(STA) -no_init -exit scripts/liberty_check.tcl \
-	    > $(ECO_DIR)/liberty_check_$$corner.txt 2>&1 || status=1; \
-	  grep -E '^(LIBERTY|  beyond|[a-z_]+ +([0-9]+ ports|flat mean))' $(ECO_DIR)/liberty_check_$$corner.txt; \
-	done; exit $$status
-
-# The ECO's sign-off, after release 1.2's, and its own checks
-eco1-signoff: eco1-views
-	@status=0; \
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-eco1.log 2>&1 || status=1; \
-	tail -40 build/signoff-eco1.log; \
-	for check in $(ECO_CHECKS); do \
-	  $(MAKE) $$check || status=1; \
-	done; \
-	exit $$status
-
-# RELEASE 1.4
-# Release 1.3's function, the RTL with ECO 1's patch, built again in release 1.3's outline by the base
-# flow's stage rules in a build folder of its own. It differs in the clock tree (flow/cts_lp.tcl
-# and the settings below) and in threshold recovery after the ECO stage. Any base target runs for
-# this build as lp-TARGET (lp-gds, lp-views, lp-check-power and so on).
+# POWER RECOVERY (RELEASE 1.5, NOT RELEASED)
+# The sources built again in the same outline by the base flow's stage rules in a build folder of
+# its own. It differs in the clock tree (flow/cts_lp.tcl and the settings below) and in threshold
+# recovery after the ECO stage. Any base target runs for this build as lp-TARGET (lp-gds, lp-views,
+# lp-check-power and so on).
 LP_DIR  ?= build/nannygai_lp
 LP_SRC   = $(LP_DIR)/src
 LP_RTL   = $(addprefix $(LP_SRC)/,$(RTL_FILES))
 
-# The sources with ECO 1's patch, in a copy. The single gate level of trials cts-20 to cts-23 builds
-# with LP_PATCHES="eco/pivot_floor.patch lp/one_level_gating.patch" in a folder of its own. The
-# vectors are ECO 1's.
-LP_PATCHES ?= $(ECO_PATCH)
-$(LP_SRC)/applied: $(LP_PATCHES) $(RTL_FILES) $(ECO_SRC)/applied
+# The sources in a copy. The single gate level of trials cts-20 to cts-23 builds with
+# LP_PATCHES=lp/one_level_gating.patch in a folder of its own.
+LP_PATCHES ?=
+$(LP_SRC)/applied: $(LP_PATCHES) $(RTL_FILES) $(wildcard model/*.py tests/cases/* tb/* scripts/*)
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)
 	cp -r rtl model tests tb scripts $(LP_SRC)/
 	for patch in $(LP_PATCHES); do patch -d $(LP_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	rm -rf $(LP_SRC)/tests/cases
-	cp -r $(ECO_SRC)/tests/cases $(LP_SRC)/tests/cases
 	touch $@
 
 lp-src: $(LP_SRC)/applied
@@ -502,7 +347,5 @@ ci:
 	tail -25 build/signoff-ci.log; \
 	test $$flow -eq 0 -a $$checks -eq 0
 	signoff run signoff/$(DESIGN).toml --early $(OUT_DIR)/3_place_ci.odb --out build/signoff-early -j $(SIGNOFF_CORES)
-	$(MAKE) eco-src
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1 -j $(SIGNOFF_CORES)
 	$(MAKE) lp-src
 	signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench --out build/signoff-ci-lp -j $(SIGNOFF_CORES)

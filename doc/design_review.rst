@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second reading of the plan found four
 more cases. The pivot floor of ECO 1 (release 1.3) was reviewed the same way, from the
 requirements, the specification and the proposed rule alone, and the rule
-was changed after it (rows E1 to E6). The power recovery plan of release 1.4
+was changed after it (rows E1 to E6). The power recovery plan of release 1.5
 was reviewed from the requirements, the specification, the plan and the
 power breakdown of release 1.3, before any trial changed the tree (rows L1
 to L7). Each finding below held for the plan. The table gives the failing
@@ -328,7 +328,7 @@ the same way, by a case worked through the design or the layout.
      - ``test=resets`` on the ECO configuration (resets in mid-traffic);
        the limits of t stay unchecked
    * - L1
-     - The plan dropped three targets of release 1.4: the 350 ps insertion
+     - The plan dropped three targets of release 1.5: the 350 ps insertion
        aim, the 100 ps spread and no delay chain over two cells. The chain
        of 13 delay buffers in front of the ungated registers stays.
      - high

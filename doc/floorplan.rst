@@ -373,7 +373,7 @@ cells keep their threshold flavour during repair. ``scan_en`` stays free,
 so the shift paths get hold repair, but its own setup paths are not timed,
 because both modes hold it constant.
 
-Power recovery (release 1.4)
+Power recovery (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 spends 4.31 of its 15.97 mW at full load and 0.89 of its
@@ -384,7 +384,7 @@ buffers: a chain of 13 in front of the 125 ungated registers and chains of
 3 to 11 in front of the unit gates, which bring the shallow branches up to
 the deepest.
 
-Release 1.4 builds the same netlist with ``flow/cts_lp.tcl`` and adds a
+Release 1.5 builds the same netlist with ``flow/cts_lp.tcl`` and adds a
 threshold recovery after the ECO stage:
 
 * The tree is built of LVT BUFx6f, leaves included, with the root buffer

@@ -333,7 +333,7 @@ macros apart).
      - lp-trials.rst
    * - lp-1
      - c8569e3
-     - sign-off of release 1.4's first build (BUFx6f tree, chains moved, threshold recovery); SIGNOFF FAIL on port skew (97.6 ps at SS) and hold at FF (-2.6 ps); build lost with its machine
+     - sign-off of release 1.5's first build (BUFx6f tree, chains moved, threshold recovery); SIGNOFF FAIL on port skew (97.6 ps at SS) and hold at FF (-2.6 ps); build lost with its machine
      - +10.4
      -
      - -2.6 (FF)
@@ -344,7 +344,7 @@ macros apart).
      - lp-1.rst
    * - lp-2
      - 0e0723e
-     - sign-off of release 1.4's second build (port register taps, leaf-gate retaps, chain trims); SIGNOFF FAIL on the slew limit (26 pins of one net at SS); setup +8.9 ps at SS, hold +5.9 ps at FF, port skew within 50 ps
+     - sign-off of release 1.5's second build (port register taps, leaf-gate retaps, chain trims); SIGNOFF FAIL on the slew limit (26 pins of one net at SS); setup +8.9 ps at SS, hold +5.9 ps at FF, port skew within 50 ps
      - +8.9
      - 0.0
      - +5.9 (FF)

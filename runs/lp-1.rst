@@ -1,7 +1,7 @@
 Run lp-1
 ========
 
-Lp-1 was the first full build of release 1.4: ``make lp-gds THREADS=4
+Lp-1 was the first full build of release 1.5: ``make lp-gds THREADS=4
 ROUTE_THREADS=8`` with the flow files of commit c8569e3 (the BUFx6f tree
 with the chains moved below their gate, threshold recovery after the ECO
 stage), in a build folder of its own. Its make recipe for threshold
@@ -23,7 +23,7 @@ failed:
 * ``clocks``: port register skew 97.6 ps at SS (75.4 at TT, 62.9 at FF)
   against the 50 ps limit, the worst at ``u_chbank2.wdata[41]_reg``, and 52
   of 707 port registers over the limit at SS.
-* ``rebuilt``: no views of release 1.4 were committed yet.
+* ``rebuilt``: no views of release 1.5 were committed yet.
 * ``record``: runs/signoff.csv had no row for the configuration.
 
 The power goal passed: ``power_mw`` 29.47 against 29.9 (release 1.3:

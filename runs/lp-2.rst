@@ -1,7 +1,7 @@
 Run lp-2
 ========
 
-Lp-2 is the second full build of release 1.4, of commit 0e0723e. It ran in
+Lp-2 is the second full build of release 1.5, of commit 0e0723e. It ran in
 ``build/nannygai_lp``, a link to an empty folder at its start, as
 ``make lp-place``, ``make lp-gds``, ``make -j2 lp-views`` (all at
 ``THREADS=6 ROUTE_THREADS=8``), then ``signoff run signoff/nannygai_lp.toml
@@ -105,11 +105,11 @@ port paths (+8.9 ps), hold at FF on the ``u_chbank2`` write data from
 README targets against full-13
 ------------------------------
 
-Release 1.3's figures are run eco1's, which full-13 repeated. Release 1.4's
+Release 1.3's figures are run eco1's, which full-13 repeated. Release 1.5's
 own targets are in the README's table of them.
 
 =============================  ===================================  ===================================
-README target                  Release 1.3 (full-13)                Release 1.4 (lp-2)
+README target                  Release 1.3 (full-13)                Release 1.5 (lp-2)
 =============================  ===================================  ===================================
 Setup WNS, func SS / TT / FF   +5.1 / +127.2 / +176.4 ps            +8.9 / +108.9 / +159.7 ps
 Setup WNS, shift SS            +56.8 ps                             +26.0 ps
@@ -148,7 +148,7 @@ Power breakdown before and after
 ``make lp-power-breakdown`` split run lp-2's power as
 ``runs/lp-breakdown.rst`` split release 1.3's (same bench windows, SS,
 sign-off SPEF). The full tables are ``runs/lp/breakdown_release13.txt``
-and ``runs/lp/breakdown_release14.txt``. In mW:
+and ``runs/lp/breakdown_release15.txt``. In mW:
 
 ==================================  ==============  ==============  ==============
 Part                                Full load       Quarter load    Idle
@@ -218,7 +218,7 @@ is lp-2's. Both are drawn by ``scripts/clock_units.py`` and
 ``scripts/clock_png.py`` as driver-to-sink stars, not routed wires.
 
 ==========================  ===========  ============
-Figure                      Release 1.3  Release 1.4
+Figure                      Release 1.3  Release 1.5
 ==========================  ===========  ============
 Buffers above the gates     92           98
 Buffers below the gates     2,163        2,176
@@ -244,7 +244,7 @@ The sign-off ``clocks`` check passed at every corner:
    slew/func/TT           45.262 ps (at most 60), u_align.pass_exp[5]_reg/CLK; 0 of 14858 pins over
 
 The port skew is 35.4 ps at SS against release 1.3's 47.8 ps, inside
-release 1.4's 45 ps. ``u_ingest2.valid_seen_reg`` is a port register that
+release 1.5's 45 ps. ``u_ingest2.valid_seen_reg`` is a port register that
 the taps left alone, since its leaf was within 20 ps of the mean in the
 placement estimate. The 20 ps trigger and the estimate's offset from the
 SPEF set the remaining skew.
@@ -277,7 +277,7 @@ nothing. 190 windows of the 399 were not drawn, 64 of them in the notch.
 Not run
 -------
 
-No clean ``make signoff`` of release 1.4, and no ``--release`` run. The
+No clean ``make signoff`` of release 1.5, and no ``--release`` run. The
 clock tree check at FF did not run, since the SS half failed first. The
 step comment of the gate retaps in ``flow/cts_lp.tcl`` says that a unit
 gate never moves, which lp-2 shows to be wrong for the two readout units.

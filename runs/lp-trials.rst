@@ -1,4 +1,4 @@
-Clock tree trials for release 1.4 (cts-15 to cts-23, vt-1)
+Clock tree trials for release 1.5 (cts-15 to cts-23, vt-1)
 ==========================================================
 
 Each trial ran ``flow/cts_lp.tcl`` of commit c8569e3 on a placed database
@@ -63,7 +63,7 @@ What the trials showed:
   (cts-20), the spread to 111 ps and the longest chain to 9. But the 229
   row gates then hang on the ungated tree. Against two levels with the same
   cells the network rose by 0.8 to 0.9 mW at idle (1.50 to 1.81 mW) and
-  changed by -0.03 to +0.18 mW at full load. Release 1.4 keeps two levels, and the one-level patch
+  changed by -0.03 to +0.18 mW at full load. Release 1.5 keeps two levels, and the one-level patch
   stays for these trials alone.
 * No trial reached the 350 ps insertion aim, the 100 ps spread or a
   longest chain of two. With the trials of runs/cts-plan.rst this is the

@@ -84,6 +84,11 @@ stage = "layout"
 reason = "synthesis maps every flop to a scan flop with its enable on scan_en, and the chains are stitched to scan_in and scan_out after placement"
 
 # HAND-OFF VIEWS
+# The abstract must also equal release 1.3's, which keeps its ports, pins, pin order and outline.
+
+[[rebuilt]]
+committed = "views/eco1/nannygai.lef"
+built = "build/nannygai/views/nannygai.lef"
 
 [[rebuilt]]
 committed = "views/nannygai.lef"
@@ -111,3 +116,10 @@ built = "build/nannygai/views/nannygai_FF_early.lib"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# GOALS
+
+[[goal]]
+figure = "bench_subband_cycles"
+min = 312
+max = 312

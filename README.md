@@ -15,60 +15,52 @@ The routed layout is in `runs/layout.png`.
 
 ## Status
 
-Release 1.4, a power recovery of release 1.3, is being built and is not
-signed off. It is release 1.3's function (the RTL with ECO 1's patch)
-built anew in release 1.3's outline with the same ports, pins and pin
-order, with a smaller clock tree and threshold recovery after the ECO stage
-(floorplan notes, Power recovery). Its configuration is
-`signoff/nannygai_lp.toml` (`nannygai-lp`), and its abstract equals release
-1.3's byte for byte, which `rebuilt` checks. Run lp-2, of commit 0e0723e,
-ended SIGNOFF FAIL on one check: 26 pins of one net (`net14969`, a BUFx10
-with 79 loads) read up to 329.4 ps of slew at SS against the 320 ps limit.
-Setup and hold are met in both modes at every corner, and the power goal is
-met. The release 1.4 targets and figures are in their own table below
-(`runs/lp-2.rst`). `make signoff` still builds releases 1.2 and 1.3.
+Release 1.4 mends the framing rules of the channel streams, so that each
+burst that a sender sends fills its slot once, whatever framing error it
+carries (specification, Framing; Clocks and resets). It is release 1.3's
+function (the RTL with ECO 1's pivot floor, now in `rtl/`) with the new
+ingest, built by a new run of the flow in release 1.3's outline with the
+same ports, pins and pin order. Its configuration is `signoff/nannygai.toml`,
+and its abstract must equal release 1.3's byte for byte, which `rebuilt`
+checks. Run full-14 is building it.
 
-Release 1.3 is ECO 1 on release 1.2's database. It changes the inverter's
+Release 1.3 is ECO 1 on release 1.2's database. It changed the inverter's
 pivot floor so that a subband with a layer about 36 to 40 dB below the
 strongest, and sigma^2 below it, passes where release 1.2 failed it (design
-review, G5). The ECO's own configuration, `signoff/nannygai_eco1.toml`,
-holds the same locked limits and freezes release 1.2's ports, pins,
-outline, placement and clock tree but for the cells it names. Run
-full-13, a clean `make signoff` in one piece of commit 6dd1dbd with
-`build/` an empty link, built release 1.2 and then ECO 1 on it. It ended
-**SIGNOFF PASS** for both configurations (29 and 30 checks passed, `lock`
-among them), and every own check passed at both levels. `--release` on
-its build ended SIGNOFF PASS for both, with 30 and 31 checks passed and
-`lock`, `rebuilt`, `frozen` and `record` among them (`runs/full-13.rst`). Its
-databases and views equal those of run eco1 (`runs/eco1.rst`), which
-first built the ECO on a copy of full-11's build.
+review, G5). Run full-13, a clean `make signoff` in one piece of commit
+6dd1dbd with `build/` an empty link, built release 1.2 and then ECO 1 on it.
+It ended **SIGNOFF PASS** for both configurations (29 and 30 checks passed,
+`lock` among them), and every own check passed at both levels. `--release`
+on its build ended SIGNOFF PASS for both, with 30 and 31 checks passed and
+`lock`, `rebuilt`, `frozen` and `record` among them (`runs/full-13.rst`).
+Releases 1.2 and 1.3 are rebuilt by `make signoff` at commit 6dd1dbd. The
+ECO's scripts, patch and configuration (`flow/eco1.tcl`,
+`flow/eco_cones.py`, `scripts/eco_picture.py`, `eco/`,
+`signoff/nannygai_eco1.toml`) stay in the tree for that commit and are
+outside the build and CI, since release 1.4 carries the patch in its
+sources.
 
-Release 1.2 stays as it was: run full-11, a clean `make signoff` in one
-piece of commit 6971b7e with `build/` an empty link, ended **SIGNOFF PASS**
-(28 checks passed; lock, frozen, antenna, levels, faults and record not
-applicable in that clone), and every own check passed. `signoff run
-signoff/nannygai.toml --release` on full-11's build ended SIGNOFF PASS with
-30 checks passed, `lock`, `rebuilt` and `record` among them
-(`runs/full-11.rst`), and again from a checkout of commit 45cf23d
-(`runs/eco1/base_release_excerpt.txt`). `make` still builds it from the frozen sources.
+The power recovery, release 1.5, is not signed off. It builds the sources
+with a smaller clock tree and threshold recovery after the ECO stage
+(floorplan notes, Power recovery) in `build/nannygai_lp`, with its own
+configuration `signoff/nannygai_lp.toml` (`nannygai-lp`). Run lp-2 built it
+from release 1.3's function and ended SIGNOFF FAIL on one check: 26 pins of
+one net (`net14969`, a BUFx10 with 79 loads) read up to 329.4 ps of slew at
+SS against the 320 ps limit. Its targets and figures are in their own table
+below (`runs/lp-2.rst`).
 
-Setup and hold are met in both modes at every corner in both releases,
-with extracted parasitics and 5% OCV. Two aims of the clock tree, the mean
-insertion and the register spread, are missed and stand in
-`signoff/pending` with their figures and the approaches tried.
+Two aims of the clock tree, the mean insertion and the register spread, are
+missed in every release and stand in `signoff/pending` with their figures
+and the approaches tried.
 
-RTL freeze is declared at commit 38f5993, and the frozen RTL has not
-changed since. Release 1.3's RTL change is the patch `eco/pivot_floor.patch`,
-which `make` applies to a copy.
+## Release 1.5 targets (power recovery)
 
-## Release 1.4 targets
-
-Release 1.4's own targets, against release 1.3's figures (run eco1, equal
+Release 1.5's own targets, against release 1.3's figures (run eco1, equal
 in full-13). Figures are at SS with the sign-off SPEF and the bench windows
 of release 1.3, from run lp-2 (commit 0e0723e, `runs/lp-2.rst`). Power is
 standard cells only.
 
-| Target | Limit | Release 1.3 | Release 1.4 (lp-2) | Source | Status |
+| Target | Limit | Release 1.3 | Release 1.5 (lp-2) | Source | Status |
 |---|---|---|---|---|---|
 | Clock network power, full load | at most 3.45 mW | 4.32 mW | 3.199 mW | `make lp-check-power` | met |
 | Idle power | at most 1.36 mW | 1.60 mW | 1.207 mW (8.2% of full) | `make lp-check-power` | met |
@@ -162,7 +154,8 @@ only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
 | 1.1 | 7477282 (flow of df45676, views of full-9b) | full-9b | SIGNOFF PASS with `--release` |
 | 1.2 | 6971b7e | full-11 | SIGNOFF PASS in one piece and with `--release` |
 | 1.3 | 1e380b7 (design, flow and views; records in later commits) | eco1 (ECO 1 on full-11's database); full-13 (both levels in one piece, of 6dd1dbd) | SIGNOFF PASS in one piece and with `--release` |
-| 1.4 (not released) | 0e0723e (views of lp-2 in `views/lp/`) | lp-2 | SIGNOFF FAIL (electrical: slew on one net) |
+| 1.4 | (being built) | full-14 | |
+| 1.5 (not released) | 0e0723e (views of lp-2 in `views/lp/`) | lp-2 | SIGNOFF FAIL (electrical: slew on one net) |
 
 Release 1.3 is ECO 1, a functional change made on release 1.2's routed
 database without rebuilding the block. The inverter's pivot floor drops to
@@ -172,7 +165,8 @@ gate hold the flags. The ECO added 922 cells (849 of the patch, the rest
 repair buffers), removed 80 dead gates, resized 117 cells, shifted 9 by at
 most one row and rerouted 1,684 nets. The abstract is unchanged, and the
 timing models of `wt0_ready`, `desc_valid` and the scan ports moved
-(integration notes). `make signoff` builds release 1.2 and then ECO 1 on it.
+(integration notes). At commit 6dd1dbd, `make signoff` builds release 1.2
+and then ECO 1 on it.
 
 Release 1.2 is the design of commit 6971b7e as run full-11 built it in one
 piece from a clean clone. It differs from release 1.1 only in the timing
@@ -191,13 +185,12 @@ record is `runs/full-4.rst`.
 
 ## Known limits and open items
 
-- Release 1.4 is not signed off. Run lp-2 failed the slew limit on
-  `net14969`, a BUFx10 from placement repair with 79 loads (329.4 ps at
-  SS against 320). The ECO stage's slew check has no margin for the
-  difference to sign-off's extraction. A scripted ECO that splits the net
-  on the routed database has not been written, and no clean `make signoff`
-  of release 1.4 has run.
-- Release 1.4 misses three of its own targets, listed in `signoff/pending`:
+- Release 1.5, the power recovery, is not signed off. Run lp-2 failed the
+  slew limit on `net14969`, a BUFx10 from placement repair with 79 loads
+  (329.4 ps at SS against 320). The ECO stage now repairs slew to 300 ps
+  for the difference to sign-off's extraction, but release 1.5 has not
+  been built again, and it is still release 1.3's function.
+- Release 1.5 misses three of its own targets, listed in `signoff/pending`:
   hold buffers (1,922 against 1,778), the delay-chain limit (a chain of 16
   against two cells) and, as before, the insertion and spread aims (459.6
   and 166.2 ps). The wider spread of the BUFx6f tree is the cause of the
@@ -206,7 +199,7 @@ record is `runs/full-4.rst`.
   sinks only, so in lp-2 the unit gates of `u_readout1` and `u_readout2`
   moved with their output gates, and the port register taps made up the
   difference (`runs/lp-2.rst`).
-- DRC on release 1.4's database has drawn 209 of the die's 399 windows in
+- DRC on release 1.5's database has drawn 209 of the die's 399 windows in
   four draws, with no violation (`runs/lp-2.rst`). Further seeds were
   stopped unfinished and are not counted.
 - Two clock tree aims stand in `signoff/pending`: the mean insertion
@@ -246,11 +239,11 @@ record is `runs/full-4.rst`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | signoff configurations of release 1.2, ECO 1 and release 1.4 (`nannygai_lp.toml`), locked limits, pending list |
-| `lp/` | release 1.4's design description for sign-off, and the single-gate-level patch of trials cts-20 to cts-23 |
+| `signoff/` | sign-off configurations of release 1.4 (`nannygai.toml`) and release 1.5 (`nannygai_lp.toml`), ECO 1's of release 1.3 (run at commit 6dd1dbd), locked limits, pending list |
+| `lp/` | release 1.5's design description for sign-off, and the single-gate-level patch of trials cts-20 to cts-23 |
 | `doc/` | specification, interface, floorplan, constraints, verification, review, accuracy, integration |
-| `eco/` | ECO 1: the patch of RTL, model, generator and vectors that `make` applies to a copy under `build/eco1/src`, and the ECO's design description for sign-off |
-| `views/` | abstract LEF and Liberty models at SS and FF of release 1.2, written by `make views` in run full-11; release 1.3's in `views/eco1/`; release 1.4's (run lp-2, not signed off) in `views/lp/` |
+| `eco/` | ECO 1 of release 1.3: the patch of RTL, model, generator and vectors and the ECO's design description, which `make` uses at commit 6dd1dbd; the sources now carry the patch |
+| `views/` | abstract LEF and Liberty models at SS and FF of release 1.4, written by `make views` in run full-14; release 1.3's in `views/eco1/`; release 1.5's (run lp-2, not signed off) in `views/lp/` |
 | `runs/` | run table, run records, report excerpts, sign-off figures, placement and layout pictures |
 
 ## Tools
@@ -270,33 +263,31 @@ make ci
 It runs `signoff run signoff/nannygai.toml --only lock,design,bench,mutants,coverage`
 beside the flow through global placement with the floorplan, scan, clock
 gating and four-state checks, then `signoff run --early` on the placed
-database. It then applies the ECO 1 patch (`make eco-src`) and runs
-`signoff run signoff/nannygai_eco1.toml --only lock,design,bench`. It took
-12 minutes with the default of 4 threads before the ECO's checks, which add
-about a minute. `.ci/run` installs what it needs and runs it.
+database. It then copies the sources for release 1.5 (`make lp-src`) and
+runs `signoff run signoff/nannygai_lp.toml --only lock,design,bench`. It
+took 12 minutes with the default of 4 threads before release 1.5's checks,
+which add about a minute. `.ci/run` installs what it needs and runs it.
 
 ## Building
 
 ```
 make flow                       # synthesis to final.gds in build/nannygai
 make views                      # SPEF, abstract LEF, netlist, Liberty at SS, TT and FF, SDC
-make signoff                    # both releases: the flow, the views, signoff run and the own checks, then ECO 1
-make eco1 eco1-views            # ECO 1 on build/nannygai/final.odb, into build/eco1
-make eco1-signoff               # ECO 1's signoff run and own checks (eco1-check-final and the rest)
+make signoff                    # the flow, the views, signoff run and the own checks
 make check-floorplan            # L utilization, notch, pins, macros, layers, scan (placed)
 make check-final check-scan check-clock-tree check-power check-four-state
 ```
 
 `LANES` (default 2), `THREADS` (default 4) and `ROUTE_THREADS` (default 8)
 are make variables. A stage is rerun when the content of its inputs changes.
-On 6 threads, with 8 for routing, `make signoff` of both levels took
-3 h 50 min in run full-13 (peak 18 GB). Release 1.2's stages took 1 h 53
-min of it (detailed routing 27 minutes), and ECO 1 from the patched
-sources to its GDS 26 minutes. The ECO's stages run at `ECO_THREADS`
-(default 4).
 `make pictures` draws `runs/placement.png`, `runs/layout.png` and
-`runs/clock_network.png` from the final database, and `make eco1-picture`
-draws `runs/eco1.png`. Release 1.4 builds in `build/nannygai_lp` with
-`make lp-gds`, `make lp-views` and `make lp-signoff` (any base target as
-`lp-TARGET`, its pictures under `runs/lp/`), and `make eco1-clock-picture`
-draws release 1.3's clock network for comparison.
+`runs/clock_network.png` from the final database. Release 1.5 builds in
+`build/nannygai_lp` with `make lp-gds`, `make lp-views` and
+`make lp-signoff` (any base target as `lp-TARGET`, its pictures under
+`runs/lp/`).
+
+Releases 1.2 and 1.3 are rebuilt from commit 6dd1dbd, where `make signoff`
+builds release 1.2 and then ECO 1 on its database (3 h 50 min on 6 threads,
+with 8 for routing, in run full-13). `make eco1-picture` at that commit
+draws `runs/eco1.png`, and `make eco1-clock-picture` at commit 0e0723e
+draws release 1.3's clock network (`runs/lp/clock_network_release13.png`).

@@ -116,19 +116,32 @@ foreach line [split $drv_report "\n"] {
   regexp {^max (slew|capacitance)} $line -> section
   if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name value]} continue
   if {$section eq ""} {error "ECO: violator line before a section header: $line"}
+  # The design-wide limit also reaches the ports, which have no limit of their own.
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
-    set bterm [$block findBTerm $pin_name]
-    if {$bterm eq "NULL"} {error "ECO: no pin or port $pin_name"}
-    set net [[$bterm getNet] getName]
-  } else {
-    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[get_ports -quiet $pin_name] eq ""} {error "ECO: no pin or port $pin_name"}
+    continue
   }
+  set net [get_full_name [get_nets -of_objects $pin]]
   set over [expr {$section ne "slew" || $value > $slew_limit}]
   if {![dict exists $drv_nets $net] || $over} {dict set drv_nets $net $over}
 }
 set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set far_buffers 0
+set group_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set group_buffers 0
+
+# Loads as {iterm x y}, halved across their longer side until each group holds 16 or fewer.
+proc load_groups {loads} {
+  if {[llength $loads] <= 16} {return [list $loads]}
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 $half-1]] [load_groups [lrange $sorted $half end]]]
+}
 foreach net_name [dict keys $drv_nets] {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]}
@@ -149,6 +162,41 @@ foreach net_name [dict keys $drv_nets] {
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $dx) + abs($y - $dy) > 20 * $dbu} {lappend far $iterm}
   }
+
+  # A net with many far loads is a wide fanout net from placement repair (runs lp-2 and full-14:
+  # a BUFx10 of 57 to 79 loads over about 30 um), where one far buffer would take most of the load.
+  # Its loads are split into groups, each behind a BUFx6f at the group's centre.
+  if {[llength $far] > 8} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+    set groups [load_groups $loads]
+    foreach group $groups {
+      set name "eco_group_$group_buffers"
+      set buffer [odb::dbInst_create $block $group_master ${name}_buffer]
+      set branch [odb::dbNet_create $block $name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr group_buffers
+    }
+    puts "ECO net $net_name: [llength $loads] loads split into [llength $groups] groups, each behind a BUFx6f"
+    continue
+  }
+
   if {[llength $far] == 0 || [llength $far] == [llength [$net getITerms]] - 1} {
     if {[dict get $drv_nets $net_name]} {
       error "ECO: net $net_name is over its limit with no split between near and far loads"
@@ -254,3 +302,13 @@ if {[llength $changed]} {
 extract $out/7_eco.odb $out/7_eco_after.spef
 read_spef $out/7_eco_after.spef
 figures "after, extracted"
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set over_pins {}
+foreach line [split [sta::redirect_string_end] "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name value] &&
+      [get_pins -quiet $pin_name] ne ""} {
+    lappend over_pins "$pin_name $value"
+  }
+}
+puts "ECO after, extracted: [llength $over_pins] pins over the $slew_limit ps slew limit [lrange $over_pins 0 4]"

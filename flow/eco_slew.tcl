@@ -1,0 +1,168 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/platform.tcl
+source $flow_dir/scenes.tcl
+
+set out $::env(OUT_DIR)
+read_db $out/7_eco.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# EXTRACTED TIMING
+# The ECO stage's own extraction of its routed database, timed as that stage times it.
+read_spef $out/7_eco_after.spef
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $base_dont_use
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_false_path -setup -from [get_ports scan_en]
+
+proc figures {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "SLEW %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $setup $hold]
+}
+
+# Cell pins over the limit, by net, with the worst slew of each net. Ports have no slew limit of
+# their own, but a design-wide limit reaches them, so they are left out.
+proc slow_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set nets [dict create]
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name value]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      if {[get_ports -quiet $pin_name] eq ""} {error "SLEW: no pin or port $pin_name"}
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $nets $net] || [dict get $nets $net] < $value} {dict set nets $net $value}
+  }
+  return $nets
+}
+
+# SLOW NETS
+# A full detailed route of the ECO stage moves slews by tens of ps: in run full-14 the scan enable
+# branch net18880 (a BUFx24 of 93 loads) went from under 300 ps before that route to 334 ps after
+# it. Each net over 300 ps is split again here, with the ECO stage's 20 ps margin for sign-off's
+# extraction: its loads are halved across the longer side into groups of at most 16, each behind a
+# BUFx6f at the group's centre.
+figures "before"
+set_max_transition 300 [current_design]
+set slow [slow_nets]
+puts "SLEW [dict size $slow] nets over 300 ps: $slow"
+
+proc load_groups {loads size} {
+  if {[llength $loads] <= $size} {return [list $loads]}
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 $half-1] $size] [load_groups [lrange $sorted $half end] $size]]
+}
+
+# GUIDES
+# As in the ECO stage: a global route for every net, updated incrementally by the edits.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.1
+if {[dict size $slow]} {
+  global_route -congestion_iterations 50 -allow_congestion
+  global_route -start_incremental
+}
+
+# SPLITS
+set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set changed {}
+foreach net_name [dict keys $slow] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]}
+  if {$net eq "NULL"} {error "SLEW: no net $net_name in the database"}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] < 2} {
+    if {[dict get $slow $net_name] > 320} {error "SLEW: net $net_name is over 320 ps with a single load"}
+    puts "SLEW net $net_name: a single load within 20 ps of the limit, left alone"
+    continue
+  }
+  set groups [load_groups $loads [expr {min(16, ([llength $loads] + 1) / 2)}]]
+  foreach group $groups {
+    set name "slew_group_[llength $changed]"
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set branch [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend changed $buffer
+  }
+  puts "SLEW net $net_name: [llength $loads] loads split into [llength $groups] groups, each behind a BUFx6f"
+}
+
+# ROUTE
+# New cells mean a full detailed route on fresh guides, as in the ECO stage. Every cell that was
+# there before is locked, so legalization moves only the new buffers.
+if {[llength $changed] == 0} {
+  write_db $out/7_slew.odb
+  file copy -force $out/7_eco_after.spef $out/7_slew.spef
+  puts "SLEW no split, database unchanged"
+  exit
+}
+set moving [dict create]
+foreach inst $changed {
+  dict set moving [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $out/7_slew_drc.rpt -droute_end_iter 64 -verbose 1
+set report [open $out/7_slew_drc.rpt]
+set violations [llength [regexp -all -inline {violation type} [read $report]]]
+close $report
+puts "SLEW router violations: $violations"
+write_db $out/7_slew.odb
+
+# EXTRACTED TIMING AFTER
+set ::env(EXTRACT_DB) $out/7_slew.odb
+set ::env(EXTRACT_SPEF) $out/7_slew.spef
+exec openroad -exit -no_init $flow_dir/extract.tcl >& $out/7_slew.spef.log
+read_spef $out/7_slew.spef
+figures "after"
+set_max_transition 320 [current_design]
+set slow [slow_nets]
+puts "SLEW after: [dict size $slow] nets over 320 ps: $slow"

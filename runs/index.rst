@@ -4,9 +4,9 @@ Runs
 One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
 from the flow's own report (placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on), and from the sign-off
-run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13). Hold, overflow and DRC
+run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14). Hold, overflow and DRC
 columns stay empty until the stages that measure them have run. Cells and
-cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12 and full-13 are the final database's (fillers, taps and
+cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13 and full-14 are the final database's (fillers, taps and
 macros apart).
 
 .. list-table::
@@ -353,3 +353,14 @@ macros apart).
      -
      -
      - lp-2.rst
+   * - full-14
+     - d195252
+     - release 1.4 (mended framing rules), a new build in release 1.3's outline: ECO stage three times (ports in the 300 ps slew list, one far buffer for 54 loads, then grouped splits), slew stage after it; ``make signoff --record``: SIGNOFF PASS (29 passed) and every own check passed
+     - +2.0
+     - 0.0
+     - +8.0 (FF)
+     -
+     - 0
+     - 97,618
+     - 14,048
+     - full-14.rst

@@ -152,7 +152,7 @@ and ``runs/lp/breakdown_release15.txt``. In mW:
 
 ==================================  ==============  ==============  ==============
 Part                                Full load       Quarter load    Idle
-                                    1.3 / 1.4       1.3 / 1.4       1.3 / 1.4
+                                    1.3 / 1.5       1.3 / 1.5       1.3 / 1.5
 ==================================  ==============  ==============  ==============
 Tree above the gates                0.706 / 0.555   0.706 / 0.555   0.706 / 0.555
 Clock gates                         0.132 / 0.131   0.040 / 0.040   0.018 / 0.018

@@ -22,7 +22,13 @@ function (the RTL with ECO 1's pivot floor, now in `rtl/`) with the new
 ingest, built by a new run of the flow in release 1.3's outline with the
 same ports, pins and pin order. Its configuration is `signoff/nannygai.toml`,
 and its abstract must equal release 1.3's byte for byte, which `rebuilt`
-checks. Run full-14 is building it.
+checks. Run full-14 built it from commit d195252 with `build/` an empty
+link, and `make signoff` on its build ended **SIGNOFF PASS** (29 checks
+passed, `lock` and `rebuilt` among them) with every own check passed
+(`runs/full-14.rst`). Setup and hold are met in both modes at every
+corner, and the port register skew is 45.0 ps against 50. Its ECO stage now
+repairs slew to 300 ps, and a slew stage after it splits the nets that
+the ECO stage's route left over 300 ps.
 
 Release 1.3 is ECO 1 on release 1.2's database. It changed the inverter's
 pivot floor so that a subband with a layer about 36 to 40 dB below the
@@ -89,53 +95,53 @@ The SRAM totals (estimates, typical-only SRAM view) are 17.49, 5.01 and
 
 ## Targets and results
 
-Every figure below comes from run eco1, release 1.3 (ECO 1 on release 1.2's
-database, `runs/eco1.rst`), unless its row names another. Release 1.2's
-figures (run full-11, commit 6971b7e) stand in parentheses where they
-moved. Run full-13, which built both releases in one piece, repeated every
-figure. The sign-off figures of both are in `runs/signoff.csv`.
+Every figure below comes from run full-14, release 1.4 (commit d195252,
+`runs/full-14.rst`), unless its row names another. Release 1.3's figures
+(run eco1, which full-13 repeated) stand in parentheses where they moved.
+The sign-off figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | +5.1 ps WNS, 0 TNS (func, SS); TT +127.2 ps, FF +176.4 ps; shift SS +56.8 ps, FF +436.9 ps (full-11: +3.7; TT +109.2, FF +165.6; shift SS +59.1) | signoff slack | met |
+| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | +2.0 ps WNS, 0 TNS (func, SS); TT +122.8 ps, FF +176.3 ps; shift SS +47.1 ps, FF +408.4 ps (release 1.3: +5.1; TT +127.2, FF +176.4; shift SS +56.8, FF +436.9) | signoff slack | met |
 | Register port clock | 250 MHz, asynchronous | met; crossings pass | signoff slack, crossings | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +29.9 ps at SS, +19.6 ps at TT, +7.9 ps at FF, 0 TNS, both modes (full-11: +26.9 at SS) | signoff slack | met |
-| Port budgets and skew | port registers within 50 ps of the mean arrival | 47.8 ps worst (SS) (full-11: 47.3) | signoff clocks | met |
-| Clock pin slew | at most 60 ps at TT | 46.8 ps | signoff clocks | met |
-| Slew and capacitance | at most 320 ps | no pin over (full-9: 4 pins on one scan join, buffered by the ECO) | signoff electrical | met |
-| RTL against netlist | every register proved | every register paired and proved against the patched RTL, and against its synthesis (equiv) | signoff rtl, equiv | met |
-| Scan shift | 100 MHz, every flop on a chain | 8 chains (7 x 2,109 to 2,114 on clk, 86 on reg_clk) flushed bit for bit on the ECO netlist (full-11: 2,109 to 2,110) | `make eco1-check-scan` | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +29.3 ps at SS, +17.8 ps at TT, +8.0 ps at FF, 0 TNS, both modes (release 1.3: +29.9, +19.6, +7.9) | signoff slack | met |
+| Port budgets and skew | port registers within 50 ps of the mean arrival | 45.0 ps worst at SS (`u_ingest1.entry0_data[4]`), 30.2 at TT, 22.4 at FF (release 1.3: 47.8 at SS) | signoff clocks | met |
+| Clock pin slew | at most 60 ps at TT | 47.2 ps (release 1.3: 46.8) | signoff clocks | met |
+| Slew and capacitance | at most 320 ps | no pin over, worst 296.7 ps at SS and 305.1 ps at FF | signoff electrical | met |
+| RTL against netlist | every register proved | every register paired and proved against the RTL, and against its synthesis (equiv) | signoff rtl, equiv | met |
+| Scan shift | 100 MHz, every flop on a chain | 8 chains (7 x 2,112 to 2,113 on clk, 86 on reg_clk) flushed bit for bit on the final netlist | `make check-scan` | met |
 | Throughput | at most 384 cycles a subband | 312 cycles, also on the final netlist | signoff bench, goals | met |
-| Outline | 39,130 um2 at most (frozen box) | 208.224 x 187.920 um box (39,129.5 um2), notch from x = 124.848 and y = 103.140 um | signoff goals | met |
-| Utilization of the L | 54% at the floorplan | 54.4% at the floorplan, 57.6% final (full-11: 57.4%) | `make eco1-check-final` | met |
-| Size | about 51,000 cells, ceiling 102,000 | 98,574 placed cells, fillers and taps apart (full-11: 97,732); 92,168 synthesized (91,823) | signoff size | met |
-| SLVT share | at most 25% of cells | 1.5%; LVT 12.3%, RVT 86.2% (full-11: 1.4%, 86.3%) | `make eco1-check-final` | met |
-| Clock gating | at least 92% of flops behind a gate | 99.10% of the patched netlist's flops | `make eco1-check-gating` | met |
-| Power at full load | (reference) | 15.97 mW standard cells (clock network 4.32); 18.80 mW with the SRAMs (estimate) (full-11: 15.93, 18.76) | `make eco1-check-power` | measured |
-| Power at idle | at most 15% of full load | 10.0% (1.60 mW) standard cells; 12.6% (2.38 mW) with the SRAMs (estimate) (full-11: 9.9%, 12.5%) | `make eco1-check-power` | met |
-| Power at quarter load | at most 40% of full load | 27.4% (4.37 mW) standard cells; 29.6% (5.57 mW) with the SRAMs (estimate) (full-11: 27.3%, 29.5%) | `make eco1-check-power` | met |
-| Static IR drop | at most 3% per rail | 0.68%, with 2 mW per SRAM | signoff ir | met (estimate: SRAM view) |
-| Clock insertion | aim: mean at most 350 ps at SS | 427 / 510 / 577 ps min / mean / max (full-11: 419 / 509 / 575; full-1: 445 / 519 / 611); best mean 437.6 ps with an SLVT tree (cts-10) | `make eco1-check-clock-tree` | missed by three approaches |
-| Register spread | aim: at most 100 ps at SS | 149.9 ps (full-11: 155.6, full-4: 103.1, full-1: 165.4) | `make eco1-check-clock-tree` | missed, listed |
-| Hold buffers | aim: at most half of full-1's 3,803 | 894 after the tree, 1,778 after global route and final, as in full-11; the ECO added none (full-1: 3,803 and 4,073) | flow reports | met |
-| Tree cells | no dummy loads | 2,085 tree and 182 delay buffers, 253 gates, 0 dummy loads, as in full-11; the ECO added none (full-1: 2,099 buffers, 1,271 loads) | flow reports | met |
-| Four-state reset | no control output unknown after reset | none unknown at the 8-cycle minimum on the patched netlist; the short-reset and forced-X cases fail as they must | `make eco1-check-four-state` | met |
-| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, nothing in the notch | `make eco1-check-final` | met |
-| Routing, DRC, LVS | no violation | 0 router violations; DRC passes on the windows drawn (note below), 39,617 markers in 15 stock rules not judged (full-11: 38,928); LVS passes on metal and vias traced to the cell pins, no device extracted; SRAMs as black boxes | signoff routing, drc, lvs | met, partial coverage |
-| Timing views | port slacks within 5 ps of flat timing | every port within 1.1 ps at SS and 0.5 ps at FF (full-11: 1.9 and 0.7) | `make eco1-check-liberty` | met |
-| Weight accuracy | (reference) | worst relative output error 1.01e-3 at layer correlation 0.95 and 6.26e-3 at 0.99, unchanged by the ECO; layers 36 dB apart fail 5 of 1000 subbands (full-11: 236), the added subbands within 7.3e-2 (random classes) and 2.0e-1 (weak-path families) | accuracy notes, patched model | measured |
-| Coverage | 90% of lines and branches | 98.97% lines, 96.90% branches (full-11: 96.89%) | signoff coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for both configurations in one clean run and with `--release` on its build (full-13); release 1.2 also in full-11 | signoff | met |
+| Outline | 39,130 um2 at most (frozen box) | 208.224 x 187.920 um box (39,129.5 um2), notch from x = 124.848 and y = 103.140 um; abstract byte for byte release 1.3's | signoff goals, rebuilt | met |
+| Utilization of the L | 54% at the floorplan | 54.4% at the floorplan, 57.3% final (release 1.3: 57.6%) | `make check-final` | met |
+| Size | about 51,000 cells, ceiling 102,000 | 97,618 placed cells, fillers and taps apart (release 1.3: 98,574); 92,084 synthesized (92,168) | signoff size, final database | met |
+| SLVT share | at most 25% of cells | 1.2%; LVT 12.4%, RVT 86.5% (release 1.3: 1.5%, 12.3%, 86.2%) | `make check-final` | met |
+| Clock gating | at least 92% of flops behind a gate | 99.10% | `make check-gating` | met |
+| Power at full load | (reference) | 15.69 mW standard cells (clock network 4.18); 18.52 mW with the SRAMs (estimate) (release 1.3: 15.97, 4.32, 18.80) | `make check-power` | measured |
+| Power at idle | at most 15% of full load | 9.6% (1.50 mW) standard cells; 12.3% (2.28 mW) with the SRAMs (estimate) (release 1.3: 10.0%, 1.60 mW; 12.6%) | `make check-power` | met |
+| Power at quarter load | at most 40% of full load | 27.1% (4.25 mW) standard cells; 29.4% (5.44 mW) with the SRAMs (estimate) (release 1.3: 27.4%, 4.37 mW; 29.6%) | `make check-power` | met |
+| Static IR drop | at most 3% per rail | 0.62% (VDD), 0.66% (VSS), with 2 mW per SRAM (release 1.3: 0.68%) | signoff ir | met (estimate: SRAM view) |
+| Clock insertion | aim: mean at most 350 ps at SS | 455 / 509 / 579 ps min / mean / max (release 1.3: 427 / 510 / 577; full-1: 445 / 519 / 611); best mean 437.6 ps with an SLVT tree (cts-10) | `make check-clock-tree` | missed, listed |
+| Register spread | aim: at most 100 ps at SS | 124.0 ps (release 1.3: 149.9, full-4: 103.1, full-1: 165.4) | `make check-clock-tree` | missed, listed |
+| Hold buffers | aim: at most half of full-1's 3,803 | 854 after the tree, 1,778 after global route, 1,779 final (release 1.3: 894, 1,778, 1,778) | flow reports, final database | met |
+| Tree cells | no dummy loads | 2,106 tree and 162 delay buffers (longest chain 12), 253 gates, 0 dummy loads (release 1.3: 2,085 and 182) | flow reports, `make check-clock-tree` | met |
+| Four-state reset | no control output unknown after reset | none unknown at the 8-cycle minimum; the short-reset and forced-X cases fail as they must | `make check-four-state` | met |
+| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, nothing in the notch | `make check-final`, signoff routing | met |
+| Routing, DRC, LVS | no violation | 0 router violations; DRC passes on the windows drawn (note below), 38,380 markers in 15 stock rules not judged (release 1.3: 39,617); LVS passes on metal and vias traced to the cell pins, no device extracted; SRAMs as black boxes | signoff routing, drc, lvs | met, partial coverage |
+| Timing views | port slacks within 5 ps of flat timing | every port within 1.0 ps at SS and 0.9 ps at FF (release 1.3: 1.1 and 0.5) | `make check-liberty` | met |
+| Weight accuracy | (reference) | worst relative output error 1.01e-3 at layer correlation 0.95 and 6.26e-3 at 0.99; layers 36 dB apart fail 5 of 1000 subbands, the subbands that release 1.3 added within 7.3e-2 (random classes) and 2.0e-1 (weak-path families) | accuracy notes | measured |
+| Framing | each burst fills its slot once | the four cases of release 1.3's framing faults and the rules' other cases pass; each of the four fails on release 1.3's ingest | `test=framing`, `test=resets`, verification notes | met |
+| Coverage | 90% of lines and branches | 98.98% lines, 96.90% branches | signoff coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%) (release 1.3: 19 of 20) | signoff mutants | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (full-14) | signoff | met |
 
 The sign-off reports state the limits of DRC and LVS. The DRC deck runs its
 258 rules on 80 of the die's 399 windows, and markers in 15 rules that stock
-blocks also break are not judged (38,928 in full-11, 39,617 in eco1). For
-release 1.3 nineteen further seeds drew more windows, 297 of the 399 in all,
-with no violation (`runs/eco1.rst`, DRC coverage). 64 windows lie in the
-notch, and 38 others were never drawn, 34 of them over SRAMs. The kit has no LVS
-deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted
-no device. `runs/full-11.rst` lists the rules.
+blocks also break are not judged (38,380 in full-14). For release 1.4 only
+the sign-off's 80 windows were drawn. For release 1.3 nineteen further
+seeds drew 297 of the 399 windows, with no violation (`runs/eco1.rst`, DRC
+coverage), and 64 windows lie in the notch. The kit has no LVS deck, so LVS
+traced the GDS's metal and vias to the cells' pins and extracted no device.
+`runs/full-11.rst` lists the rules.
 
 Power figures come from the bench runs `+test=workload`, `+test=quarter` and
 `+test=idle` (seed 1) on the final netlist without delays, cut to the windows
@@ -143,7 +149,7 @@ that the runs print, with the sign-off SPEF at SS. The standard-cell figures
 decide the specification's ratios. The totals add the six banks and are
 estimates, as are all SRAM path figures, because the SRAM view is typical
 only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
-30.83 mW, because it adds the 2 mW per SRAM that the drop analysis assumes.
+30.59 mW, because it adds the 2 mW per SRAM that the drop analysis assumes.
 `make check-power` prints the activity behind each figure, by unit.
 
 ## Releases
@@ -154,7 +160,7 @@ only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
 | 1.1 | 7477282 (flow of df45676, views of full-9b) | full-9b | SIGNOFF PASS with `--release` |
 | 1.2 | 6971b7e | full-11 | SIGNOFF PASS in one piece and with `--release` |
 | 1.3 | 1e380b7 (design, flow and views; records in later commits) | eco1 (ECO 1 on full-11's database); full-13 (both levels in one piece, of 6dd1dbd) | SIGNOFF PASS in one piece and with `--release` |
-| 1.4 | (being built) | full-14 | |
+| 1.4 | d195252 (design, flow and views; records in later commits) | full-14 | SIGNOFF PASS |
 | 1.5 (not released) | 0e0723e (views of lp-2 in `views/lp/`) | lp-2 | SIGNOFF FAIL (electrical: slew on one net) |
 
 Release 1.3 is ECO 1, a functional change made on release 1.2's routed
@@ -185,44 +191,53 @@ record is `runs/full-4.rst`.
 
 ## Known limits and open items
 
+- Release 1.4's framing rules serve one error in a burst. Where two cases
+  look the same, the specification names the case served and what the
+  other costs: two short bursts for one slot whose beats add up to 16, a
+  missing last followed by a short burst for the same slot, a burst that
+  runs long by 16 beats or more, and a first burst after a core reset that
+  really ends early each leave the stream a fill short or over, so its
+  later bursts pair with the wrong descriptors until a core reset
+  (specification, Framing). The bench drives listed framing cases only,
+  and no run draws random beat sequences (verification notes).
+- Release 1.4's timing models moved on every port group, by up to 131.5 ps
+  at SS, so the SoC's timing at the ports must be run again with its
+  views (integration notes, Release 1.4).
+- Setup at SS closes with +2.0 ps. The slew stage routes the whole block
+  again after its splits, and the ECO stage's slew repair works on the
+  extraction before its own route, which moved one scan enable branch from
+  under 300 to 334.4 ps in full-14 (`runs/full-14.rst`).
+- DRC on release 1.4's database has drawn the sign-off's 80 windows of the
+  399 (note under the targets table).
+- Two clock tree aims stand in `signoff/pending`: the mean insertion
+  (509.2 ps against 350) and the register spread (124.0 ps against 100).
+  The tree builder balances unit and gate branches coarsely
+  (`runs/full-7.rst`).
+- The port register skew at SS is 45.0 ps against the limit of 50.
+- Subbands with a layer 36 to 40 dB down, which release 1.2 failed and
+  ECO 1's pivot floor passes (G5), carry output errors of up to 2.0e-1,
+  above the 1.1e-1 that release 1.2 lets through. The cause is a bit of the
+  open group lost when the first rebalancing shift halves an odd
+  difference, which the floor does not change (design review, E1). Beyond
+  about 42 dB subbands still fail.
 - Release 1.5, the power recovery, is not signed off. Run lp-2 failed the
   slew limit on `net14969`, a BUFx10 from placement repair with 79 loads
-  (329.4 ps at SS against 320). The ECO stage now repairs slew to 300 ps
-  for the difference to sign-off's extraction, but release 1.5 has not
-  been built again, and it is still release 1.3's function.
+  (329.4 ps at SS against 320). It carries release 1.3's function and has
+  not been built with release 1.4's sources or slew stage.
 - Release 1.5 misses three of its own targets, listed in `signoff/pending`:
   hold buffers (1,922 against 1,778), the delay-chain limit (a chain of 16
   against two cells) and, as before, the insertion and spread aims (459.6
   and 166.2 ps). The wider spread of the BUFx6f tree is the cause of the
   extra hold buffers.
-- The leaf-gate test of the tree step's gate retaps reads a gate's direct
-  sinks only, so in lp-2 the unit gates of `u_readout1` and `u_readout2`
-  moved with their output gates, and the port register taps made up the
-  difference (`runs/lp-2.rst`).
+- The leaf-gate test of the power recovery's gate retaps reads a gate's
+  direct sinks only, so in lp-2 the unit gates of `u_readout1` and
+  `u_readout2` moved with their output gates, and the port register taps
+  made up the difference (`runs/lp-2.rst`).
 - DRC on release 1.5's database has drawn 209 of the die's 399 windows in
-  four draws, with no violation (`runs/lp-2.rst`). Further seeds were
-  stopped unfinished and are not counted.
-- Two clock tree aims stand in `signoff/pending`: the mean insertion
-  (509 ps against 350) and the register spread (155.6 ps against 100). The
-  tree builder balances unit and gate branches coarsely; `u_gj` runs 35 ps
-  ahead of the mean and `u_align` 36 ps behind it (`runs/full-7.rst`).
-- The port register skew at SS is 47.8 ps against the limit of 50 (47.3 ps
-  in release 1.2).
-- Release 1.3 passes most subbands with a layer 36 to 40 dB down that
-  release 1.2 failed (G5), but the subbands it adds carry output errors of
-  up to 2.0e-1, above the 1.1e-1 that release 1.2 lets through. The cause
-  is a bit of the open group lost when the first rebalancing shift halves
-  an odd difference, which an ECO of the floor does not change (design
-  review, E1). Beyond about 42 dB subbands still fail.
-- The ECO's repair touched nets away from the inverter. 58 of its 68
-  buffers sit on 30 scan paths that met the slew limit before, and a
-  threshold swap and rerouted neighbours moved three ports' timing models.
-  Its patch is 849 gates because flat synthesis maps the changed cone
-  afresh (`runs/eco1.rst`).
-- DRC has run on 297 of the die's 399 windows (note under the targets
-  table).
+  four draws, with no violation (`runs/lp-2.rst`).
 - Four mutants survive with no test at the ports found for them
-  (verification notes, Surviving mutants).
+  (verification notes, Surviving mutants). The draw of full-14 left three
+  of them (9, 18 and 27) and caught every control mutant.
 - The four-state run also passes with resets of 2 to 7 cycles, so it does
   not confirm the 8-cycle minimum. Gate-level runs are zero-delay.
 - The SRAMs have a typical-only view and no layout. Their timing, power and

@@ -103,7 +103,12 @@ items that set the margins:
    slew/func/FF      0 pins over; worst place18001/A 0.3051 ns (at most 0.32)
    rebuilt           6 of 6 items passed (the abstract against release 1.3's among them)
 
-The run wrote the configuration's figures to ``runs/signoff.csv``.
+The run wrote the configuration's figures to ``runs/signoff.csv``. Once
+they were committed (0899e88), ``signoff run signoff/nannygai.toml
+--release`` on the same build ended ``SIGNOFF PASS nannygai: 30 passed``,
+with ``lock``, ``rebuilt`` and ``record`` (22 of 22 figures equal) among
+them (``runs/full-14/release_excerpt.txt``). A clean clone of 0899e88 with
+an empty HOME and an empty build link passed ``.ci/run``.
 
 README targets against full-13
 ------------------------------

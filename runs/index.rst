@@ -355,7 +355,7 @@ macros apart).
      - lp-2.rst
    * - full-14
      - d195252
-     - release 1.4 (mended framing rules), a new build in release 1.3's outline: ECO stage three times (ports in the 300 ps slew list, one far buffer for 54 loads, then grouped splits), slew stage after it; ``make signoff --record``: SIGNOFF PASS (29 passed) and every own check passed
+     - release 1.4 (mended framing rules), a new build in release 1.3's outline: ECO stage three times (ports in the 300 ps slew list, one far buffer for 54 loads, then grouped splits), slew stage after it; ``make signoff --record``: SIGNOFF PASS (29 passed) and every own check passed; ``--release`` on its build: SIGNOFF PASS (30 passed)
      - +2.0
      - 0.0
      - +8.0 (FF)

@@ -25,8 +25,9 @@ and its abstract must equal release 1.3's byte for byte, which `rebuilt`
 checks. Run full-14 built it from commit d195252 with `build/` an empty
 link, and `make signoff` on its build ended **SIGNOFF PASS** (29 checks
 passed, `lock` and `rebuilt` among them) with every own check passed
-(`runs/full-14.rst`). Setup and hold are met in both modes at every
-corner, and the port register skew is 45.0 ps against 50. Its ECO stage now
+(`runs/full-14.rst`). `--release` on its build ended SIGNOFF PASS with 30
+checks passed, `lock`, `rebuilt` and `record` among them. A clean clone
+passed `make ci`. Setup and hold are met in both modes at every corner, and the port register skew is 45.0 ps against 50. Its ECO stage now
 repairs slew to 300 ps, and a slew stage after it splits the nets that
 the ECO stage's route left over 300 ps.
 
@@ -132,7 +133,7 @@ The sign-off figures are in `runs/signoff.csv`.
 | Framing | each burst fills its slot once | the four cases of release 1.3's framing faults and the rules' other cases pass; each of the four fails on release 1.3's ingest | `test=framing`, `test=resets`, verification notes | met |
 | Coverage | 90% of lines and branches | 98.98% lines, 96.90% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%) (release 1.3: 19 of 20) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (full-14) | signoff | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and with `--release`, 30 passed (full-14) | signoff | met |
 
 The sign-off reports state the limits of DRC and LVS. The DRC deck runs its
 258 rules on 80 of the die's 399 windows, and markers in 15 rules that stock
@@ -160,7 +161,7 @@ only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
 | 1.1 | 7477282 (flow of df45676, views of full-9b) | full-9b | SIGNOFF PASS with `--release` |
 | 1.2 | 6971b7e | full-11 | SIGNOFF PASS in one piece and with `--release` |
 | 1.3 | 1e380b7 (design, flow and views; records in later commits) | eco1 (ECO 1 on full-11's database); full-13 (both levels in one piece, of 6dd1dbd) | SIGNOFF PASS in one piece and with `--release` |
-| 1.4 | d195252 (design, flow and views; records in later commits) | full-14 | SIGNOFF PASS |
+| 1.4 | d195252 (design, flow and views; records in later commits) | full-14 | SIGNOFF PASS and with `--release` |
 | 1.5 (not released) | 0e0723e (views of lp-2 in `views/lp/`) | lp-2 | SIGNOFF FAIL (electrical: slew on one net) |
 
 Release 1.3 is ECO 1, a functional change made on release 1.2's routed
@@ -295,6 +296,13 @@ make check-final check-scan check-clock-tree check-power check-four-state
 
 `LANES` (default 2), `THREADS` (default 4) and `ROUTE_THREADS` (default 8)
 are make variables. A stage is rerun when the content of its inputs changes.
+The stages are synthesis, floorplan, placement, clock tree, global and
+detailed routing, the ECO stage (timing and slew repair on the extracted
+database), the slew stage (nets that the ECO stage's route left over
+300 ps), final and GDS. On 6 threads, with 8 for routing, run full-14 took
+53 minutes from synthesis to detailed routing (detailed routing 24), 25
+minutes for the slew stage and 21 minutes for the sign-off run at
+`SIGNOFF_CORES=8`, with peaks of 16 to 18 GB in the routing stages.
 `make pictures` draws `runs/placement.png`, `runs/layout.png` and
 `runs/clock_network.png` from the final database. Release 1.5 builds in
 `build/nannygai_lp` with `make lp-gds`, `make lp-views` and

@@ -208,6 +208,10 @@ was added for the four, because no test from the specification that the
 sign-off command runs can fail any of them. For 9 and 27 no input can, and
 18 and 112 change only what happens inside the block.
 
+The draw of run full-14 (release 1.4, the default seed) caught 27 of 30
+mutants over all modules and 20 of 20 in control logic, with two more
+proved equivalent. It left 9, 18 and 27, described below.
+
 A bench check on signals inside the block cannot be used. The sign-off
 design check fails a bench that reaches inside ``dut``, and gatesim runs the
 same bench on netlists. The mutant runs build every bench, the design's and

@@ -180,6 +180,36 @@ failed as they must. The clock tree at SS on the SPEF::
    clk      registers   14790 late      455.1    509.2    579.2    124.0
    clk delay buffers: 160, longest chain 12 (ending at delaybuf_159_clk)
 
+DRC coverage
+------------
+
+The sign-off DRC draws 80 of the die's 399 windows of about 10 um. Seeds 1
+to 8 ran as ``signoff run signoff/nannygai.toml --only drc --seed N -j 4``,
+each with its own ``--out``, one after another beside the other runs.
+Windows were identified, as for releases 1.3 and 1.5, by the centre of the
+cell outlines (layer 1/0) in each window's GDS on the 21 x 19 grid. Two
+windows of one draw that fall on one grid place count once.
+
+=====================  ===========  ===========  ===========  =============  ==========
+Draw                   Windows      New windows  Windows so   Stock markers  Violations
+                       (ident.)                  far          (not judged)
+=====================  ===========  ===========  ===========  =============  ==========
+sign-off run (record)  80           80           80           38,380         0
+``--seed 1``           79           55           135          40,630         0
+``--seed 2``           80           41           176          38,208         0
+``--seed 3``           79           29           205          35,801         0
+``--seed 4``           80           17           222          38,253         0
+``--seed 5``           79           14           236          38,947         0
+``--seed 6``           80           19           255          36,666         0
+``--seed 7``           80           5            260          39,313         0
+``--seed 8``           78           8            268          37,156         0
+=====================  ===========  ===========  ===========  =============  ==========
+
+Every draw passed, with no marker in a judged rule. The nine draws covered
+268 distinct windows of the 399. 64 windows lie in the notch, where nothing
+is drawn, and 67 others were not drawn and not checked. Release 1.3's
+twenty draws reached 297.
+
 The port models moved on every group (``runs/full-14/port_models_SS.txt``
 and ``runs/full-14/port_models_FF.txt``, integration notes). ``make
 pictures`` drew ``runs/placement.png``, ``runs/layout.png`` and

@@ -137,10 +137,10 @@ The sign-off figures are in `runs/signoff.csv`.
 
 The sign-off reports state the limits of DRC and LVS. The DRC deck runs its
 258 rules on 80 of the die's 399 windows, and markers in 15 rules that stock
-blocks also break are not judged (38,380 in full-14). For release 1.4 only
-the sign-off's 80 windows were drawn. For release 1.3 nineteen further
-seeds drew 297 of the 399 windows, with no violation (`runs/eco1.rst`, DRC
-coverage), and 64 windows lie in the notch. The kit has no LVS deck, so LVS
+blocks also break are not judged (38,380 in full-14). For release 1.4 eight
+further seeds drew more windows, 268 of the 399 in all, with no violation
+(`runs/full-14.rst`, DRC coverage). 64 windows lie in the notch, and 67
+others were not drawn. The kit has no LVS deck, so LVS
 traced the GDS's metal and vias to the cells' pins and extracted no device.
 `runs/full-11.rst` lists the rules.
 
@@ -208,8 +208,9 @@ record is `runs/full-4.rst`.
   again after its splits, and the ECO stage's slew repair works on the
   extraction before its own route, which moved one scan enable branch from
   under 300 to 334.4 ps in full-14 (`runs/full-14.rst`).
-- DRC on release 1.4's database has drawn the sign-off's 80 windows of the
-  399 (note under the targets table).
+- DRC on release 1.4's database has drawn 268 of the die's 399 windows in
+  nine draws, with no violation. 67 windows outside the notch were not
+  drawn (note under the targets table).
 - Two clock tree aims stand in `signoff/pending`: the mean insertion
   (509.2 ps against 350) and the register spread (124.0 ps against 100).
   The tree builder balances unit and gate branches coarsely

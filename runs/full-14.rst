@@ -180,6 +180,19 @@ failed as they must. The clock tree at SS on the SPEF::
    clk      registers   14790 late      455.1    509.2    579.2    124.0
    clk delay buffers: 160, longest chain 12 (ending at delaybuf_159_clk)
 
+Repeat build
+------------
+
+``make views THREADS=6 ROUTE_THREADS=8`` in a fresh clone of 0899e88, with
+an empty build link, ran from 12:27 to 14:24 beside the release run and the
+DRC seeds. Every stage's database from synthesis to ``7_eco.odb``,
+``7_slew.odb`` and ``final.odb``, ``final.def``, the netlist and all six
+Liberty models and the abstract are byte for byte full-14's, so the ECO
+stage's result does not depend on the stopped try that ran beside it. The
+SPEF differs only in its date line and the GDS only in its time stamps
+(the records apart from BGNLIB and BGNSTR are equal). The repeat ran no
+sign-off.
+
 DRC coverage
 ------------
 

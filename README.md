@@ -27,7 +27,8 @@ link, and `make signoff` on its build ended **SIGNOFF PASS** (29 checks
 passed, `lock` and `rebuilt` among them) with every own check passed
 (`runs/full-14.rst`). `--release` on its build ended SIGNOFF PASS with 30
 checks passed, `lock`, `rebuilt` and `record` among them. A clean clone
-passed `make ci`. Setup and hold are met in both modes at every corner, and the port register skew is 45.0 ps against 50. Its ECO stage now
+passed `make ci`, and a repeat build in a fresh clone gave every database,
+the netlist and the views byte for byte. Setup and hold are met in both modes at every corner, and the port register skew is 45.0 ps against 50. Its ECO stage now
 repairs slew to 300 ps, and a slew stage after it splits the nets that
 the ECO stage's route left over 300 ps.
 

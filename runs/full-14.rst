@@ -227,3 +227,11 @@ The port models moved on every group (``runs/full-14/port_models_SS.txt``
 and ``runs/full-14/port_models_FF.txt``, integration notes). ``make
 pictures`` drew ``runs/placement.png``, ``runs/layout.png`` and
 ``runs/clock_network.png`` from the final database.
+
+Not run
+-------
+
+No ``make signoff`` of release 1.4 in one piece from a fresh clone: the
+stages of full-14 ran in the working tree with the ECO stage restarted and
+the slew stage added, and the repeat build above stopped at the views. The
+own checks ran once, in ``make signoff``.

@@ -57,6 +57,10 @@ listed in runs/.
        bit, and its subband is delivered as failed. The first burst after a
        core reset that ends early is taken as the rest of a burst that the
        reset cut off and marks nothing, so the sender's rest fills no slot.
+       A burst after an error that names the same slot is taken at once,
+       and a mark that it makes waits as a refill for the slot's release,
+       so the rest of a burst never waits for the slot that its own burst
+       marked.
      - ``test=framing``, ``test=resets``
    * - DR5
      - One lane places nearest 51,000 cells. A subband then takes 632
@@ -109,8 +113,10 @@ listed in runs/.
      - high
      - A missing last marks slot 3 failed on beat 15, and the next burst is
        framed as a burst of its own, so slot 4 fills with its own data. A
-       next burst for the same slot that ends early is taken as the end of
-       a burst that ran long and marks nothing.
+       next burst for the same slot is taken at once, without waiting for
+       slot 3's release, and if it ends early it is taken as the end of a
+       burst that ran long and marks nothing. Slot 4's descriptor can
+       therefore come before slot 3's.
      - ``test=framing``
    * - R2-2
      - The reset synchronizer's first stage goes metastable and also drives

@@ -104,9 +104,17 @@ missing last, with no second error counted. Dropped beats are not written
 and wait for no slot.
 
 Every other beat after a burst begins the next burst, which is framed by
-the same rules and waits for its slot to be empty. When a burst ends in an
-error, the ingest cannot yet tell where the sender's burst really ended, so
-the next burst decides:
+the same rules. A burst waits at its first beat until its slot is empty,
+with one exception. After a burst that ended at a last before beat 15 or at
+a missing last, a next burst for the same slot can be the rest of it, so it
+is taken at once. Its words are written over the failed fill, whose words are never
+used. If it marks the slot while the failed fill still holds it, the mark
+is kept as a refill, which fills the slot when the failed subband releases
+it. Each stream keeps one refill per slot, and a further mark for a slot
+that has one waits, together with the stream, until that release.
+
+When a burst ends in an error, the ingest cannot yet tell where the
+sender's burst really ended, so the next burst decides:
 
 * After a burst that ended at a last on beat k before beat 15 (an early
   last, or a last after a slot change), a next burst that names the same
@@ -116,8 +124,8 @@ the next burst decides:
   early is taken as the end of a burst that ran long, marks nothing and
   counts no error.
 * Any other next burst is a burst of its own. A good burst for the same
-  slot after an early last or a missing last fills the slot again, once the
-  failed subband has released it, and is delivered with its own weights.
+  slot after an early last or a missing last fills the slot again when the
+  failed subband releases it, and is delivered with its own weights.
 
 The words that a burst taken as the end of another writes are never used,
 because the slot is not marked, and a later fill of the slot either writes
@@ -133,13 +141,17 @@ same, they serve the first of these, and the second costs a fill:
 
 A stream that is a fill short or over pairs its later bursts with the wrong
 descriptors until a core reset, which restarts the framing as described
-under Clocks and resets.
+under Clocks and resets. Such a stream, a burst with two errors, and a
+burst that runs long by 32 beats or more can also hold the stream until a
+descriptor comes that the descriptor order rule does not require, so the
+block can then wait until a core reset. A single error in a burst that
+runs long by fewer than 32 beats never holds the stream.
 
 Descriptor order
 ~~~~~~~~~~~~~~~~
 
-Beats for a slot that is full or claimed wait at the port, and so does every
-later beat of that stream. The scheduler must therefore send descriptors in
+A burst for a slot that is full or claimed waits at the port, unless the
+framing rules take it at once, and so does every later beat of that stream. The scheduler must therefore send descriptors in
 an order that never waits for a burst queued behind a waiting burst: a
 descriptor may be sent only after the descriptors of every earlier burst
 that blocks its own burst on any channel stream. Sending descriptors in the
@@ -351,7 +363,9 @@ A subband fails when a pivot is not positive or falls below the pivot
 floor, or when any of its three channel slots carries a framing error. All
 96 of its weights are written as zero, ``wtP_exp`` is 0 and ``wtP_err`` is
 set on its slot on all three streams. The register counters count each
-cause once a subband.
+failed subband once. A subband with a framing error counts as failed by
+framing only, because its channel words can be overwritten during its pass
+by a burst that is taken at once.
 
 Unit interfaces
 ---------------

@@ -548,7 +548,7 @@ def output_values(result):
 
 # CHANNEL STREAM FRAMING
 
-def frame_stream(beats):
+def frame_stream(beats, starts=None):
     """Fills of one channel stream under the framing rules.
 
     beats holds (slot, last, reset) for each beat in the order sent, with reset
@@ -557,6 +557,12 @@ def frame_stream(beats):
     flags and the counters, so the fills and the count before it are dropped.
     A slot change that runs to beat 15 without a last is taken as a missing
     last too, with one error counted.
+
+    The fills of one slot come in this order. A fill made while the slot still
+    holds a failed fill is a refill, which takes the slot at that fill's
+    release, so fills of different slots can come in another order. If starts
+    is a list, (slot, waits) is added to it for each burst, where waits tells
+    whether its first beat waits for the slot to be empty.
     """
     fills = []
     errors = 0
@@ -571,6 +577,8 @@ def frame_stream(beats):
             count, dropping, ended = 0, False, "reset"
         if count == 0:
             first, excuse, ended = slot, ended, None
+            if starts is not None:
+                starts.append((slot, not (isinstance(excuse, tuple) and excuse[1] == slot)))
         at_end = last or count == 15
 
         # slot change and the beats dropped after it
@@ -791,6 +799,26 @@ def selftest():
     expect("first burst after a core reset ends early",
            frame_stream(good(3) + burst_beats(15, 5, (4,), reset=0) + burst_beats(8, 4, (3,)) + good(8)),
            ([(8, 1), (8, 0)], 1))
+
+    # framing: a burst that can end the burst before it never waits for the slot
+    def first_beats(beats):
+        starts = []
+        frame_stream(beats, starts)
+        return starts
+
+    for k in (0, 6, 14):
+        expect(f"early last on beat {k}, then a burst for another slot",
+               first_beats(good(4) + burst_beats(3, lasts=(k, 15)) + good(4)),
+               [(4, True), (3, True), (3, False), (4, True)])
+    for length in (17, 24, 31):
+        expect(f"burst of {length} beats, then a burst for another slot",
+               first_beats(good(4) + burst_beats(3, length, (length - 1,)) + good(4)),
+               [(4, True), (3, True), (3, False), (4, True)])
+    expect("good burst after an early last",
+           first_beats(good(4) + burst_beats(3, 10, (9,)) + good(3) + good(3)),
+           [(4, True), (3, True), (3, False), (3, True)])
+    expect("slot change ended on beat 15",
+           first_beats(good(4) + burst_beats(3, slots={9: 5}) + good(3)), [(4, True), (3, True), (3, True)])
 
     # inverse times G near identity
     for trial in range(40):

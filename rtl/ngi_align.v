@@ -963,7 +963,7 @@ module ngi_align #(
     end else begin
       done_valid    <= {3{write_last}} & (drain_fail ? 3'b111 : (3'b001 << drain_point));
       ev_subband    <= final_done;
-      ev_fail_pivot <= final_done & drain_fail & pass_fail_pivot;
+      ev_fail_pivot <= final_done & drain_fail & pass_fail_pivot & ~pass_fail_frame;
       ev_fail_frame <= final_done & drain_fail & pass_fail_frame;
       if (write_last) begin
         done_slot <= pass_slot;

@@ -51,11 +51,15 @@ module ngi_ingest (
   logic [3:0]  first_slot;
   logic [15:0] full;
   logic [15:0] err;
+  logic [15:0] refill;           // a fill that waits for the slot's release
+  logic [15:0] refill_err;
 
   // EXCUSE
   // The next burst may be the end of an earlier one: the rest of a burst cut
   // off by a core reset, the end of a burst that ran long, or the beats after
   // an early last. If it ends early where that allows, it marks nothing.
+  // After an error it is taken at once, even on the slot that the error has
+  // just marked, and a mark that it makes waits in refill for the release.
   logic        excused;
   logic        excuse_any_slot;  // after a core reset
   logic [3:0]  excuse_end;       // 15: any early last
@@ -145,7 +149,10 @@ module ngi_ingest (
 
   // FRAMING
   logic        w_free;
+  logic        rel_hit;
+  logic        mark_block;
   logic        full_head;
+  logic        at_once;
   logic        act;
   logic        pop;
   logic        load_w;
@@ -164,8 +171,12 @@ module ngi_ingest (
   logic [3:0]  excuse_end_d;
 
   // A mark still in the write stage counts as full, so a burst cannot reopen it.
-  assign w_free = !w_req | wr_grant;
+  // A second mark for a slot that already has a refill waits in the stage.
+  assign rel_hit = rel_pending & (rel_pending_slot == w_mark_slot);
+  assign mark_block = w_mark & refill[w_mark_slot] & !rel_hit;
+  assign w_free = (!w_req | wr_grant) & !mark_block;
   assign full_head = head ? entry_full[1] : entry_full[0];
+  assign at_once = excused & head_match;
   assign act = head_valid & w_free & unit_en & !rst;
   assign excused_first = excused & (excuse_any_slot | head_match);
   assign excuse_hit = (excuse_end == 4'd15) | (excuse_end == count);
@@ -202,7 +213,7 @@ module ngi_ingest (
       end
     end else if (count == 4'd0) begin
       // first beat
-      if (full_head) begin
+      if (full_head & !at_once) begin
         // wait for a release
       end else if (head_last) begin
         pop = 1'b1;
@@ -307,7 +318,7 @@ module ngi_ingest (
 
   assign stored_head = occupied[head_ptr] ? head_ptr : !head_ptr;
   assign stored_full = stored_head ? entry_full[1] : entry_full[0];
-  assign stored_wait = !failed & (count == 4'd0) & stored_full;
+  assign stored_wait = !failed & (count == 4'd0) & stored_full & !excused;
   assign stall = stored_wait & !w_req & !w_mark & !rel_pending;
   assign ready_idle = !rdy_clr & valid_seen & !(occupied[0] & occupied[1]);
   assign unit_en_d = rst | ready_idle | ready_q | fresh_q | (|occupied & !stall) |
@@ -395,19 +406,32 @@ module ngi_ingest (
   end
 
   // SLOT FLAGS
+  // A mark for a slot that stays full past this edge goes to its refill.
+  logic mark_held;
+
+  assign mark_held = rel_hit ? refill[w_mark_slot] : full[w_mark_slot];
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       full <= 16'd0;
       err <= 16'd0;
+      refill <= 16'd0;
+      refill_err <= 16'd0;
     end else begin
       if (rel_pending) begin
-        full[rel_pending_slot] <= 1'b0;
-        err[rel_pending_slot] <= 1'b0;
+        full[rel_pending_slot] <= refill[rel_pending_slot];
+        err[rel_pending_slot] <= refill_err[rel_pending_slot];
+        refill[rel_pending_slot] <= 1'b0;
+        refill_err[rel_pending_slot] <= 1'b0;
       end
       if (w_mark & w_free) begin
-        full[w_mark_slot] <= 1'b1;
-        if (w_mark_err)
-          err[w_mark_slot] <= 1'b1;
+        if (mark_held) begin
+          refill[w_mark_slot] <= 1'b1;
+          refill_err[w_mark_slot] <= w_mark_err;
+        end else begin
+          full[w_mark_slot] <= 1'b1;
+          err[w_mark_slot] <= w_mark_err;
+        end
       end
     end
   end

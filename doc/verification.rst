@@ -6,9 +6,10 @@ alone. It holds one instance, ``dut``, with its default parameters, and it
 reads nothing inside it. Every expected weight comes from the vectors that the
 reference model writes into ``tests/cases`` (``random.hex`` with 64 records and
 ``corners.hex`` with 66). The slot fills that the framing and reset cases
-expect agree with ``frame_stream`` in the model, whose self-test holds the
-same beat sequences. The bench was written from the specification and the
-interface document, not from the RTL.
+expect agree with ``frame_stream`` in the model. Its self-test holds the
+beat sequences of the earlier cases, and we ran it on the stream
+sequences of the cases added for bursts taken at once. The bench was written
+from the specification and the interface document, not from the RTL.
 
 Testbench
 ---------
@@ -27,8 +28,10 @@ We drive the block with these parts:
   before a chosen beat. Between beats the data, slot and last inputs carry
   random values, except in the runs that measure power.
 * The descriptor thread sends descriptors in list order, with random values in
-  the reserved bits [31:9]. Before it sends a descriptor, it makes sure that the
-  cluster holds the record's sigma^2 and phases. If the cluster holds something
+  the reserved bits [31:9]. A case can move a descriptor ahead of another one
+  in the list (``send_before``), which also marks the order as chosen. Before
+  it sends a descriptor, it makes sure that the cluster holds the record's
+  sigma^2 and phases. If the cluster holds something
   else, the thread waits until no descriptor for that cluster sits untaken in
   the holding register, then writes the three table words. A descriptor counts
   as accepted once ``desc_ready`` is high again or a beat of its subband has
@@ -74,9 +77,16 @@ Checks in every run
   in ``reg_clk`` edges. Outside resets, ``reg_ack`` may rise only while
   ``reg_req`` is high and fall only while it is low.
 * Descriptor order, as an assertion on the bench's own traffic. A descriptor
-  may be sent only when every earlier burst on each stream already has its
-  descriptor. That earlier burst blocks the later one either by waiting at the
-  port or by holding its slot.
+  that goes ahead of an earlier burst's on any stream is checked against the
+  specification's rule. The bench frames that stream from the last core
+  reset up to the descriptor's own burst. An earlier burst blocks it when
+  the burst waits at its first beat for a slot that still holds a fill, or
+  at its mark for a slot that already keeps a refill. The fills that such a
+  wait is for block it too. A burst that the framing rules take at once, or
+  that finds its slot empty, blocks nothing. A fill counts as held until its
+  subband has left all three streams, which is never earlier than its
+  release, so the check errs towards failing. A descriptor may go ahead of
+  an earlier burst's at all only when a case chose that order.
 * A run that stalls fails. This happens when a wait in the test runs past its
   limit, when no port moves for 40,000 cycles while work is outstanding, or
   when simulated time reaches 10^6 clock periods.
@@ -124,8 +134,8 @@ Runs
      - Every beat, and the count of pivot failures at 0x003. Fails if the file holds no pivot failure.
      - Numerics, failed subbands
    * - ``+test=framing``
-     - Each case has its errors on one stream and good bursts on the other two. Six cases run first on a mix of streams, then every case on stream 0, 1 and 2 in turn, on slots that move with the stream. Early last on beat 9 and on beat 0, each followed by a good burst for the same slot. Last on beat k and on beat 15 of one burst of 16 beats on consecutive cycles, followed by three good bursts for the slot (k = 11, 2, 14 on stream 0, 7, 12, 0 on stream 1 and 5, 9, 1 on stream 2). Two short bursts of 6 and 10 beats for one slot, 40 cycles apart. An early last on beat 9 followed by a short burst of 3 beats for the same slot, or of the 6 completing beats for another slot. A missing last followed by a good burst for another slot, a good burst for the same slot, or a short burst for another slot. Bursts of 20, 17 and 29 beats, and of 36, 33 and 47 beats, with the last on their final beat. A slot change on beat 7 to a full slot up to beat 15, a change to a third slot with beat 15 on the full slot, a change and return, a change on beat 5 ended by a last on beat 9 followed by the 6 beats of its rest, and a wrong slot on beat 15 alone, followed by three good bursts for that slot. Errors on two streams of one subband.
-     - A burst with an error fails the subband of its first beat's slot, with zero weights, exponent 0 and ``wtP_err`` on all three streams. Every other subband carries its own weights, since the good subbands of a case use records whose weights differ. The rest of a burst after an early last, the end of a long burst and the beats after a slot change fill nothing, and a burst of 33 to 47 beats fills its slot twice, both failed. In the cases on a full slot, descriptors are held until the stream has sent the burst after the slot change, which must happen within 3,000 cycles, and the full slot's subband is correct. Counters 0x004 to 0x007 are checked after each case.
+     - Each case has its errors on one stream and good bursts on the other two. Six cases run first on a mix of streams, then every case on stream 0, 1 and 2 in turn, on slots that move with the stream. Early last on beat 9 and on beat 0, each followed by a good burst for the same slot. Last on beat k and on beat 15 of one burst of 16 beats on consecutive cycles, followed by three good bursts for the slot (k = 11, 2, 14 on stream 0, 7, 12, 0 on stream 1 and 5, 9, 1 on stream 2). Two short bursts of 6 and 10 beats for one slot, 40 cycles apart. An early last on beat 9 followed by a short burst of 3 beats for the same slot, or of the 6 completing beats for another slot. A missing last followed by a good burst for another slot, a good burst for the same slot, or a short burst for another slot. Bursts of 20, 17 and 29 beats, and of 36, 33 and 47 beats, with the last on their final beat. A slot change on beat 7 to a full slot up to beat 15, a change to a third slot with beat 15 on the full slot, a change and return, a change on beat 5 ended by a last on beat 9 followed by the 6 beats of its rest, and a wrong slot on beat 15 alone, followed by three good bursts for that slot. Errors on two streams of one subband. Then cases on stream 0 with slots 3 and 4 empty, in which slot 4's descriptor goes ahead of slot 3's. A burst for slot 3 of 16 beats on consecutive cycles with the last on beat k and on beat 15 (k = 0 to 14), or of 16 + m beats with the last on the final beat (m = 1 to 15) or of 33, 40 and 47 beats, is followed by a good burst for slot 4 on every stream. A good burst for slot 3 after an early last goes ahead of slot 4's burst on stream 0 only, and early lasts on all three streams are each followed by a good burst for slot 3. A burst of 20 beats for slot 3 follows an early last. With descriptors in order, a good burst for slot 3 follows a failed refill, and a missing last is sent on a ``corners.hex`` record whose pivot fails.
+     - A burst with an error fails the subband of its first beat's slot, with zero weights, exponent 0 and ``wtP_err`` on all three streams. Every other subband carries its own weights, since the good subbands of a case use records whose weights differ. The rest of a burst after an early last, the end of a long burst and the beats after a slot change fill nothing, and a burst of 33 to 47 beats fills its slot twice, both failed. In the cases on a full slot, descriptors are held until the stream has sent the burst after the slot change, which must happen within 3,000 cycles, and the full slot's subband is correct. In the cases with slot 4's descriptor first, the burst after the error is taken at once, so slot 4's subband carries its own weights and slot 3's fails. A good burst for slot 3 after an error carries its own weights once the failed subband has left, and a burst of 20 or 33 to 47 beats fails a second subband on slot 3. A subband with a framing error and a pivot failure counts at 0x004 only. Counters 0x004 to 0x007 are checked after each case.
      - Framing, failed subbands
    * - ``+test=regs``
      - Reset values, the whole table, staging through 0x010 and 0x011 and through another cluster's words, and writes to unlisted and read-only addresses. Then 40 subbands, every third on a cluster that a second thread stages with junk and recommits between two entries while they are in flight.
@@ -162,8 +172,10 @@ avoids the case:
   driven.
 * A slot change that runs to beat 15 without a last, which the
   specification takes as a missing last, is not driven.
-* No subband has both a framing error and a pivot failure, because which
-  counter counts it is not fixed.
+* A subband with a framing error is counted at 0x004 alone, even when its
+  pivot fails too. One case drives both, with a missing last on a record
+  whose pivot fails, so that all 16 words of the record are sent. The
+  counter check holds whether or not the block writes them.
 * Subband order across different slots is not checked against descriptor
   order. The specification ties it only to the order in which the aligner
   completes slots.
@@ -186,6 +198,8 @@ What the bench does not check
   value that is read back.
 * Counter wrap at 2^32, scan, and ``scan_out``.
 * Framing beyond the listed cases. No run draws random beat sequences.
+* Bursts taken at once under gaps or stalls. Those cases run at full input
+  rate with the weight streams always ready.
 * Clock gating and toggle activity. The idle run checks that the outputs
   stay still, not the activity inside the block.
 * ``reg_clk`` keeps one phase to ``clk`` in every run. The offsets in the
@@ -290,11 +304,14 @@ line that starts with ``BENCH FAIL``, and the run stops after 20 of them.
 ``+case=`` runs one group of cases of the framing or reset run, for example
 ``+test=framing +case=early_last_inside`` or
 ``+test=resets +case=reset_in_burst``. The group names are those passed to
-``case_on`` in the bench.
+``case_on`` in the bench. ``+case_value=`` runs one k of
+``early_last_desc_first`` or one m of ``long_burst_desc_first``.
 
-With an optimised Verilator build, the eleven runs above take about 8 s
-together on the RTL. The longest, the framing and reset runs, take about
-1.5 s each.
+With an optimised Verilator build (``-O3``), the eleven runs above take
+about 9 s together on the RTL, one after another. The longest, the framing
+and reset runs, take about 2.5 s each, and the build about 3 minutes on 4
+threads. The bench has no parameter of its own, so it always builds the
+block with two lanes, and Verilator refuses ``-GLANES=3`` on its top.
 
 ECO 1
 -----
@@ -337,6 +354,84 @@ the four cases that the new rules were written for:
 Run whole, the framing run on the earlier ingest first fails in the missing
 last of the mixed cases, and the reset run first fails in the core reset
 after beat 0 on stream 1. The current ingest passes every run.
+
+Bursts taken at once
+--------------------
+
+The specification takes a burst at once when it can be the rest of a
+burst that ended at an early last or a missing last, even on the slot that
+the error marked. A mark that it makes is kept as a refill until the failed
+subband's release. With the ingest of release 1.4 such a burst waited for
+that release. If the descriptor of a later burst came first, it sat in the
+holding register waiting for its slot, the stream waited behind the rest of
+the earlier burst, and the block hung. Two framing groups drive this on
+stream 0, with slot 4's descriptor ahead of slot 3's.
+
+We built the bench once against ``rtl/`` and once against ``rtl/`` with
+``ngi_ingest.v`` and ``ngi_align.v`` of release 1.4, and ran each k and
+each m alone with ``+case_value=``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 26 14
+
+   * - Group
+     - Burst for slot 3 on stream 0
+     - Release 1.4 ingest and aligner
+     - Current RTL
+   * - ``early_last_desc_first``
+     - 16 beats, last on beat k and on beat 15 (k = 0 to 14)
+     - Hang in all 15
+     - Pass in all 15
+   * - ``long_burst_desc_first``
+     - 16 + m beats, last on the final beat (m = 1 to 15)
+     - Hang in all 15
+     - Pass in all 15
+
+Each hang reads as below for k = 0, with stream 0 inside the rest of slot
+3's burst, every ready low and slot 4's descriptor held:
+
+.. code-block:: text
+
+   state: ch_valid 001 ch_ready 000 desc_valid 1 desc_ready 0 wt_valid 000 wt_ready 111, ...
+   BENCH FAIL 21552.500 ns: hang: a last on beats 0 and 15 for slot 3, slot 4's
+   descriptor first did not drain within 20000 cycles
+
+Run whole, the framing run on the earlier RTL passes every earlier case and
+first hangs there. The groups ``refill_every_stream``, ``refill_failed`` and
+``long_burst_twice_desc_first`` also hang on it. ``refill_same_slot`` and
+``refill_waits`` pass, since there no descriptor waits for a burst behind
+the rest. ``framing_and_pivot`` fails with ``register 0x003 reads
+0x00000001, expected 0x00000000``, because the earlier aligner counted both
+causes. The current RTL passes every group and all eleven runs.
+
+Before this change the order check asked every earlier burst on a stream to
+have its descriptor first, which these cases break. We checked the new
+check with temporary cases, since removed:
+
+* Good bursts X and Y for slot 3 and Z for slot 4 on every stream, with
+  descriptors X, Z, Y. Y waits for X's release at its first beat. The check
+  failed with ``bench traffic breaks the descriptor order rule: subband 5
+  (slot 4) sent before subband 4 (slot 3), which blocks its burst on stream
+  0``, once for each stream. The block did not hang, since X's descriptor
+  had gone, but the rule forbids the order.
+* The same bursts with descriptors Z, X, Y. The check named X on each
+  stream, and the block hung.
+* An early last on slot 3, a good refill, a second good burst for slot 3 and
+  a burst for slot 4, with slot 4's descriptor ahead of the refill's. The
+  check named the refill on stream 0, and the block hung.
+
+The case with a last on beats 6 and 15, with slot 4's descriptor moved but
+the order not marked as chosen, failed with ``bench sent subband 4 (slot 4) ahead of subband 3,
+whose burst is earlier on stream 0, in an order that no case chose``.
+
+In the same temporary way we delayed the rest of a burst after a last on
+beat 6, the end of a burst of 20 beats, and the last beat of a good burst
+kept as a refill, by 0 to 799 cycles in steps of one, each followed by two
+good bursts for the slot. A case starts to take longer at a delay of 513 to
+520 cycles, where the delayed beat comes after the failed subband's
+release, so each sweep crosses it. All 2,400 cases passed. The sweeps are
+not part of the bench.
 
 Netlist checks
 --------------

@@ -124,6 +124,7 @@ module nannygai_tb;
   string test_name = "";
   string case_name = "";                       // +case= runs one group of cases of the framing or reset run
   string case_label = "";                      // case under way, named in subband failures
+  int case_value = -1;                         // +case_value= runs one k or m of the groups that loop over it
 
   function automatic bit case_on(input string name);
     return case_name == "" || case_name == name;
@@ -357,6 +358,7 @@ module nannygai_tb;
   bit sb_fail [SBMAX];                         // framing error expected
   bit sb_race [SBMAX];                         // cluster committed by the race thread
   bit sb_after_bursts [SBMAX];                 // descriptor waits for the bursts
+  bit sb_ahead [SBMAX];                        // descriptor chosen to go ahead of earlier bursts
   int sb_ncand [SBMAX];
   int sb_crec [SBMAX][2];
   int sb_crot [SBMAX][2];
@@ -381,6 +383,8 @@ module nannygai_tb;
   logic [BEATMAX-1:0] it_lasts [3][ITMAX];
   logic [4*BEATMAX-1:0] it_slots [3][ITMAX];
   bit it_free [3][ITMAX];                      // expected to fill no slot
+  int it_sb2 [3][ITMAX];                       // subband of a second fill, or -1
+  int it_base [3];                             // first burst since the last core reset
 
   int dl_n = 0;
   int dl_cur = 0;
@@ -398,6 +402,7 @@ module nannygai_tb;
     sb_fail[id] = failed;
     sb_race[id] = 1'b0;
     sb_after_bursts[id] = 1'b0;
+    sb_ahead[id] = 1'b0;
     sb_ncand[id] = 1;
     sb_crec[id][0] = rec;
     sb_crec[id][1] = rec;
@@ -429,6 +434,7 @@ module nannygai_tb;
     it_slot2[point][k] = slot2;
     it_slot3[point][k] = slot3;
     it_free[point][k] = free;
+    it_sb2[point][k] = -1;
     if (!free)
       sb_item[point][id] = k;
     it_n[point] = k + 1;
@@ -463,6 +469,33 @@ module nannygai_tb;
     dl_n++;
   endfunction
 
+  // A burst of 33 to 47 beats on stream p fills its slot twice, for subbands first and second.
+  function automatic void share_burst(input int p, input int first, input int second);
+    sb_item[p][second] = sb_item[p][first];
+    it_sb2[p][sb_item[p][first]] = second;
+  endfunction
+
+  // Moves the descriptor of id ahead of that of other. The order check then accepts it ahead
+  // of earlier bursts that do not block its own, and no other descriptor may go ahead.
+  function automatic void send_before(input int id, input int other);
+    int from;
+    int to;
+    from = -1;
+    to = -1;
+    for (int n = dl_cur; n < dl_n; n++) begin
+      if (dl_sb[n] == id)
+        from = n;
+      if (dl_sb[n] == other)
+        to = n;
+    end
+    if (from < 0 || to < 0 || from < to)
+      fatal($sformatf("descriptor of subband %0d cannot move ahead of that of subband %0d", id, other));
+    for (int n = from; n > to; n--)
+      dl_sb[n] = dl_sb[n - 1];
+    dl_sb[to] = id;
+    sb_ahead[id] = 1'b1;
+  endfunction
+
   function automatic int plan_subband(input int rec, input int slot, input int cluster, input int rot);
     int id;
     id = new_subband(rec, slot, cluster, rot, 1'b0);
@@ -477,6 +510,26 @@ module nannygai_tb;
       1: return it_arg[point][k] + 1;
       6: return it_arg[point][k];
       default: return 16;
+    endcase
+  endfunction
+
+  // Slot and last of beat b of burst k on stream p
+  function automatic void item_beat(input int p, input int k, input int b, output int slot, output bit last);
+    int arg;
+    arg = it_arg[p][k];
+    slot = it_slot[p][k];
+    last = b == 15;
+    case (it_kind[p][k])
+      1: last = b == arg;
+      2: last = 1'b0;
+      3: if (b >= arg) slot = it_slot2[p][k];
+      4: if (b >= arg && b < arg + 5) slot = it_slot2[p][k];
+      5: slot = b == 15 ? it_slot3[p][k] : b >= arg ? it_slot2[p][k] : slot;
+      6: begin
+        slot = int'(it_slots[p][k][4 * b +: 4]);
+        last = it_lasts[p][k][b];
+      end
+      default: ;
     endcase
   endfunction
 
@@ -527,8 +580,136 @@ module nannygai_tb;
   longint last_progress = 0;
   int beats_out [3];
 
-  // An earlier burst blocks a later one either by waiting at the port or by holding its slot
-  // until its own descriptor comes, so every earlier burst needs its descriptor first.
+  // DESCRIPTOR ORDER
+
+  localparam int ENDED_NONE = 0;
+  localparam int ENDED_RESET = 1;
+  localparam int ENDED_EARLY = 2;              // last before beat 15
+  localparam int ENDED_LONG = 3;               // beat 15 without a last
+
+  function automatic bit order_needs(input int who, input int id);
+    return who != id && (who < 0 || !sb_sent[who]);
+  endfunction
+
+  // Frames stream p up to the end of the burst of subband id and returns an earlier subband
+  // that blocks it, -1 for a fill that no subband expects, or -2. A burst that waits blocks
+  // every later one, so it needs its own descriptor as well as those of the fills it waits for.
+  // A fill is taken as held until its subband has left all three streams.
+  function automatic int order_blocker(input int p, input int id);
+    int held [16][$];                          // fills of each slot, oldest first
+    int count;
+    int first;
+    int start_item;
+    int fills;
+    bit dropping;
+    int ended;
+    int ended_slot;
+    int ended_beat;
+    int excuse;
+    int excuse_slot;
+    int excuse_beat;
+    count = 0;
+    first = 0;
+    start_item = 0;
+    fills = 0;
+    dropping = 1'b0;
+    ended = ENDED_RESET;
+    ended_slot = 0;
+    ended_beat = 0;
+    excuse = ENDED_NONE;
+    excuse_slot = 0;
+    excuse_beat = 0;
+    for (int k = it_base[p]; k <= sb_item[p][id]; k++) begin
+      for (int b = 0; b < item_length(p, k); b++) begin
+        int slot;
+        bit last;
+        bit at_end;
+        bit mark;
+        int who;
+        item_beat(p, k, b, slot, last);
+
+        // first beat: a burst that cannot be the rest of the one before waits for its slot
+        if (count == 0) begin
+          first = slot;
+          start_item = k;
+          fills = 0;
+          excuse = ended;
+          excuse_slot = ended_slot;
+          excuse_beat = ended_beat;
+          ended = ENDED_NONE;
+          for (int n = held[slot].size() - 1; n >= 0; n--)
+            if (held[slot][n] >= 0 && sb_done[held[slot][n]] == 3'b111)
+              held[slot].delete(n);
+          if (!((excuse == ENDED_EARLY || excuse == ENDED_LONG) && excuse_slot == slot) && held[slot].size() > 0) begin
+            for (int n = 0; n < held[slot].size(); n++)
+              if (order_needs(held[slot][n], id))
+                return held[slot][n];
+            if (!it_free[p][k] && order_needs(it_sb[p][k], id))
+              return it_sb[p][k];
+          end
+        end
+        at_end = last || count == 15;
+        mark = 1'b0;
+
+        // slot change and the beats dropped after it
+        if (dropping || slot != first) begin
+          mark = !dropping;
+          dropping = !at_end;
+          if (at_end && count < 15) begin
+            ended = ENDED_EARLY;
+            ended_slot = first;
+            ended_beat = count;
+          end else if (at_end && !last) begin
+            ended = ENDED_LONG;
+            ended_slot = first;
+          end
+
+        // early last, unless it ends the burst before
+        end else if (last && count < 15) begin
+          if (!(excuse == ENDED_RESET ||
+                (excuse == ENDED_LONG && excuse_slot == first) ||
+                (excuse == ENDED_EARLY && excuse_slot == first && count == 14 - excuse_beat))) begin
+            mark = 1'b1;
+            ended = ENDED_EARLY;
+            ended_slot = first;
+            ended_beat = count;
+          end
+
+        // beat 15
+        end else if (count == 15) begin
+          mark = 1'b1;
+          if (!last) begin
+            ended = ENDED_LONG;
+            ended_slot = first;
+          end
+        end
+
+        // A mark while the slot holds a failed fill and a refill waits for the failed fill's
+        // release, and the stream with it.
+        if (mark) begin
+          who = it_free[p][start_item] ? -1 : fills == 0 ? it_sb[p][start_item] : fills == 1 ? it_sb2[p][start_item] : -1;
+          fills++;
+          for (int n = held[first].size() - 1; n >= 0; n--)
+            if (held[first][n] >= 0 && sb_done[held[first][n]] == 3'b111)
+              held[first].delete(n);
+          if (held[first].size() >= 2) begin
+            if (order_needs(held[first][0], id))
+              return held[first][0];
+            if (order_needs(who, id))
+              return who;
+          end
+          held[first].push_back(who);
+        end
+        count = at_end ? 0 : count + 1;
+      end
+    end
+    return -2;
+  endfunction
+
+  // The specification's rule, on the bench's own traffic: a descriptor may go only after those
+  // of the earlier bursts that block its own burst on any stream. A burst sent to a slot that
+  // is empty and unclaimed, or taken at once after an error, blocks nothing. Only a descriptor
+  // that a case moved on purpose may go ahead of an earlier burst at all.
   int order_ptr [3];
 
   function automatic void on_desc_sent(input int id);
@@ -536,9 +717,19 @@ module nannygai_tb;
     for (int p = 0; p < 3; p++) begin
       while (order_ptr[p] < it_n[p] && (it_free[p][order_ptr[p]] || sb_sent[it_sb[p][order_ptr[p]]]))
         order_ptr[p]++;
-      if (order_ptr[p] < sb_item[p][id])
-        fail($sformatf("bench traffic breaks the descriptor order rule: subband %0d (slot %0d) sent before subband %0d, whose burst is ahead of it on stream %0d",
-                       id, sb_slot[id], it_sb[p][order_ptr[p]], p));
+      if (order_ptr[p] < sb_item[p][id]) begin
+        int blocker;
+        blocker = order_blocker(p, id);
+        if (blocker >= 0)
+          fail($sformatf("bench traffic breaks the descriptor order rule: subband %0d (slot %0d) sent before subband %0d (slot %0d), which blocks its burst on stream %0d",
+                         id, sb_slot[id], blocker, sb_slot[blocker], p));
+        else if (blocker == -1)
+          fail($sformatf("bench traffic breaks the descriptor order rule: subband %0d (slot %0d) sent while its burst on stream %0d waits for a fill that no subband expects",
+                         id, sb_slot[id], p));
+        else if (!sb_ahead[id])
+          fail($sformatf("bench sent subband %0d (slot %0d) ahead of subband %0d, whose burst is earlier on stream %0d, in an order that no case chose",
+                         id, sb_slot[id], it_sb[p][order_ptr[p]], p));
+      end
     end
     sb_sent[id] = 1'b1;
     s = sb_slot[id];
@@ -720,26 +911,16 @@ module nannygai_tb;
         int k;
         int b;
         int id;
+        int slot;
+        bit last;
         k = it_cur[p];
         b = it_beat[p];
         id = it_sb[p][k];
+        item_beat(p, k, b, slot, last);
         ch_valid[p] <= 1'b1;
         ch_data[64 * p +: 64] <= vw(sb_crec[id][0], 2 + 16 * p + b % 16);
-        if (it_kind[p][k] == 6)
-          ch_slot[4 * p +: 4] <= it_slots[p][k][4 * b +: 4];
-        else if (it_kind[p][k] == 5 && b == 15)
-          ch_slot[4 * p +: 4] <= 4'(it_slot3[p][k]);
-        else if (((it_kind[p][k] == 3 || it_kind[p][k] == 5) && b >= it_arg[p][k]) ||
-                 (it_kind[p][k] == 4 && b >= it_arg[p][k] && b < it_arg[p][k] + 5))
-          ch_slot[4 * p +: 4] <= 4'(it_slot2[p][k]);
-        else
-          ch_slot[4 * p +: 4] <= 4'(it_slot[p][k]);
-        case (it_kind[p][k])
-          1: ch_last[p] <= (b == it_arg[p][k]);
-          2: ch_last[p] <= 1'b0;
-          6: ch_last[p] <= it_lasts[p][k][b];
-          default: ch_last[p] <= (b == 15);
-        endcase
+        ch_slot[4 * p +: 4] <= 4'(slot);
+        ch_last[p] <= last;
       end else begin
         ch_valid[p] <= 1'b0;
         if (junk_on) begin
@@ -1088,6 +1269,7 @@ module nannygai_tb;
     for (int p = 0; p < 3; p++) begin
       it_cur[p] = it_n[p];
       order_ptr[p] = it_n[p];
+      it_base[p] = it_n[p];
       it_beat[p] = 0;
       cur_id[p] = -1;
       ord_n[p] = 0;
@@ -1736,6 +1918,9 @@ module nannygai_tb;
 
   task automatic test_framing();
     int a;
+    int b;
+    int refill;
+    int length;
     junk_on = 1'b1;
     full_rate();
 
@@ -1804,6 +1989,158 @@ module nannygai_tb;
 
     for (int p = 0; p < 3; p++)
       framing_on_stream(p);
+
+    // last on beat k and on beat 15 of one burst for slot 3, slot 4's descriptor first
+    if (case_on("early_last_desc_first"))
+      for (int k = 0; k < 15; k++)
+        if (case_value < 0 || case_value == k) begin
+          begin_case($sformatf("a last on beats %0d and 15 for slot 3, slot 4's descriptor first", k));
+          descriptor_first(16, last_on(k, 15));
+        end
+
+    // burst of 16 + m beats for slot 3, slot 4's descriptor first
+    if (case_on("long_burst_desc_first"))
+      for (int m = 1; m < 16; m++)
+        if (case_value < 0 || case_value == m) begin
+          begin_case($sformatf("a burst of %0d beats for slot 3, slot 4's descriptor first", 16 + m));
+          descriptor_first(16 + m, last_on(15 + m));
+        end
+
+    // Good burst for slot 3 after an early last, ahead of slot 4's burst on stream 0 only. It
+    // is taken at once and kept as a refill, so slot 4's descriptor may go ahead of its own.
+    if (case_on("refill_same_slot")) begin
+      begin_case("a good burst for slot 3 after an early last, slot 4's descriptor ahead of it");
+      a = new_subband(own_record(), 3, random_cluster(), -1, 1'b1);
+      add_beats(0, a, 3, 10, last_on(9));
+      for (int p = 1; p < 3; p++)
+        add_item(p, a, 3, 0, 0, 0);
+      add_desc(a);
+      m_frame[0]++;
+      refill = new_subband(own_record(), 3, random_cluster(), -1, 1'b0);
+      add_item(0, refill, 3, 0, 0, 0);
+      add_desc(refill);
+      b = own_subband(4);
+      for (int p = 1; p < 3; p++)
+        add_item(p, refill, 3, 0, 0, 0);
+      send_before(b, refill);
+      end_case();
+    end
+
+    // Early lasts on all three streams, each followed by a good burst for slot 3, which is kept
+    // as a refill on every stream. Slot 4's descriptor goes first.
+    if (case_on("refill_every_stream")) begin
+      begin_case("early lasts on every stream, refills for slot 3, slot 4's descriptor first");
+      a = new_subband(own_record(), 3, random_cluster(), -1, 1'b1);
+      for (int p = 0; p < 3; p++) begin
+        add_beats(p, a, 3, 10 - 3 * p, last_on(9 - 3 * p));
+        m_frame[p]++;
+      end
+      add_desc(a);
+      void'(own_subband(3));
+      b = own_subband(4);
+      send_before(b, a);
+      end_case();
+    end
+
+    // An early last, then a burst of 20 beats for the same slot, which is a burst of its own
+    // with a missing last and is kept as a failed refill. Its last 4 beats are its end.
+    if (case_on("refill_failed")) begin
+      begin_case("a burst of 20 beats kept as a failed refill for slot 3, slot 4's descriptor first");
+      a = new_subband(own_record(), 3, random_cluster(), -1, 1'b1);
+      add_beats(0, a, 3, 10, last_on(9));
+      for (int p = 1; p < 3; p++)
+        add_item(p, a, 3, 0, 0, 0);
+      add_desc(a);
+      refill = new_subband(own_record(), 3, random_cluster(), -1, 1'b1);
+      add_beats(0, refill, 3, 20, last_on(19));
+      add_desc(refill);
+      m_frame[0] += 2;
+      b = own_subband(4);
+      for (int p = 1; p < 3; p++)
+        add_item(p, refill, 3, 0, 0, 0);
+      send_before(b, a);
+      end_case();
+    end
+
+    // A failed refill, then a good burst for slot 3 taken at once. Its mark finds a refill
+    // already kept, so it waits with the stream until the first subband's release.
+    if (case_on("refill_waits")) begin
+      begin_case("a good burst for slot 3 behind a failed refill, waiting at its mark");
+      a = new_subband(own_record(), 3, random_cluster(), -1, 1'b1);
+      add_beats(0, a, 3, 10, last_on(9));
+      for (int p = 1; p < 3; p++)
+        add_item(p, a, 3, 0, 0, 0);
+      add_desc(a);
+      refill = new_subband(own_record(), 3, random_cluster(), -1, 1'b1);
+      add_item(0, refill, 3, 2, 0, 0);
+      for (int p = 1; p < 3; p++)
+        add_item(p, refill, 3, 0, 0, 0);
+      add_desc(refill);
+      m_frame[0] += 2;
+      void'(own_subband(3));
+      void'(own_subband(4));
+      end_case();
+    end
+
+    // Bursts long by 17 to 31 beats fill slot 3 twice, the second time as a failed refill, and
+    // never hold the stream, so slot 4's descriptor may go first.
+    if (case_on("long_burst_twice_desc_first"))
+      for (int n = 0; n < 3; n++) begin
+        length = n == 0 ? 33 : n == 1 ? 40 : 47;
+        begin_case($sformatf("a burst of %0d beats for slot 3, slot 4's descriptor first", length));
+        a = new_subband(own_record(), 3, random_cluster(), -1, 1'b1);
+        add_beats(0, a, 3, length, last_on(length - 1));
+        for (int p = 1; p < 3; p++)
+          add_item(p, a, 3, 0, 0, 0);
+        add_desc(a);
+        refill = new_subband(own_record(), 3, random_cluster(), -1, 1'b1);
+        share_burst(0, a, refill);
+        add_desc(refill);
+        m_frame[0] += 2;
+        b = own_subband(4);
+        for (int p = 1; p < 3; p++)
+          add_item(p, refill, 3, 0, 0, 0);
+        send_before(b, a);
+        end_case();
+      end
+
+    // A missing last on a record whose pivot fails writes every word of the record, so both
+    // causes meet. The subband counts as failed by framing only.
+    if (case_on("framing_and_pivot")) begin
+      int rec;
+      rec = -1;
+      for (int r = 0; r < n_corner && rec < 0; r++)
+        if (rec_err(CORNER + r))
+          rec = CORNER + r;
+      if (rec < 0)
+        fatal("corners.hex holds no pivot failure for the framing case");
+      begin_case("a missing last on a subband whose pivot fails");
+      a = new_subband(rec, 6, random_cluster(), -1, 1'b1);
+      add_item(0, a, 6, 2, 0, 0);
+      for (int p = 1; p < 3; p++)
+        add_item(p, a, 6, 0, 0, 0);
+      add_desc(a);
+      m_frame[0]++;
+      void'(own_subband(7));
+      end_case();
+    end
+  endtask
+
+  // Subband A on slot 3 with the given burst on stream 0, then B on slot 4 on every stream,
+  // and B's descriptor ahead of A's. The burst after A's error is taken at once, so B's burst
+  // never waits behind it. A fails and B keeps its own weights.
+  task automatic descriptor_first(input int length, input logic [BEATMAX-1:0] lasts);
+    int a;
+    int b;
+    a = new_subband(own_record(), 3, random_cluster(), -1, 1'b1);
+    add_beats(0, a, 3, length, lasts);
+    for (int p = 1; p < 3; p++)
+      add_item(p, a, 3, 0, 0, 0);
+    add_desc(a);
+    m_frame[0]++;
+    b = own_subband(4);
+    send_before(b, a);
+    end_case();
   endtask
 
   // Early last positions inside a burst, and lengths of long bursts, by stream
@@ -1944,7 +2281,7 @@ module nannygai_tb;
       for (int q = 0; q < 3; q++)
         if (q != p)
           add_item(q, b, second, 0, 0, 0);
-      sb_item[p][b] = sb_item[p][a];
+      share_burst(p, a, b);
       add_desc(b);
       m_frame[p] += 2;
       void'(own_subband(second));
@@ -2584,12 +2921,14 @@ module nannygai_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("case_value=%d", case_value));
     for (int i = 0; i < 16; i++)
       rng[i] = (64'h9E37_79B9_7F4A_7C15 * longint'(seed * 16 + i + 1)) ^ 64'h2545_F491_4F6C_DD1D;
     for (int p = 0; p < 3; p++) begin
       it_n[p] = 0;
       it_cur[p] = 0;
       order_ptr[p] = 0;
+      it_base[p] = 0;
       it_beat[p] = 0;
       cur_id[p] = -1;
       cur_beat[p] = 0;

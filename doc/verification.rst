@@ -311,7 +311,10 @@ With an optimised Verilator build (``-O3``), the eleven runs above take
 about 9 s together on the RTL, one after another. The longest, the framing
 and reset runs, take about 2.5 s each, and the build about 3 minutes on 4
 threads. The bench has no parameter of its own, so it always builds the
-block with two lanes, and Verilator refuses ``-GLANES=3`` on its top.
+block with two lanes, and Verilator refuses ``-GLANES=3`` on its top. A
+copy of the bench with ``dut`` set to three lanes, built outside the
+repository from the bench and RTL of the current release, passed the
+framing, workload (224 cycles a subband) and random runs at seed 1.
 
 ECO 1
 -----

@@ -361,7 +361,11 @@ so at idle the tree stops at about fifteen unit gates. The tree is built in
 
 Port registers are balanced by the build itself: they sit on the same
 branches as their unit's other flops, and no register is moved after the
-tree. The scan chains keep each gate's flops together (Scan chains), so
+tree. The ECO stage checks them on the routed database's extraction. A
+clock gate whose port registers arrive more than 35 ps after the register
+mean at SS (sign-off allows 50) is resized from ICGx2 to ICGx5, the unit
+gates' size, so that it drives its wire with a sharper edge. In run full-15
+this moved the two entry gates of ``u_ingest1``. The scan chains keep each gate's flops together (Scan chains), so
 that the shift paths between flops of one leaf see almost no skew and need
 no hold buffers.
 

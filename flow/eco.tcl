@@ -78,6 +78,112 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# PORT REGISTER CLOCKS
+# Sign-off holds every port register's clock within 50 ps of the register mean at SS. The tree
+# builder balances each unit gate against the deepest gated branch, and an entry gate (ICGx2) that
+# drives a long wire to its first buffer can leave its registers late: in run full-15 u_ingest1's
+# entry registers read up to 58 ps after the mean in sign-off. A clock gate whose port registers
+# are more than 35 ps late here (15 ps for sign-off's extraction and derates) gets the unit gates'
+# x5 size, whose sharper edge speeds the gate and the buffer after it.
+
+# Registers behind the data ports with no logic but buffers between, on inputs from the port to a
+# D pin and on outputs from the register to the port
+proc port_registers {} {
+  set registers {}
+  set skip [get_ports {clk reg_clk rst_n reg_rst_n scan_en}]
+  foreach port [all_inputs] {
+    if {$port in $skip} continue
+    set nets [list [$::block findNet [get_full_name $port]]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {dict set registers [$inst getName] 1}
+        } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    set net [$::block findNet [get_full_name $port]]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        dict set registers [$inst getName] 1
+        break
+      }
+      if {![regexp {^(BUF|HB)} [$master getName]]} break
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc clock_gate_of {clock_pin} {
+  set pin $clock_pin
+  while 1 {
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {return ""}
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {return $inst}
+    if {![string match BUF* $master]} {return ""}
+    set pin [$inst findITerm A]
+  }
+}
+
+proc port_clock_offsets {registers mean} {
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach name $registers {
+    set pin [sta::find_pin "$name/CLK"]
+    if {$pin eq "NULL"} continue
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk slow]} continue
+    lappend offsets [list [expr {[sta::time_sta_ui [dict get $times clk slow]] - $mean}] $name]
+  }
+  return [lsort -real -index 0 $offsets]
+}
+
+set registers [port_registers]
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set mean [sta::time_sta_ui [dict get $clock_means slow]]
+set offsets [port_clock_offsets $registers $mean]
+puts [format "ECO %d port registers, clk mean %.1f ps at SS, from %+.1f to %+.1f ps" [llength $offsets] $mean \
+  [lindex $offsets 0 0] [lindex $offsets end 0]]
+set gates [dict create]
+foreach entry $offsets {
+  lassign $entry offset name
+  if {$offset <= 35.0} continue
+  set gate [clock_gate_of [$::block findITerm "$name/CLK"]]
+  if {$gate eq ""} {
+    puts [format "ECO port register %s: %+.1f ps with no clock gate above it, left alone" $name $offset]
+    continue
+  }
+  dict set gates [$gate getName] $gate
+}
+dict for {name gate} $gates {
+  set master [[$gate getMaster] getName]
+  set larger [string map {ICGx2_ ICGx5_} $master]
+  if {$larger eq $master} {error "ECO: clock gate $name ($master) of late port registers has no larger size"}
+  replace_cell [sta::find_instance $name] $larger
+  puts "ECO clock gate $name: $master to $larger"
+}
+if {[dict size $gates]} {
+  set offsets [port_clock_offsets $registers $mean]
+  puts [format "ECO port registers after the gate sizes, from %+.1f to %+.1f ps" [lindex $offsets 0 0] [lindex $offsets end 0]]
+}
+
 set_dont_use $::tree_variants
 if {$setup_before < 5.0} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100 -sequence vt_swap
@@ -312,3 +418,8 @@ foreach line [split [sta::redirect_string_end] "\n"] {
   }
 }
 puts "ECO after, extracted: [llength $over_pins] pins over the $slew_limit ps slew limit [lrange $over_pins 0 4]"
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set mean [sta::time_sta_ui [dict get $clock_means slow]]
+set offsets [port_clock_offsets $registers $mean]
+puts [format "ECO after, extracted: port registers from %+.1f to %+.1f ps of the clk mean %.1f ps at SS" \
+  [lindex $offsets 0 0] [lindex $offsets end 0] $mean]

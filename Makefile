@@ -12,7 +12,7 @@ ROUTE_THREADS  ?= 8
 SRAM_CLOCK_LEAD    ?= 50
 CTS_SCRIPT     ?= flow/cts.tcl
 CTS_SETTINGS   ?=
-FINAL_DB       ?= $(OUT_DIR)/7_slew.odb
+FINAL_DB       ?= $(OUT_DIR)/7_setup.odb
 GATESIM        ?= scripts/gatesim.py
 PYTHON_EXE     ?= python3
 
@@ -26,7 +26,7 @@ export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DEN
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route eco slew final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power check-liberty power-breakdown ci signoff pictures clean FORCE lp-src lp-signoff
+.PHONY: synth floorplan place cts grt route eco slew setup final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power check-liberty power-breakdown ci signoff pictures clean FORCE lp-src lp-signoff
 
 synth: $(OUT_DIR)/1_synth.odb
 floorplan: $(OUT_DIR)/2_floorplan.odb
@@ -36,6 +36,7 @@ grt: $(OUT_DIR)/5_grt.odb
 route: $(OUT_DIR)/6_route.odb
 eco: $(OUT_DIR)/7_eco.odb
 slew: $(OUT_DIR)/7_slew.odb
+setup: $(OUT_DIR)/7_setup.odb
 final: $(OUT_DIR)/final.odb
 gds: $(OUT_DIR)/final.gds
 flow: gds
@@ -56,6 +57,7 @@ CTS_INPUTS       = $(OUT_DIR)/3_place.odb $(OUT_DIR)/3_place_chains.txt $(CTS_SC
 GRT_INPUTS       = $(OUT_DIR)/4_cts.odb flow/grt.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 ROUTE_INPUTS     = $(OUT_DIR)/5_grt.odb flow/route.tcl flow/platform.tcl
 SLEW_INPUTS      = $(OUT_DIR)/7_eco.odb flow/eco_slew.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
+SETUP_INPUTS     = $(OUT_DIR)/7_slew.odb flow/eco_setup.tcl flow/eco_swap.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 RECOVER_INPUTS   = $(OUT_DIR)/7_eco.odb flow/vt_recovery.tcl flow/vt_check.tcl flow/eco_swap.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 ECO_INPUTS       = $(OUT_DIR)/6_route.odb flow/eco.tcl flow/eco_swap.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 FINAL_INPUTS     = $(FINAL_DB) flow/final.tcl flow/platform.tcl
@@ -87,6 +89,9 @@ $(STAMPS)/eco.md5: $(OUT_DIR)/6_route.odb FORCE
 
 $(STAMPS)/slew.md5: $(OUT_DIR)/7_eco.odb FORCE
 	$(call stamp,slew,$(SLEW_INPUTS),THREADS=$(ROUTE_THREADS))
+
+$(STAMPS)/setup.md5: $(OUT_DIR)/7_slew.odb FORCE
+	$(call stamp,setup,$(SETUP_INPUTS),VT=$(PLACE_VT))
 
 $(STAMPS)/recover.md5: $(OUT_DIR)/7_eco.odb FORCE
 	$(call stamp,recover,$(RECOVER_INPUTS),VT=$(PLACE_VT) MARGIN=$(RECOVER_MARGIN))
@@ -143,6 +148,11 @@ $(OUT_DIR)/7_eco.odb: $(STAMPS)/eco.md5
 $(OUT_DIR)/7_slew.odb: $(STAMPS)/slew.md5
 	ROUTE_THREADS=$(ROUTE_THREADS) $(TIME) $(OPENROAD) -exit -no_init flow/eco_slew.tcl > $(LOGS)/7_slew.log 2>&1 || { tail -30 $(LOGS)/7_slew.log; exit 1; }
 	@grep '^SLEW' $(LOGS)/7_slew.log; tail -1 $(LOGS)/7_slew.log
+
+# Setup by threshold swaps alone on the slew stage's routed database
+$(OUT_DIR)/7_setup.odb: $(STAMPS)/setup.md5
+	$(TIME) $(OPENROAD) -exit -no_init flow/eco_setup.tcl > $(LOGS)/7_setup.log 2>&1 || { grep -v STA- $(LOGS)/7_setup.log | tail -30; exit 1; }
+	@grep '^SETUP' $(LOGS)/7_setup.log; tail -1 $(LOGS)/7_setup.log
 
 # Threshold recovery on the extracted ECO database, for a build whose FINAL_DB names it
 RECOVER_MARGIN ?= 15

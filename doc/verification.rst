@@ -224,7 +224,12 @@ sign-off command runs can fail any of them. For 9 and 27 no input can, and
 
 The draw of run full-14 (release 1.4, the default seed) caught 27 of 30
 mutants over all modules and 20 of 20 in control logic, with two more
-proved equivalent. It left 9, 18 and 27, described below.
+proved equivalent. It left 9, 18 and 27, described below. The draws of run
+full-15 (release 1.4.1) and of ``--only lock,design,bench,mutants,coverage``
+on its sources
+caught the same counts and left 9, 18 and 28, where 28 is the mutant that
+the earlier draw numbered 27. No mutant of these draws fell in the refill
+logic of ``ngi_ingest``, whose lines and branches the bench covers.
 
 A bench check on signals inside the block cannot be used. The sign-off
 design check fails a bench that reaches inside ``dut``, and gatesim runs the
@@ -244,7 +249,7 @@ would not catch 9 or 27 either, for the reasons below.
   handed to the weight pass is therefore unchanged. At pivots 1 to 3 such a
   top leaves the next pivot below the pivot floor, so the subband fails with
   or without the mutant.
-* 27 holds one select of the swept group's search at 1 (``ngi_gj_msb.v``
+* 27 (28 in run full-15's draw) holds one select of the swept group's search at 1 (``ngi_gj_msb.v``
   line 36, ``group[1]``). When the eliminated swept entries have their top
   at bit 24 or 25 on the grid E + n - 16, the search reports bit 26. Tswept
   then changes only if the pivot -q, which lies at pos(q) - 2E - 17 on that

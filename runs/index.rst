@@ -4,9 +4,9 @@ Runs
 One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
 from the flow's own report (placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on), and from the sign-off
-run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14). Hold, overflow and DRC
+run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14, full-15). Hold, overflow and DRC
 columns stay empty until the stages that measure them have run. Cells and
-cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13 and full-14 are the final database's (fillers, taps and
+cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14 and full-15 are the final database's (fillers, taps and
 macros apart).
 
 .. list-table::
@@ -364,3 +364,25 @@ macros apart).
      - 97,618
      - 14,048
      - full-14.rst
+   * - full-15 (first sign-off)
+     - f1b4600
+     - release 1.4.1 (framing refill) built anew in release 1.3's outline with full-14's ECO and slew stages; sign-off SIGNOFF FAIL on port register skew, 58.3 ps at SS against 50 on ``u_ingest1``'s entry registers; setup +3.9 ps at SS and hold +7.2 ps at FF in that sign-off
+     - +3.9
+     - 0.0
+     - +7.2 (FF)
+     -
+     - 0
+     -
+     -
+     - full-15.rst
+   * - full-15
+     - 321188e
+     - the same build from the ECO stage on, with the clock gate resize of late port registers and a setup stage of threshold swaps after the slew stage; ``make signoff --record``: SIGNOFF PASS (29 passed) and every own check passed; ``--release`` on its build: SIGNOFF PASS (30 passed)
+     - +4.1
+     - 0.0
+     - +6.0 (FF)
+     -
+     - 0
+     - 99,518
+     - 14,220
+     - full-15.rst

@@ -15,22 +15,28 @@ The routed layout is in `runs/layout.png`.
 
 ## Status
 
-Release 1.4 mends the framing rules of the channel streams, so that each
-burst that a sender sends fills its slot once, whatever framing error it
-carries (specification, Framing; Clocks and resets). It is release 1.3's
-function (the RTL with ECO 1's pivot floor, now in `rtl/`) with the new
-ingest, built by a new run of the flow in release 1.3's outline with the
-same ports, pins and pin order. Its configuration is `signoff/nannygai.toml`,
-and its abstract must equal release 1.3's byte for byte, which `rebuilt`
-checks. Run full-14 built it from commit d195252 with `build/` an empty
-link, and `make signoff` on its build ended **SIGNOFF PASS** (29 checks
-passed, `lock` and `rebuilt` among them) with every own check passed
-(`runs/full-14.rst`). `--release` on its build ended SIGNOFF PASS with 30
-checks passed, `lock`, `rebuilt` and `record` among them. A clean clone
-passed `make ci`, and a repeat build in a fresh clone gave every database,
-the netlist and the views byte for byte. Setup and hold are met in both modes at every corner, and the port register skew is 45.0 ps against 50. Its ECO stage now
-repairs slew to 300 ps, and a slew stage after it splits the nets that
-the ECO stage's route left over 300 ps.
+Release 1.4.1 mends one framing rule of the channel streams. After a burst
+that ended at a last before beat 15 or at a missing last, a next burst for
+the same slot is taken at once, and a mark that it makes waits as a refill
+for the failed subband's release, so a later burst's descriptor may come
+first without hanging the block (specification, Framing). It is release
+1.4's function with that ingest, built by a new run of the flow in release
+1.3's outline with the same ports, pins and pin order. Its configuration is
+`signoff/nannygai.toml`, and its abstract must equal release 1.3's byte for
+byte, which `rebuilt` checks. Run full-15 built it with `build/` an empty
+link. `make signoff` on the final build ended **SIGNOFF PASS** (29 checks passed,
+`lock` and `rebuilt` among them) with every own check passed
+(`runs/full-15.rst`). `--release` on its build ended SIGNOFF PASS with 30 checks passed, `lock`,
+`rebuilt` and `record` among them, and a clean clone passed `make ci`. Setup and hold are met in both modes at
+every corner, with +4.1 ps of setup at SS, and the port register skew is
+44.7 ps against 50. The ECO stage resizes the clock gate of late port
+registers, and a setup stage after the slew stage makes threshold swaps
+alone on its routed database.
+
+Release 1.4 changed the framing rules so that each burst that a sender
+sends fills its slot once, whatever framing error it carries. Run full-14
+built it from commit d195252 and signed it off (SIGNOFF PASS, and with
+`--release`; `runs/full-14.rst`).
 
 Release 1.3 is ECO 1 on release 1.2's database. It changed the inverter's
 pivot floor so that a subband with a layer about 36 to 40 dB below the
@@ -97,50 +103,50 @@ The SRAM totals (estimates, typical-only SRAM view) are 17.49, 5.01 and
 
 ## Targets and results
 
-Every figure below comes from run full-14, release 1.4 (commit d195252,
-`runs/full-14.rst`), unless its row names another. Release 1.3's figures
-(run eco1, which full-13 repeated) stand in parentheses where they moved.
-The sign-off figures are in `runs/signoff.csv`.
+Every figure below comes from run full-15, release 1.4.1 (design and flow
+of commit 5e798ec, views of 321188e, `runs/full-15.rst`), unless its row
+names another. Release 1.4's figures (run full-14) stand in parentheses
+where they moved. The sign-off figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | +2.0 ps WNS, 0 TNS (func, SS); TT +122.8 ps, FF +176.3 ps; shift SS +47.1 ps, FF +408.4 ps (release 1.3: +5.1; TT +127.2, FF +176.4; shift SS +56.8, FF +436.9) | signoff slack | met |
+| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | +4.1 ps WNS, 0 TNS (func, SS); TT +119.4 ps, FF +176.7 ps; shift SS +172.5 ps, FF +430.6 ps (release 1.4: +2.0; TT +122.8, FF +176.3; shift SS +47.1, FF +408.4) | signoff slack | met |
 | Register port clock | 250 MHz, asynchronous | met; crossings pass | signoff slack, crossings | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +29.3 ps at SS, +17.8 ps at TT, +8.0 ps at FF, 0 TNS, both modes (release 1.3: +29.9, +19.6, +7.9) | signoff slack | met |
-| Port budgets and skew | port registers within 50 ps of the mean arrival | 45.0 ps worst at SS (`u_ingest1.entry0_data[4]`), 30.2 at TT, 22.4 at FF (release 1.3: 47.8 at SS) | signoff clocks | met |
-| Clock pin slew | at most 60 ps at TT | 47.2 ps (release 1.3: 46.8) | signoff clocks | met |
-| Slew and capacitance | at most 320 ps | no pin over, worst 296.7 ps at SS and 305.1 ps at FF | signoff electrical | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +32.8 ps at SS, +16.5 ps at TT, +6.0 ps at FF, 0 TNS, both modes (release 1.4: +29.3, +17.8, +8.0) | signoff slack | met |
+| Port budgets and skew | port registers within 50 ps of the mean arrival | 44.7 ps worst at SS (`free_slot[10]_reg`), 33.4 at TT, 27.4 at FF (release 1.4: 45.0 at SS) | signoff clocks | met |
+| Clock pin slew | at most 60 ps at TT | 55.5 ps (release 1.4: 47.2) | signoff clocks | met |
+| Slew and capacitance | at most 320 ps | no pin over, worst 287.3 ps at SS and 297.3 ps at FF | signoff electrical | met |
 | RTL against netlist | every register proved | every register paired and proved against the RTL, and against its synthesis (equiv) | signoff rtl, equiv | met |
-| Scan shift | 100 MHz, every flop on a chain | 8 chains (7 x 2,112 to 2,113 on clk, 86 on reg_clk) flushed bit for bit on the final netlist | `make check-scan` | met |
+| Scan shift | 100 MHz, every flop on a chain | 8 chains (7 x 2,126 to 2,127 on clk, 86 on reg_clk) flushed bit for bit on the final netlist | `make check-scan` | met |
 | Throughput | at most 384 cycles a subband | 312 cycles, also on the final netlist | signoff bench, goals | met |
 | Outline | 39,130 um2 at most (frozen box) | 208.224 x 187.920 um box (39,129.5 um2), notch from x = 124.848 and y = 103.140 um; abstract byte for byte release 1.3's | signoff goals, rebuilt | met |
-| Utilization of the L | 54% at the floorplan | 54.4% at the floorplan, 57.3% final (release 1.3: 57.6%) | `make check-final` | met |
-| Size | about 51,000 cells, ceiling 102,000 | 97,618 placed cells, fillers and taps apart (release 1.3: 98,574); 92,084 synthesized (92,168) | signoff size, final database | met |
-| SLVT share | at most 25% of cells | 1.2%; LVT 12.4%, RVT 86.5% (release 1.3: 1.5%, 12.3%, 86.2%) | `make check-final` | met |
+| Utilization of the L | 54% at the floorplan | 54.8% at the floorplan, 57.9% final (release 1.4: 54.4%, 57.3%) | `make check-final` | met |
+| Size | about 51,000 cells, ceiling 102,000 | 99,518 placed cells, fillers and taps apart (release 1.4: 97,618); 93,364 synthesized (92,084) | signoff size, final database | met |
+| SLVT share | at most 25% of cells | 1.0%; LVT 12.6%, RVT 86.4% (release 1.4: 1.2%, 12.4%, 86.5%) | `make check-final` | met |
 | Clock gating | at least 92% of flops behind a gate | 99.10% | `make check-gating` | met |
-| Power at full load | (reference) | 15.69 mW standard cells (clock network 4.18); 18.52 mW with the SRAMs (estimate) (release 1.3: 15.97, 4.32, 18.80) | `make check-power` | measured |
-| Power at idle | at most 15% of full load | 9.6% (1.50 mW) standard cells; 12.3% (2.28 mW) with the SRAMs (estimate) (release 1.3: 10.0%, 1.60 mW; 12.6%) | `make check-power` | met |
-| Power at quarter load | at most 40% of full load | 27.1% (4.25 mW) standard cells; 29.4% (5.44 mW) with the SRAMs (estimate) (release 1.3: 27.4%, 4.37 mW; 29.6%) | `make check-power` | met |
-| Static IR drop | at most 3% per rail | 0.62% (VDD), 0.66% (VSS), with 2 mW per SRAM (release 1.3: 0.68%) | signoff ir | met (estimate: SRAM view) |
-| Clock insertion | aim: mean at most 350 ps at SS | 455 / 509 / 579 ps min / mean / max (release 1.3: 427 / 510 / 577; full-1: 445 / 519 / 611); best mean 437.6 ps with an SLVT tree (cts-10) | `make check-clock-tree` | missed, listed |
-| Register spread | aim: at most 100 ps at SS | 124.0 ps (release 1.3: 149.9, full-4: 103.1, full-1: 165.4) | `make check-clock-tree` | missed, listed |
-| Hold buffers | aim: at most half of full-1's 3,803 | 854 after the tree, 1,778 after global route, 1,779 final (release 1.3: 894, 1,778, 1,778) | flow reports, final database | met |
-| Tree cells | no dummy loads | 2,106 tree and 162 delay buffers (longest chain 12), 253 gates, 0 dummy loads (release 1.3: 2,085 and 182) | flow reports, `make check-clock-tree` | met |
+| Power at full load | (reference) | 15.62 mW standard cells (clock network 4.11); 18.46 mW with the SRAMs (estimate) (release 1.4: 15.69, 4.18, 18.52) | `make check-power` | measured |
+| Power at idle | at most 15% of full load | 9.8% (1.53 mW) standard cells; 12.5% (2.30 mW) with the SRAMs (estimate) (release 1.4: 9.6%, 1.50 mW; 12.3%) | `make check-power` | met |
+| Power at quarter load | at most 40% of full load | 27.2% (4.25 mW) standard cells; 29.5% (5.45 mW) with the SRAMs (estimate) (release 1.4: 27.1%; 29.4%) | `make check-power` | met |
+| Static IR drop | at most 3% per rail | 0.63% (VDD), 0.67% (VSS), with 2 mW per SRAM (release 1.4: 0.62%, 0.66%) | signoff ir | met (estimate: SRAM view) |
+| Clock insertion | aim: mean at most 350 ps at SS | 463 / 505 / 574 ps min / mean / max (release 1.4: 455 / 509 / 579); best mean 437.6 ps with an SLVT tree (cts-10) | `make check-clock-tree` | missed, listed |
+| Register spread | aim: at most 100 ps at SS | 111.0 ps (release 1.4: 124.0, full-4: 103.1, full-1: 165.4) | `make check-clock-tree` | missed, listed |
+| Hold buffers | aim: at most half of full-1's 3,803 | 739 after the tree, 1,771 after global route, 1,771 final (release 1.4: 854, 1,778, 1,779) | flow reports, final database | met |
+| Tree cells | no dummy loads | 2,052 tree and 175 delay buffers (longest chain 13), 0 dummy loads (release 1.4: 2,106 and 162) | flow reports, `make check-clock-tree` | met |
 | Four-state reset | no control output unknown after reset | none unknown at the 8-cycle minimum; the short-reset and forced-X cases fail as they must | `make check-four-state` | met |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7, nothing in the notch | `make check-final`, signoff routing | met |
-| Routing, DRC, LVS | no violation | 0 router violations; DRC passes on the windows drawn (note below), 38,380 markers in 15 stock rules not judged (release 1.3: 39,617); LVS passes on metal and vias traced to the cell pins, no device extracted; SRAMs as black boxes | signoff routing, drc, lvs | met, partial coverage |
-| Timing views | port slacks within 5 ps of flat timing | every port within 1.0 ps at SS and 0.9 ps at FF (release 1.3: 1.1 and 0.5) | `make check-liberty` | met |
+| Routing, DRC, LVS | no violation | 0 router violations; DRC passes on the windows drawn (note below), 37,951 markers in 15 stock rules not judged (release 1.4: 38,380); LVS passes on metal and vias traced to the cell pins, no device extracted; SRAMs as black boxes | signoff routing, drc, lvs | met, partial coverage |
+| Timing views | port slacks within 5 ps of flat timing | every port within 1.3 ps at SS and 0.3 ps at FF (release 1.4: 1.0 and 0.9) | `make check-liberty` | met |
 | Weight accuracy | (reference) | worst relative output error 1.01e-3 at layer correlation 0.95 and 6.26e-3 at 0.99; layers 36 dB apart fail 5 of 1000 subbands, the subbands that release 1.3 added within 7.3e-2 (random classes) and 2.0e-1 (weak-path families) | accuracy notes | measured |
-| Framing | each burst fills its slot once | the four cases of release 1.3's framing faults and the rules' other cases pass; each of the four fails on release 1.3's ingest | `test=framing`, `test=resets`, verification notes | met |
-| Coverage | 90% of lines and branches | 98.98% lines, 96.90% branches | signoff coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%) (release 1.3: 19 of 20) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and with `--release`, 30 passed (full-14) | signoff | met |
+| Framing | each burst fills its slot once, and no allowed descriptor order hangs the block | the rules' cases pass; a later burst's descriptor first after an early last on beat 0 to 14 or a burst long by 1 to 15 beats passes, and each of these hangs on release 1.4's ingest | `test=framing`, `test=resets`, verification notes | met |
+| Coverage | 90% of lines and branches | 98.99% lines, 96.91% branches | signoff coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%) | signoff mutants | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and with `--release`, 30 passed (full-15) | signoff | met |
 
 The sign-off reports state the limits of DRC and LVS. The DRC deck runs its
 258 rules on 80 of the die's 399 windows, and markers in 15 rules that stock
-blocks also break are not judged (38,380 in full-14). For release 1.4 eight
-further seeds drew more windows, 268 of the 399 in all, with no violation
-(`runs/full-14.rst`, DRC coverage). 64 windows lie in the notch, and 67
+blocks also break are not judged (37,951 in full-15). For release 1.4.1 four
+further seeds drew more windows, 225 of the 399 in all, with no violation
+(`runs/full-15.rst`, DRC coverage). 64 windows lie in the notch, and 110
 others were not drawn. The kit has no LVS deck, so LVS
 traced the GDS's metal and vias to the cells' pins and extracted no device.
 `runs/full-11.rst` lists the rules.
@@ -151,7 +157,7 @@ that the runs print, with the sign-off SPEF at SS. The standard-cell figures
 decide the specification's ratios. The totals add the six banks and are
 estimates, as are all SRAM path figures, because the SRAM view is typical
 only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
-30.59 mW, because it adds the 2 mW per SRAM that the drop analysis assumes.
+30.52 mW, because it adds the 2 mW per SRAM that the drop analysis assumes.
 `make check-power` prints the activity behind each figure, by unit.
 
 ## Releases
@@ -163,6 +169,7 @@ only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
 | 1.2 | 6971b7e | full-11 | SIGNOFF PASS in one piece and with `--release` |
 | 1.3 | 1e380b7 (design, flow and views; records in later commits) | eco1 (ECO 1 on full-11's database); full-13 (both levels in one piece, of 6dd1dbd) | SIGNOFF PASS in one piece and with `--release` |
 | 1.4 | d195252 (design, flow and views; records in later commits) | full-14 | SIGNOFF PASS and with `--release` |
+| 1.4.1 | 321188e (design, flow and views; records in later commits) | full-15 | SIGNOFF PASS and with `--release` |
 | 1.5 (not released) | 0e0723e (views of lp-2 in `views/lp/`) | lp-2 | SIGNOFF FAIL (electrical: slew on one net) |
 
 Release 1.3 is ECO 1, a functional change made on release 1.2's routed
@@ -193,30 +200,39 @@ record is `runs/full-4.rst`.
 
 ## Known limits and open items
 
-- Release 1.4's framing rules serve one error in a burst. Where two cases
-  look the same, the specification names the case served and what the
-  other costs: two short bursts for one slot whose beats add up to 16, a
-  missing last followed by a short burst for the same slot, a burst that
-  runs long by 16 beats or more, and a first burst after a core reset that
-  really ends early each leave the stream a fill short or over, so its
-  later bursts pair with the wrong descriptors until a core reset
+- The framing rules serve one error in a burst. Where two cases look the
+  same, the specification names the case served and what the other costs:
+  two short bursts for one slot whose beats add up to 16, a missing last
+  followed by a short burst for the same slot, a burst that runs long by
+  16 beats or more, and a first burst after a core reset that really ends
+  early each leave the stream a fill short or over, so its later bursts
+  pair with the wrong descriptors until a core reset. Such a stream, a
+  burst with two errors, or a burst that runs long by 32 beats or more can
+  also hold the stream until a descriptor comes that the descriptor order
+  rule does not require, so the block can then wait until a core reset
   (specification, Framing). The bench drives listed framing cases only,
-  and no run draws random beat sequences (verification notes).
-- Release 1.4's timing models moved on every port group, by up to 131.5 ps
-  at SS, so the SoC's timing at the ports must be run again with its
-  views (integration notes, Release 1.4).
-- Setup at SS closes with +2.0 ps. The slew stage routes the whole block
-  again after its splits, and the ECO stage's slew repair works on the
-  extraction before its own route, which moved one scan enable branch from
-  under 300 to 334.4 ps in full-14 (`runs/full-14.rst`).
-- DRC on release 1.4's database has drawn 268 of the die's 399 windows in
-  nine draws, with no violation. 67 windows outside the notch were not
-  drawn (note under the targets table).
+  with no gaps or stalls in the cases with the later descriptor first, and
+  no run draws random beat sequences. The bench builds two lanes only
+  (verification notes).
+- Release 1.4.1's timing models moved on every port group against release
+  1.4's, by up to 162.8 ps at SS, so the SoC's timing at the ports must be
+  run again with its views (integration notes, Release 1.4.1).
+- Setup at SS closes with +4.1 ps, hold at FF with +6.0 ps and the port
+  register skew at SS with 44.7 ps against 50. The slew stage routes the
+  whole block again after its splits and moved setup by 5.4 ps in
+  full-15, which the setup stage recovered by two threshold swaps
+  (`runs/full-15.rst`).
+- The ECO stage's list of port registers (434) is narrower than sign-off's
+  (708), so its gate resize can miss a late register that sign-off counts.
+- DRC on release 1.4.1's database has drawn 225 of the die's 399 windows in
+  five draws, with no violation. 110 windows outside the notch were not
+  drawn (note under the targets table). Release 1.4's nine draws reached
+  268 on its own layout.
 - Two clock tree aims stand in `signoff/pending`: the mean insertion
-  (509.2 ps against 350) and the register spread (124.0 ps against 100).
+  (504.7 ps against 350) and the register spread (111.0 ps against 100).
   The tree builder balances unit and gate branches coarsely
   (`runs/full-7.rst`).
-- The port register skew at SS is 45.0 ps against the limit of 50.
+- The clock pin slew at TT is 55.5 ps against 60 (`u_ingest2.entry1_slot[0]`).
 - Subbands with a layer 36 to 40 dB down, which release 1.2 failed and
   ECO 1's pivot floor passes (G5), carry output errors of up to 2.0e-1,
   above the 1.1e-1 that release 1.2 lets through. The cause is a bit of the
@@ -226,7 +242,8 @@ record is `runs/full-4.rst`.
 - Release 1.5, the power recovery, is not signed off. Run lp-2 failed the
   slew limit on `net14969`, a BUFx10 from placement repair with 79 loads
   (329.4 ps at SS against 320). It carries release 1.3's function and has
-  not been built with release 1.4's sources or slew stage.
+  not been built with release 1.4.1's sources or the slew and setup
+  stages.
 - Release 1.5 misses three of its own targets, listed in `signoff/pending`:
   hold buffers (1,922 against 1,778), the delay-chain limit (a chain of 16
   against two cells) and, as before, the insertion and spread aims (459.6
@@ -239,8 +256,8 @@ record is `runs/full-4.rst`.
 - DRC on release 1.5's database has drawn 209 of the die's 399 windows in
   four draws, with no violation (`runs/lp-2.rst`).
 - Four mutants survive with no test at the ports found for them
-  (verification notes, Surviving mutants). The draw of full-14 left three
-  of them (9, 18 and 27) and caught every control mutant.
+  (verification notes, Surviving mutants). The draw of full-15 left three
+  of them (9, 18 and 28) and caught every control mutant.
 - The four-state run also passes with resets of 2 to 7 cycles, so it does
   not confirm the 8-cycle minimum. Gate-level runs are zero-delay.
 - The SRAMs have a typical-only view and no layout. Their timing, power and
@@ -257,11 +274,11 @@ record is `runs/full-4.rst`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configurations of release 1.4 (`nannygai.toml`) and release 1.5 (`nannygai_lp.toml`), ECO 1's of release 1.3 (run at commit 6dd1dbd), locked limits, pending list |
+| `signoff/` | sign-off configurations of release 1.4.1 (`nannygai.toml`) and release 1.5 (`nannygai_lp.toml`), ECO 1's of release 1.3 (run at commit 6dd1dbd), locked limits, pending list |
 | `lp/` | release 1.5's design description for sign-off, and the single-gate-level patch of trials cts-20 to cts-23 |
 | `doc/` | specification, interface, floorplan, constraints, verification, review, accuracy, integration |
 | `eco/` | ECO 1 of release 1.3: the patch of RTL, model, generator and vectors and the ECO's design description, which `make` uses at commit 6dd1dbd; the sources now carry the patch |
-| `views/` | abstract LEF and Liberty models at SS and FF of release 1.4, written by `make views` in run full-14; release 1.3's in `views/eco1/`; release 1.5's (run lp-2, not signed off) in `views/lp/` |
+| `views/` | abstract LEF and Liberty models at SS and FF of release 1.4.1, written by `make views` in run full-15 (release 1.4's at commit d195252); release 1.3's in `views/eco1/`; release 1.5's (run lp-2, not signed off) in `views/lp/` |
 | `runs/` | run table, run records, report excerpts, sign-off figures, placement and layout pictures |
 
 ## Tools
@@ -300,11 +317,14 @@ make check-final check-scan check-clock-tree check-power check-four-state
 are make variables. A stage is rerun when the content of its inputs changes.
 The stages are synthesis, floorplan, placement, clock tree, global and
 detailed routing, the ECO stage (timing and slew repair on the extracted
-database), the slew stage (nets that the ECO stage's route left over
-300 ps), final and GDS. On 6 threads, with 8 for routing, run full-14 took
-53 minutes from synthesis to detailed routing (detailed routing 24), 25
-minutes for the slew stage and 21 minutes for the sign-off run at
-`SIGNOFF_CORES=8`, with peaks of 16 to 18 GB in the routing stages.
+database, with the clock gate resize of late port registers), the slew
+stage (nets that the ECO stage's route left over 300 ps), the setup stage
+(threshold swaps alone on the slew stage's routed database), final and GDS.
+On 6 threads, with 8 for routing, run full-15 took 91 minutes from
+synthesis to detailed routing (global routing 40, detailed routing 29),
+24 minutes for the ECO stage, 23 for the slew stage, 2 for the setup stage
+and 19 for the sign-off run at `SIGNOFF_CORES=8` beside a DRC draw, with
+peaks of 16 to 18 GB in the routing stages.
 `make pictures` draws `runs/placement.png`, `runs/layout.png` and
 `runs/clock_network.png` from the final database. Release 1.5 builds in
 `build/nannygai_lp` with `make lp-gds`, `make lp-views` and

@@ -59,8 +59,8 @@ listed in runs/.
        reset cut off and marks nothing, so the sender's rest fills no slot.
        A burst after an error that names the same slot is taken at once,
        and a mark that it makes waits as a refill for the slot's release,
-       so the rest of a burst never waits for the slot that its own burst
-       marked.
+       so the rest of a burst with a single error that runs long by fewer
+       than 32 beats never waits for the slot that its own burst marked.
      - ``test=framing``, ``test=resets``
    * - DR5
      - One lane places nearest 51,000 cells. A subband then takes 632

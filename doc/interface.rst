@@ -69,11 +69,11 @@ Channel streams
 A burst writes one slot of the point's channel bank: 16 beats, beat b
 carrying antenna port b / 2 and layers 2(b mod 2) and 2(b mod 2) + 1 in the
 layout of the specification, with ``chP_last`` on beat 15. A beat for a slot
-that is full or claimed waits, and so does every beat behind it. Up to two
-beats of such a burst are taken into the port's input registers and wait
-there. They are checked once the slot is empty. A burst may pause at any
-beat. The framing rules and the descriptor order rule are given in the
-specification.
+that is full or claimed waits, unless the framing rules take its burst at
+once, and so does every beat behind it. Up to two beats of such a burst are
+taken into the port's input registers and wait there. They are checked once
+the slot is empty. A burst may pause at any beat. The framing rules and the
+descriptor order rule are given in the specification.
 
 Descriptor
 ~~~~~~~~~~

@@ -92,16 +92,16 @@ and any other burst is a framing error:
 * beat 15 without ``chP_last`` (a missing last);
 * a later beat naming a slot other than the first beat's (a slot change).
 
-Each burst that a sender sends fills its slot once. A burst with a framing
-error marks the slot named on its first beat full with its error bit set,
-and the ingest counts one error for it. The slot is claimed and released
-like any other, and its subband is delivered as failed. The error ends the
-burst at once, except that after a slot change the beats up to beat 15 are
-dropped whatever slots they name, and a last among them ends the burst
-there. A wrong slot on beat 15 alone therefore marks only the first beat's
-slot, and a beat 15 without a last after a slot change is taken as a
-missing last, with no second error counted. Dropped beats are not written
-and wait for no slot.
+Each burst that a sender sends fills its slot once, apart from the costs
+given at the end of this section. A burst with a framing error marks the
+slot named on its first beat full with its error bit set, and the ingest
+counts one error for it. The slot is claimed and released like any other,
+and its subband is delivered as failed. The error ends the burst at once,
+except that after a slot change the beats up to beat 15 are dropped whatever
+slots they name, and a last among them ends the burst there. A wrong slot on
+beat 15 alone therefore marks only the first beat's slot, and a beat 15
+without a last after a slot change is taken as a missing last, with no
+second error counted. Dropped beats are not written and wait for no slot.
 
 Every other beat after a burst begins the next burst, which is framed by
 the same rules. A burst waits at its first beat until its slot is empty,
@@ -129,8 +129,9 @@ sender's burst really ended, so the next burst decides:
 
 The words that a burst taken as the end of another writes are never used,
 because the slot is not marked, and a later fill of the slot either writes
-all 16 words or fails. The rules serve a single error in a burst. Where two cases look the
-same, they serve the first of these, and the second costs a fill:
+all 16 words or fails. The rules serve a single error in a burst. Where two
+cases look the same, they serve the first of these, and the second costs a
+fill:
 
 * A last set early inside a burst, against two short bursts for one slot
   whose beats add up to 16. The second short burst fills nothing.

@@ -208,8 +208,8 @@ if {$hold_mid < 5.0} {
 # violating pin gets a BUFx4 at its driver that takes the loads more than 20 um away. A new buffer
 # costs a full detailed route.
 # The slew check here runs at 300 ps against the library's 320: run lp-2 met 320 ps here on a BUFx10
-# net of 79 loads, which the sign-off extraction read at 329.4 ps. A net over 300 ps that has no far
-# loads to split is left alone unless it is over 320.
+# net of 79 loads, which the sign-off extraction read at 329.4 ps. A net between 300 and 320 ps that
+# has no far loads to split is left alone.
 set slew_limit 320
 set_max_transition 300 [current_design]
 sta::redirect_string_begin
@@ -237,16 +237,48 @@ set far_buffers 0
 set group_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set group_buffers 0
 
-# Loads as {iterm x y}, halved across their longer side until each group holds 16 or fewer.
-proc load_groups {loads} {
-  if {[llength $loads] <= 16} {return [list $loads]}
+# Loads as {iterm x y}, halved across their longer side until each group holds $size or fewer.
+proc load_groups {loads size} {
+  if {[llength $loads] <= $size} {return [list $loads]}
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [load_groups [lrange $sorted 0 $half-1]] [load_groups [lrange $sorted $half end]]]
+  return [concat [load_groups [lrange $sorted 0 $half-1] $size] [load_groups [lrange $sorted $half end] $size]]
+}
+
+# Moves a net's input loads into groups of at most $size, each behind a BUFx6f at the group's
+# centre, and returns the number of loads and the number of groups.
+proc split_loads {net size} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  set groups [load_groups $loads $size]
+  foreach group $groups {
+    set name "eco_group_$::group_buffers"
+    set buffer [odb::dbInst_create $::block $::group_master ${name}_buffer]
+    set branch [odb::dbNet_create $::block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr ::group_buffers
+  }
+  return [list [llength $loads] [llength $groups]]
 }
 foreach net_name [dict keys $drv_nets] {
   set net [$block findNet $net_name]
@@ -273,41 +305,24 @@ foreach net_name [dict keys $drv_nets] {
   # a BUFx10 of 57 to 79 loads over about 30 um), where one far buffer would take most of the load.
   # Its loads are split into groups, each behind a BUFx6f at the group's centre.
   if {[llength $far] > 8} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $iterm $x $y]
-    }
-    set groups [load_groups $loads]
-    foreach group $groups {
-      set name "eco_group_$group_buffers"
-      set buffer [odb::dbInst_create $block $group_master ${name}_buffer]
-      set branch [odb::dbNet_create $block $name]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        lassign $load iterm x y
-        $iterm disconnect
-        $iterm connect $branch
-        incr sum_x $x
-        incr sum_y $y
-      }
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      incr group_buffers
-    }
-    puts "ECO net $net_name: [llength $loads] loads split into [llength $groups] groups, each behind a BUFx6f"
+    lassign [split_loads $net 16] loads groups
+    puts "ECO net $net_name: $loads loads split into $groups groups, each behind a BUFx6f"
     continue
   }
 
+  # A net whose loads are all near the driver or all far from it has no far branch to take. Over the
+  # limit, its loads are split by position into two groups or more, of at most 16, as the slew stage
+  # splits a net. Within 20 ps of the limit it is left to the slew stage, which reads it again after
+  # this stage's route.
   if {[llength $far] == 0 || [llength $far] == [llength [$net getITerms]] - 1} {
-    if {[dict get $drv_nets $net_name]} {
-      error "ECO: net $net_name is over its limit with no split between near and far loads"
+    if {![dict get $drv_nets $net_name]} {
+      puts "ECO net $net_name: within 20 ps of the slew limit with no split between near and far loads, left alone"
+      continue
     }
-    puts "ECO net $net_name: within 20 ps of the slew limit with no split between near and far loads, left alone"
+    set count [expr {[llength [$net getITerms]] - 1}]
+    if {$count < 2} {error "ECO: net $net_name is over its limit with a single load"}
+    lassign [split_loads $net [expr {min(16, ($count + 1) / 2)}]] loads groups
+    puts "ECO net $net_name: over the limit with no split between near and far loads, $loads loads split into $groups groups, each behind a BUFx6f"
     continue
   }
   set name "eco_far_$far_buffers"

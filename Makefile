@@ -1,6 +1,10 @@
+# THREADS and ROUTE_THREADS are the thread counts that the releases are built at, and each stage's
+# stamp holds them. Detailed placement's mirror optimization does not repeat exactly from run to run
+# (one cell of about 32,000 mirrored differently), and the later stages carry the difference on, so
+# a rebuild can differ from a release's database.
 DESIGN         ?= nannygai
 LANES          ?= 2
-THREADS        ?= 4
+THREADS        ?= 6
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES      ?= $(sort $(wildcard rtl/*.v))
 SDC            ?= constraints/$(DESIGN)_func.sdc
@@ -57,44 +61,44 @@ CTS_INPUTS       = $(OUT_DIR)/3_place.odb $(OUT_DIR)/3_place_chains.txt $(CTS_SC
 GRT_INPUTS       = $(OUT_DIR)/4_cts.odb flow/grt.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 ROUTE_INPUTS     = $(OUT_DIR)/5_grt.odb flow/route.tcl flow/platform.tcl
 SLEW_INPUTS      = $(OUT_DIR)/7_eco.odb flow/eco_slew.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
-SETUP_INPUTS     = $(OUT_DIR)/7_slew.odb flow/eco_setup.tcl flow/eco_swap.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
+SETUP_INPUTS     = $(OUT_DIR)/7_slew.odb flow/eco_setup.tcl flow/port_clocks.tcl flow/eco_swap.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 RECOVER_INPUTS   = $(OUT_DIR)/7_eco.odb flow/vt_recovery.tcl flow/vt_check.tcl flow/eco_swap.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
-ECO_INPUTS       = $(OUT_DIR)/6_route.odb flow/eco.tcl flow/eco_swap.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
+ECO_INPUTS       = $(OUT_DIR)/6_route.odb flow/eco.tcl flow/port_clocks.tcl flow/eco_swap.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 FINAL_INPUTS     = $(FINAL_DB) flow/final.tcl flow/platform.tcl
 GDS_INPUTS       = $(OUT_DIR)/final.def $(OUT_DIR)/final.odb flow/gds.py flow/gds_wires.py
 
 $(STAMPS)/synth.md5: FORCE
-	$(call stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) VT=$(SYNTH_VT) LEF=$(PLACE_VT) PLATFORM=$(PLATFORM_DIR))
+	$(call stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES) VT=$(SYNTH_VT) LEF=$(PLACE_VT) PLATFORM=$(PLATFORM_DIR) THREADS=$(THREADS))
 
 $(STAMPS)/floorplan.md5: $(OUT_DIR)/1_synth.odb FORCE
-	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),VT=$(PLACE_VT))
+	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),VT=$(PLACE_VT) THREADS=$(THREADS))
 
 $(STAMPS)/place.md5: $(OUT_DIR)/2_floorplan.odb FORCE
-	$(call stamp,place,$(PLACE_INPUTS),VT=$(PLACE_VT) DENSITY=$(PLACE_DENSITY))
+	$(call stamp,place,$(PLACE_INPUTS),VT=$(PLACE_VT) DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS))
 
 $(STAMPS)/place_ci.md5: $(OUT_DIR)/2_floorplan.odb FORCE
-	$(call stamp,place_ci,$(PLACE_INPUTS),VT=$(PLACE_VT) DENSITY=$(PLACE_DENSITY))
+	$(call stamp,place_ci,$(PLACE_INPUTS),VT=$(PLACE_VT) DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS))
 
 $(STAMPS)/cts.md5: $(OUT_DIR)/3_place.odb FORCE
-	$(call stamp,cts,$(CTS_INPUTS),VT=$(PLACE_VT) LEAD=$(SRAM_CLOCK_LEAD)$(if $(CTS_SETTINGS), $(CTS_SETTINGS)))
+	$(call stamp,cts,$(CTS_INPUTS),VT=$(PLACE_VT) LEAD=$(SRAM_CLOCK_LEAD)$(if $(CTS_SETTINGS), $(CTS_SETTINGS)) THREADS=$(THREADS))
 
 $(STAMPS)/grt.md5: $(OUT_DIR)/4_cts.odb FORCE
-	$(call stamp,grt,$(GRT_INPUTS),VT=$(PLACE_VT))
+	$(call stamp,grt,$(GRT_INPUTS),VT=$(PLACE_VT) THREADS=$(THREADS))
 
 $(STAMPS)/route.md5: $(OUT_DIR)/5_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_INPUTS),THREADS=$(ROUTE_THREADS))
 
 $(STAMPS)/eco.md5: $(OUT_DIR)/6_route.odb FORCE
-	$(call stamp,eco,$(ECO_INPUTS),VT=$(PLACE_VT) THREADS=$(ROUTE_THREADS))
+	$(call stamp,eco,$(ECO_INPUTS),VT=$(PLACE_VT) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(STAMPS)/slew.md5: $(OUT_DIR)/7_eco.odb FORCE
-	$(call stamp,slew,$(SLEW_INPUTS),THREADS=$(ROUTE_THREADS))
+	$(call stamp,slew,$(SLEW_INPUTS),THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(STAMPS)/setup.md5: $(OUT_DIR)/7_slew.odb FORCE
-	$(call stamp,setup,$(SETUP_INPUTS),VT=$(PLACE_VT))
+	$(call stamp,setup,$(SETUP_INPUTS),VT=$(PLACE_VT) THREADS=$(THREADS))
 
 $(STAMPS)/recover.md5: $(OUT_DIR)/7_eco.odb FORCE
-	$(call stamp,recover,$(RECOVER_INPUTS),VT=$(PLACE_VT) MARGIN=$(RECOVER_MARGIN))
+	$(call stamp,recover,$(RECOVER_INPUTS),VT=$(PLACE_VT) MARGIN=$(RECOVER_MARGIN) THREADS=$(THREADS))
 
 $(STAMPS)/final.md5: $(FINAL_DB) FORCE
 	$(call stamp,final,$(FINAL_INPUTS),)
@@ -144,12 +148,12 @@ $(OUT_DIR)/7_eco.odb: $(STAMPS)/eco.md5
 	ROUTE_THREADS=$(ROUTE_THREADS) $(TIME) $(OPENROAD) -exit -no_init flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -30 $(LOGS)/7_eco.log; exit 1; }
 	@grep '^ECO' $(LOGS)/7_eco.log; tail -1 $(LOGS)/7_eco.log
 
-# Slew repair of the nets that the ECO stage's route left over 300 ps, on its routed database
+# Repair of what the ECO stage's route left, on its routed database: nets over 300 ps and hold misses
 $(OUT_DIR)/7_slew.odb: $(STAMPS)/slew.md5
 	ROUTE_THREADS=$(ROUTE_THREADS) $(TIME) $(OPENROAD) -exit -no_init flow/eco_slew.tcl > $(LOGS)/7_slew.log 2>&1 || { tail -30 $(LOGS)/7_slew.log; exit 1; }
 	@grep '^SLEW' $(LOGS)/7_slew.log; tail -1 $(LOGS)/7_slew.log
 
-# Setup by threshold swaps alone on the slew stage's routed database
+# Setup and late port register clocks by threshold swaps alone on the slew stage's routed database
 $(OUT_DIR)/7_setup.odb: $(STAMPS)/setup.md5
 	$(TIME) $(OPENROAD) -exit -no_init flow/eco_setup.tcl > $(LOGS)/7_setup.log 2>&1 || { grep -v STA- $(LOGS)/7_setup.log | tail -30; exit 1; }
 	@grep '^SETUP' $(LOGS)/7_setup.log; tail -1 $(LOGS)/7_setup.log

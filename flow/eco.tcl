@@ -87,74 +87,7 @@ foreach inst [$block getInsts] {
 # are more than 35 ps late here (15 ps for sign-off's extraction and derates) gets the unit gates'
 # x5 size, whose sharper edge speeds the gate and the buffer after it.
 
-# Registers behind the data ports with no logic but buffers between, on inputs from the port to a
-# D pin and on outputs from the register to the port
-proc port_registers {} {
-  set registers {}
-  set skip [get_ports {clk reg_clk rst_n reg_rst_n scan_en}]
-  foreach port [all_inputs] {
-    if {$port in $skip} continue
-    set nets [list [$::block findNet [get_full_name $port]]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential]} {
-          if {[[$iterm getMTerm] getName] eq "D"} {dict set registers [$inst getName] 1}
-        } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
-          lappend nets [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-  }
-  foreach port [all_outputs] {
-    set net [$::block findNet [get_full_name $port]]
-    while {$net ne "NULL"} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        dict set registers [$inst getName] 1
-        break
-      }
-      if {![regexp {^(BUF|HB)} [$master getName]]} break
-      set net [[$inst findITerm A] getNet]
-    }
-  }
-  return [dict keys $registers]
-}
-
-proc clock_gate_of {clock_pin} {
-  set pin $clock_pin
-  while 1 {
-    set net [$pin getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {return ""}
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {return $inst}
-    if {![string match BUF* $master]} {return ""}
-    set pin [$inst findITerm A]
-  }
-}
-
-proc port_clock_offsets {registers mean} {
-  sta::worst_slack_cmd max
-  set offsets {}
-  foreach name $registers {
-    set pin [sta::find_pin "$name/CLK"]
-    if {$pin eq "NULL"} continue
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times clk slow]} continue
-    lappend offsets [list [expr {[sta::time_sta_ui [dict get $times clk slow]] - $mean}] $name]
-  }
-  return [lsort -real -index 0 $offsets]
-}
-
+source $flow_dir/port_clocks.tcl
 set registers [port_registers]
 lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
 set mean [sta::time_sta_ui [dict get $clock_means slow]]

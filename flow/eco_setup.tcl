@@ -24,11 +24,25 @@ proc figures {label} {
 }
 lassign [figures "before"] setup_before hold_before
 
+# PORT REGISTER CLOCKS
+# The ECO stage resizes the gates of late port registers before its route, and the routes after it
+# move the registers' clocks by several ps. Here, on the routed database, a gate whose port
+# registers are more than 35 ps after the register mean at SS (15 ps for sign-off's extraction and
+# derates) has its branch made faster by threshold swaps, down to three levels below the gate.
+source $flow_dir/port_clocks.tcl
+set registers [port_registers]
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set mean [sta::time_sta_ui [dict get $clock_means slow]]
+set offsets [port_clock_offsets $registers $mean]
+puts [format "SETUP %d port registers, clk mean %.1f ps at SS, from %+.1f to %+.1f ps" [llength $offsets] $mean \
+  [lindex $offsets 0 0] [lindex $offsets end 0]]
+set late [late_gates $offsets 35.0]
+
 # THRESHOLD SWAPS
 # The slew stage's full route moves setup by a few ps (+4.0 to -1.4 ps in run full-15). Threshold
 # swaps keep each cell's footprint and pins, so the routed wires stay valid and no router runs.
 # The ECO stage's 5 ps margin covers the difference to sign-off's extraction.
-if {$setup_before >= 5.0} {
+if {$setup_before >= 5.0 && [dict size $late] == 0} {
   file copy -force $out/7_slew.odb $out/7_setup.odb
   puts "SETUP no swap, database unchanged"
   exit
@@ -47,8 +61,14 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+if {[dict size $late]} {
+  set offsets [speed_late_branches $registers $mean $offsets 35.0 3 SETUP]
+  lassign [figures "after the clock branch swaps"] setup_before hold_branch
+}
 set_dont_use $::tree_variants
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100 -sequence vt_swap
+if {$setup_before < 5.0} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100 -sequence vt_swap
+}
 lassign [figures "after threshold swaps"] setup_after hold_after
 if {$hold_after < 0.0} {error "SETUP: threshold swaps leave hold at $hold_after ps"}
 

@@ -64,6 +64,16 @@ proc load_groups {loads size} {
   return [concat [load_groups [lrange $sorted 0 $half-1] $size] [load_groups [lrange $sorted $half end] $size]]
 }
 
+# HOLD MISSES
+# The ECO stage repairs hold before its route, and that route can take a hold path below zero on
+# this extraction. Each such endpoint is listed here, with its setup slack at SS, before any edit.
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  lappend hold_ends [list [get_full_name $pin] [sta::time_sta_ui [$path_end slack]] [get_property $pin slack_max]]
+}
+puts "SLEW [llength $hold_ends] endpoints under 0 ps of hold: $hold_ends"
+
 # GUIDES
 # As in the ECO stage: a global route for every net, updated incrementally by the edits.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -71,7 +81,7 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.1
-if {[dict size $slow]} {
+if {[dict size $slow] || [llength $hold_ends]} {
   global_route -congestion_iterations 50 -allow_congestion
   global_route -start_incremental
 }
@@ -117,13 +127,38 @@ foreach net_name [dict keys $slow] {
   puts "SLEW net $net_name: [llength $loads] loads split into [llength $groups] groups, each behind a BUFx6f"
 }
 
+# HOLD BUFFERS
+# Each endpoint under 0 ps of hold gets a HB1xp67 ahead of its pin, at its register, on a net of
+# its own. The resizer is not used here: on the extracted database its hold repair read the ECO
+# stage's miss as met without a change. An endpoint with less than 40 ps of setup at SS is not
+# given the buffer's delay, and stops the stage.
+set hold_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+foreach entry $hold_ends {
+  lassign $entry pin_name hold setup
+  if {$setup < 40.0} {error "SLEW: hold miss at $pin_name ([format %.1f $hold] ps) with [format %.1f $setup] ps of setup"}
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$iterm eq "NULL" || $iterm eq ""} {error "SLEW: hold endpoint $pin_name is not a cell pin"}
+  set name "slew_hold_[llength $changed]"
+  set buffer [odb::dbInst_create $block $hold_master ${name}_buffer]
+  set branch [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $branch
+  [$buffer findITerm Y] connect $branch
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed $buffer
+  puts [format "SLEW hold buffer ${name}_buffer ahead of %s: hold %.1f ps, setup %.1f ps" $pin_name $hold $setup]
+}
+
 # ROUTE
 # New cells mean a full detailed route on fresh guides, as in the ECO stage. Every cell that was
 # there before is locked, so legalization moves only the new buffers.
 if {[llength $changed] == 0} {
   write_db $out/7_slew.odb
   file copy -force $out/7_eco_after.spef $out/7_slew.spef
-  puts "SLEW no split, database unchanged"
+  puts "SLEW no split and no hold buffer, database unchanged"
   exit
 }
 set moving [dict create]
@@ -163,6 +198,11 @@ set ::env(EXTRACT_SPEF) $out/7_slew.spef
 exec openroad -exit -no_init $flow_dir/extract.tcl >& $out/7_slew.spef.log
 read_spef $out/7_slew.spef
 figures "after"
+foreach entry $hold_ends {
+  set pin_name [lindex $entry 0]
+  set pin [get_pins $pin_name]
+  puts [format "SLEW after: %s hold %.1f ps, setup %.1f ps" $pin_name [get_property $pin slack_min] [get_property $pin slack_max]]
+}
 set_max_transition 320 [current_design]
 set slow [slow_nets]
 puts "SLEW after: [dict size $slow] nets over 320 ps: $slow"

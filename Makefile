@@ -60,10 +60,10 @@ PLACE_INPUTS     = $(OUT_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tc
 CTS_INPUTS       = $(OUT_DIR)/3_place.odb $(OUT_DIR)/3_place_chains.txt $(CTS_SCRIPT) flow/scan_reorder.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 GRT_INPUTS       = $(OUT_DIR)/4_cts.odb flow/grt.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 ROUTE_INPUTS     = $(OUT_DIR)/5_grt.odb flow/route.tcl flow/platform.tcl
-SLEW_INPUTS      = $(OUT_DIR)/7_eco.odb flow/eco_slew.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
+SLEW_INPUTS      = $(OUT_DIR)/7_eco.odb flow/eco_slew.tcl flow/net_split.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 SETUP_INPUTS     = $(OUT_DIR)/7_slew.odb flow/eco_setup.tcl flow/port_clocks.tcl flow/eco_swap.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 RECOVER_INPUTS   = $(OUT_DIR)/7_eco.odb flow/vt_recovery.tcl flow/vt_check.tcl flow/eco_swap.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
-ECO_INPUTS       = $(OUT_DIR)/6_route.odb flow/eco.tcl flow/port_clocks.tcl flow/eco_swap.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
+ECO_INPUTS       = $(OUT_DIR)/6_route.odb flow/eco.tcl flow/port_clocks.tcl flow/net_split.tcl flow/eco_swap.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 FINAL_INPUTS     = $(FINAL_DB) flow/final.tcl flow/platform.tcl
 GDS_INPUTS       = $(OUT_DIR)/final.def $(OUT_DIR)/final.odb flow/gds.py flow/gds_wires.py
 

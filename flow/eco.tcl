@@ -88,12 +88,7 @@ foreach inst [$block getInsts] {
 # x5 size, whose sharper edge speeds the gate and the buffer after it.
 
 source $flow_dir/port_clocks.tcl
-set registers [port_registers]
-lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
-set mean [sta::time_sta_ui [dict get $clock_means slow]]
-set offsets [port_clock_offsets $registers $mean]
-puts [format "ECO %d port registers, clk mean %.1f ps at SS, from %+.1f to %+.1f ps" [llength $offsets] $mean \
-  [lindex $offsets 0 0] [lindex $offsets end 0]]
+lassign [measure_port_clocks ECO] registers mean offsets
 set gates [dict create]
 foreach entry $offsets {
   lassign $entry offset name
@@ -167,52 +162,8 @@ foreach line [split $drv_report "\n"] {
 }
 set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set far_buffers 0
-set group_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-set group_buffers 0
+source $flow_dir/net_split.tcl
 
-# Loads as {iterm x y}, halved across their longer side until each group holds $size or fewer.
-proc load_groups {loads size} {
-  if {[llength $loads] <= $size} {return [list $loads]}
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [load_groups [lrange $sorted 0 $half-1] $size] [load_groups [lrange $sorted $half end] $size]]
-}
-
-# Moves a net's input loads into groups of at most $size, each behind a BUFx6f at the group's
-# centre, and returns the number of loads and the number of groups.
-proc split_loads {net size} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $iterm $x $y]
-  }
-  set groups [load_groups $loads $size]
-  foreach group $groups {
-    set name "eco_group_$::group_buffers"
-    set buffer [odb::dbInst_create $::block $::group_master ${name}_buffer]
-    set branch [odb::dbNet_create $::block $name]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load iterm x y
-      $iterm disconnect
-      $iterm connect $branch
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    incr ::group_buffers
-  }
-  return [list [llength $loads] [llength $groups]]
-}
 foreach net_name [dict keys $drv_nets] {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]}
@@ -238,7 +189,7 @@ foreach net_name [dict keys $drv_nets] {
   # a BUFx10 of 57 to 79 loads over about 30 um), where one far buffer would take most of the load.
   # Its loads are split into groups, each behind a BUFx6f at the group's centre.
   if {[llength $far] > 8} {
-    lassign [split_loads $net 16] loads groups
+    lassign [split_loads $net 16 eco] loads groups
     puts "ECO net $net_name: $loads loads split into $groups groups, each behind a BUFx6f"
     continue
   }
@@ -252,9 +203,9 @@ foreach net_name [dict keys $drv_nets] {
       puts "ECO net $net_name: within 20 ps of the slew limit with no split between near and far loads, left alone"
       continue
     }
-    set count [expr {[llength [$net getITerms]] - 1}]
+    set count [input_count $net]
     if {$count < 2} {error "ECO: net $net_name is over its limit with a single load"}
-    lassign [split_loads $net [expr {min(16, ($count + 1) / 2)}]] loads groups
+    lassign [split_loads $net [expr {min(16, ($count + 1) / 2)}] eco] loads groups
     puts "ECO net $net_name: over the limit with no split between near and far loads, $loads loads split into $groups groups, each behind a BUFx6f"
     continue
   }

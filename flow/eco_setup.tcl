@@ -30,12 +30,7 @@ lassign [figures "before"] setup_before hold_before
 # registers are more than 35 ps after the register mean at SS (15 ps for sign-off's extraction and
 # derates) has its branch made faster by threshold swaps, down to three levels below the gate.
 source $flow_dir/port_clocks.tcl
-set registers [port_registers]
-lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
-set mean [sta::time_sta_ui [dict get $clock_means slow]]
-set offsets [port_clock_offsets $registers $mean]
-puts [format "SETUP %d port registers, clk mean %.1f ps at SS, from %+.1f to %+.1f ps" [llength $offsets] $mean \
-  [lindex $offsets 0 0] [lindex $offsets end 0]]
+lassign [measure_port_clocks SETUP] registers mean offsets
 set late [late_gates $offsets 35.0]
 
 # THRESHOLD SWAPS

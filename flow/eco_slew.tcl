@@ -53,16 +53,7 @@ set_max_transition 300 [current_design]
 set slow [slow_nets]
 puts "SLEW [dict size $slow] nets over 300 ps: $slow"
 
-proc load_groups {loads size} {
-  if {[llength $loads] <= $size} {return [list $loads]}
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [load_groups [lrange $sorted 0 $half-1] $size] [load_groups [lrange $sorted $half end] $size]]
-}
+source $flow_dir/net_split.tcl
 
 # HOLD MISSES
 # The ECO stage repairs hold before its route, and that route can take a hold path below zero on
@@ -87,44 +78,20 @@ if {[dict size $slow] || [llength $hold_ends]} {
 }
 
 # SPLITS
-set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set changed {}
 foreach net_name [dict keys $slow] {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]}
   if {$net eq "NULL"} {error "SLEW: no net $net_name in the database"}
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $iterm $x $y]
-  }
-  if {[llength $loads] < 2} {
+  set count [input_count $net]
+  if {$count < 2} {
     if {[dict get $slow $net_name] > 320} {error "SLEW: net $net_name is over 320 ps with a single load"}
     puts "SLEW net $net_name: a single load within 20 ps of the limit, left alone"
     continue
   }
-  set groups [load_groups $loads [expr {min(16, ([llength $loads] + 1) / 2)}]]
-  foreach group $groups {
-    set name "slew_group_[llength $changed]"
-    set buffer [odb::dbInst_create $block $master ${name}_buffer]
-    set branch [odb::dbNet_create $block $name]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load iterm x y
-      $iterm disconnect
-      $iterm connect $branch
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    lappend changed $buffer
-  }
-  puts "SLEW net $net_name: [llength $loads] loads split into [llength $groups] groups, each behind a BUFx6f"
+  lassign [split_loads $net [expr {min(16, ($count + 1) / 2)}] slew] loads groups buffers
+  lappend changed {*}$buffers
+  puts "SLEW net $net_name: $loads loads split into $groups groups, each behind a BUFx6f"
 }
 
 # HOLD BUFFERS

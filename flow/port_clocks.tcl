@@ -70,6 +70,17 @@ proc port_clock_offsets {registers mean} {
   return [lsort -real -index 0 $offsets]
 }
 
+# The port registers, the clk register mean at SS and each register's offset from it, printed
+proc measure_port_clocks {prefix} {
+  set registers [port_registers]
+  lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+  set mean [sta::time_sta_ui [dict get $clock_means slow]]
+  set offsets [port_clock_offsets $registers $mean]
+  puts [format "%s %d port registers, clk mean %.1f ps at SS, from %+.1f to %+.1f ps" $prefix [llength $offsets] \
+    $mean [lindex $offsets 0 0] [lindex $offsets end 0]]
+  return [list $registers $mean $offsets]
+}
+
 # Clock gates above the port registers that are more than $limit ps late
 proc late_gates {offsets limit} {
   set late [dict create]

@@ -38,8 +38,13 @@ sign-off reads it. In the stage's own session, after hold repair, some
 paths read up to 180 ps worse than in a fresh one.
 
 A stage reruns only when the checksum of one of its inputs or settings
-changes (``build/nannygai/stamps``). ``THREADS`` (4 by default) sets the
-thread count and ``LANES`` the lane count given to synthesis.
+changes (``build/nannygai/stamps``), the thread counts among them.
+``THREADS`` (6 by default) sets the thread count, ``ROUTE_THREADS`` (8 by
+default) that of detailed routing, and ``LANES`` the lane count given to
+synthesis. The releases are built at the default counts. Detailed
+placement's mirror optimization does not repeat exactly: runs from the same
+inputs have mirrored one cell of about 32,000 differently, and the later
+stages carry that difference on.
 ``make flow-ci`` places a separate copy (``3_place_ci.odb``) without timing
 and without repair, and runs the floorplan check on it.
 ``make check-floorplan`` runs the same check on ``3_place.odb``.
@@ -365,7 +370,12 @@ tree. The ECO stage checks them on the routed database's extraction. A
 clock gate whose port registers arrive more than 35 ps after the register
 mean at SS (sign-off allows 50) is resized from ICGx2 to ICGx5, the unit
 gates' size, so that it drives its wire with a sharper edge. In run full-15
-this moved the two entry gates of ``u_ingest1``. The scan chains keep each gate's flops together (Scan chains), so
+this moved the two entry gates of ``u_ingest1``. The setup stage measures
+the port registers again on the slew stage's routed database. A gate whose
+registers arrive more than 40 ps late there has its branch swapped to SLVT
+level by level, the gate first and at most three levels down, until they
+are within 40 ps. Sign-off read 6.6 ps more than this measure in full-15
+(44.7 against 38.1 ps). The scan chains keep each gate's flops together (Scan chains), so
 that the shift paths between flops of one leaf see almost no skew and need
 no hold buffers.
 

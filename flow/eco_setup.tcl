@@ -27,11 +27,13 @@ lassign [figures "before"] setup_before hold_before
 # PORT REGISTER CLOCKS
 # The ECO stage resizes the gates of late port registers before its route, and the routes after it
 # move the registers' clocks by several ps. Here, on the routed database, a gate whose port
-# registers are more than 35 ps after the register mean at SS (15 ps for sign-off's extraction and
-# derates) has its branch made faster by threshold swaps, down to three levels below the gate.
+# registers are more than 40 ps after the register mean at SS has its branch made faster by
+# threshold swaps, down to three levels below the gate. Sign-off read 6.6 ps more than this measure
+# in run full-15 (44.7 against 38.1 ps), so 40 ps keeps 3 ps from the 50 ps limit and leaves a
+# layout like full-15's, which passed, as it is.
 source $flow_dir/port_clocks.tcl
 lassign [measure_port_clocks SETUP] registers mean offsets
-set late [late_gates $offsets 35.0]
+set late [late_gates $offsets 40.0]
 
 # THRESHOLD SWAPS
 # The slew stage's full route moves setup by a few ps (+4.0 to -1.4 ps in run full-15). Threshold
@@ -57,7 +59,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 if {[dict size $late]} {
-  set offsets [speed_late_branches $registers $mean $offsets 35.0 3 SETUP]
+  set offsets [speed_late_branches $registers $mean $offsets 40.0 3 SETUP]
   lassign [figures "after the clock branch swaps"] setup_before hold_branch
 }
 set_dont_use $::tree_variants

@@ -30,7 +30,7 @@ export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DEN
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route eco slew setup final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power check-liberty power-breakdown ci signoff pictures clean FORCE lp-src lp-signoff
+.PHONY: synth floorplan place cts grt route eco slew setup final gds views flow check-floorplan check-gating check-four-state check-final check-scan check-clock-tree check-power check-liberty power-breakdown ci signoff base-signoff pictures clean FORCE lp-src lp-signoff
 
 synth: $(OUT_DIR)/1_synth.odb
 floorplan: $(OUT_DIR)/2_floorplan.odb
@@ -242,7 +242,7 @@ check-final: $(OUT_DIR)/final.odb
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --floorplan $(OUT_DIR)/2_floorplan.odb --placed $(OUT_DIR)/final.odb
 
 check-scan: $(OUT_DIR)/final.odb
-	python3 scripts/scan_shift.py $(OUT_DIR)/final.odb --chains $(OUT_DIR)/4_cts_chains.txt --threads $(THREADS)
+	python3 scripts/scan_shift.py $(OUT_DIR)/final.odb --chains $(OUT_DIR)/4_cts_chains.txt --work $(OUT_DIR)/scan_shift --threads $(THREADS)
 
 check-clock-tree: $(OUT_DIR)/final.odb $(VIEWS)/$(DESIGN)_SS.lib
 	for corner in SS FF; do \
@@ -277,11 +277,15 @@ power-breakdown:
 	$(call breakdown,$(POWER_DIR),$(OUT_DIR)/final.odb,$(FINAL_SPEF),$(OUT_DIR)/power_breakdown.txt)
 
 # SIGN-OFF
-# The whole flow, the hand-off views, the sign-off command and the own checks. Every step runs even
-# when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# Both levels that signoff/ configures, nannygai and nannygai-lp, each with the whole flow, the
+# hand-off views, the sign-off command and the own checks. Within a level every step runs even when
+# an earlier one fails, and the target fails if any did. With -j2 the two levels build side by side,
+# and a level whose flow stops leaves the other running. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: views
+signoff: base-signoff lp-signoff
+
+base-signoff: views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
 	tail -40 build/signoff.log; \
@@ -308,7 +312,7 @@ flow-ci: $(OUT_DIR)/2_floorplan.odb $(OUT_DIR)/3_place_ci.odb
 
 # Four-state run of the netlist after reset. The fault cases must fail.
 check-four-state: $(OUT_DIR)/1_synth.odb
-	python3 scripts/four_state.py --netlist $(OUT_DIR)/synth.v --out build/four_state --platform $(PLATFORM_DIR) --negative
+	python3 scripts/four_state.py --netlist $(OUT_DIR)/synth.v --out $(OUT_DIR)/four_state --platform $(PLATFORM_DIR) --negative
 
 check-gating: $(OUT_DIR)/1_synth.odb
 	python3 scripts/gating_share.py $(OUT_DIR)/synth.v

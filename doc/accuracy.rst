@@ -125,10 +125,9 @@ Release 1.3 (ECO 1) lowers the floor to 4 bits for a diagonal that held 4 or
 5 bits at the hand-off, and keeps 5 bits for every other diagonal
 (specification, Gauss-Jordan inversion, step 1). A pivot of 4 bits then
 passes when its diagonal has lost at most one bit to cancellation and was
-not too coarse to begin with. The patched model compares both floors on
-the same draws (``make eco-src``, then
-``python3 build/eco1/src/model/accuracy.py --floor``, 1000 subbands per
-random class, seed 1, about 70 s):
+not too coarse to begin with. The model compares both floors on the same
+draws (``python3 model/accuracy.py --floor``, 1000 subbands per random
+class, seed 1, about 70 s):
 
 ==========================================================  =====  ========  ========  ==========  ================  ============
 Class                                                       Runs   Fail 1.2  Fail 1.3  Out median  Worst, both pass  Worst, added

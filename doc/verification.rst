@@ -324,13 +324,11 @@ framing, workload (224 cycles a subband) and random runs at seed 1.
 ECO 1
 -----
 
-Release 1.3 runs the same bench, unchanged in its checks, on the patched
-RTL with the patched vectors (``eco/design.json``, which passes
-``+random_hex=`` and ``+corners_hex=`` from ``build/eco1/src``). The
-patched generator appends eight corner records (58 to 65) on both sides of
-the new pivot floor at the second, third and fourth pivot, the G5 case
-among them, and ``make eco-src`` checks that it writes the patched vectors
-again. Release 1.2's RTL fails the numeric run on these vectors at
+Release 1.3 ran the same bench, unchanged in its checks, on the patched
+RTL with the patched vectors (ECO 1's configuration at commit 6dd1dbd).
+The generator appends eight corner records (58 to 65) on both sides of the
+pivot floor at the second, third and fourth pivot, the G5 case among them,
+and the current vectors carry them. Release 1.2's RTL fails the numeric run on these vectors at
 record 58 (``got ... err 1, expected ... exp 7 err 0``), and the patched RTL
 passes every run, the pivot budget assertion included. Coverage and
 mutants of the ECO configuration gave the same figures as release 1.2

@@ -1,6 +1,6 @@
 include = "signoff/nannygai.limits.toml"
 name = "nannygai-lp"
-design = "lp/design.json"           # the RTL with ECO 1's patch, copied to the build folder
+design = "lp/design.json"           # the sources, copied to the build folder
 patience = 3                         # flat, about 51,000 cells and six SRAMs
 
 [vars]

@@ -48,12 +48,10 @@ It ended **SIGNOFF PASS** for both configurations (29 and 30 checks passed,
 `lock` among them), and every own check passed at both levels. `--release`
 on its build ended SIGNOFF PASS for both, with 30 and 31 checks passed and
 `lock`, `rebuilt`, `frozen` and `record` among them (`runs/full-13.rst`).
-Releases 1.2 and 1.3 are rebuilt by `make signoff` at commit 6dd1dbd. The
-ECO's scripts, patch and configuration (`flow/eco1.tcl`,
-`flow/eco_cones.py`, `scripts/eco_picture.py`, `eco/`,
-`signoff/nannygai_eco1.toml`) stay in the tree for that commit and are
-outside the build and CI, since release 1.4 carries the patch in its
-sources.
+Releases 1.2 and 1.3 are rebuilt and signed off by `make signoff` at
+commit 6dd1dbd, which holds the ECO's scripts, patch and configuration
+(`nannygai-eco1`). Release 1.4 carries the patch in its sources, so the
+current tree has no ECO level.
 
 The power recovery, release 1.5, is not signed off. It builds the sources
 with a smaller clock tree and threshold recovery after the ECO stage
@@ -275,10 +273,9 @@ record is `runs/full-4.rst`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configurations of release 1.4.1 (`nannygai.toml`) and release 1.5 (`nannygai_lp.toml`), ECO 1's of release 1.3 (run at commit 6dd1dbd), locked limits, pending list |
+| `signoff/` | sign-off configurations of release 1.4.1 (`nannygai.toml`) and release 1.5 (`nannygai_lp.toml`), locked limits, pending list |
 | `lp/` | release 1.5's design description for sign-off, and the single-gate-level patch of trials cts-20 to cts-23 |
 | `doc/` | specification, interface, floorplan, constraints, verification, review, accuracy, integration |
-| `eco/` | ECO 1 of release 1.3: the patch of RTL, model, generator and vectors and the ECO's design description, which `make` uses at commit 6dd1dbd; the sources now carry the patch |
 | `views/` | abstract LEF and Liberty models at SS and FF of release 1.4.1, written by `make views` in run full-15 (release 1.4's at commit d195252); release 1.3's in `views/eco1/`; release 1.5's (run lp-2, not signed off) in `views/lp/` |
 | `runs/` | run table, run records, report excerpts, sign-off figures, placement and layout pictures |
 
@@ -309,18 +306,34 @@ which add about a minute. `.ci/run` installs what it needs and runs it.
 ```
 make flow                       # synthesis to final.gds in build/nannygai
 make views                      # SPEF, abstract LEF, netlist, Liberty at SS, TT and FF, SDC
-make signoff                    # the flow, the views, signoff run and the own checks
+make -k -j2 signoff             # both levels: the flow, the views, signoff run and the own checks
 make check-floorplan            # L utilization, notch, pins, macros, layers, scan (placed)
 make check-final check-scan check-clock-tree check-power check-four-state
 ```
 
-`LANES` (default 2), `THREADS` (default 4) and `ROUTE_THREADS` (default 8)
-are make variables. A stage is rerun when the content of its inputs changes.
+`make signoff` builds and signs off both levels that `signoff/` configures,
+`nannygai` in `build/nannygai` and `nannygai-lp` in `build/nannygai_lp`,
+and runs each level's own checks. With `-j2` the two builds run side by
+side, and with `-k` a level whose flow stops leaves the other to run to its
+verdict. `make base-signoff` and `make lp-signoff` run one level each.
+
+`LANES` (default 2), `THREADS` (default 6) and `ROUTE_THREADS` (default 8)
+are make variables, and every release is built at the default counts. A
+stage is rerun when the content of its inputs or settings changes, the
+thread counts among them. The flow does not repeat a layout exactly:
+detailed placement's mirror optimization has mirrored one cell of about
+32,000 differently in runs from the same inputs (full-10 and full-11),
+and the later stages carry the difference on.
+A clean build can then differ from a release's database, and its views from
+the committed ones (open items).
 The stages are synthesis, floorplan, placement, clock tree, global and
 detailed routing, the ECO stage (timing and slew repair on the extracted
 database, with the clock gate resize of late port registers), the slew
-stage (nets that the ECO stage's route left over 300 ps), the setup stage
-(threshold swaps alone on the slew stage's routed database), final and GDS.
+stage (nets that the ECO stage's route left over 300 ps, and a hold buffer
+ahead of each endpoint that it left under 0 ps of hold), the setup stage
+(threshold swaps alone on the slew stage's routed database: setup, and the
+clock branch of a gate whose port registers are more than 40 ps late),
+final and GDS.
 On 6 threads, with 8 for routing, run full-15 took 91 minutes from
 synthesis to detailed routing (global routing 40, detailed routing 29),
 24 minutes for the ECO stage, 23 for the slew stage, 2 for the setup stage

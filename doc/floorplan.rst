@@ -398,8 +398,8 @@ buffers: a chain of 13 in front of the 125 ungated registers and chains of
 3 to 11 in front of the unit gates, which bring the shallow branches up to
 the deepest.
 
-Release 1.5 builds the same netlist with ``flow/cts_lp.tcl`` and adds a
-threshold recovery after the ECO stage:
+Release 1.5 builds the same netlist with ``flow/cts_lp.tcl`` and, in place
+of the setup stage, a threshold recovery after the slew stage:
 
 * The tree is built of LVT BUFx6f, leaves included, with the root buffer
   kept. On release 1.2's placed database this took the network from 4.39
@@ -413,7 +413,7 @@ threshold recovery after the ECO stage:
   ahead, gives up the chain's delay from a budget of more than 500 ps.
   Trial cts-19 moved 25 chains of 51 buffers, and the network at idle fell
   from 0.92 to 0.67 mW with the smaller cells.
-* After the ECO stage SLVT cells go to LVT and LVT cells to RVT, away from
+* After the slew stage SLVT cells go to LVT and LVT cells to RVT, away from
   the tree and the port buffers, where the extracted setup slack at SS is
   at least 30 ps before and 15 ps after the swap (``flow/vt_recovery.tcl``).
   A swap keeps the footprint, so the routed wires stay, and

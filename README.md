@@ -54,7 +54,7 @@ commit 6dd1dbd, which holds the ECO's scripts, patch and configuration
 current tree has no ECO level.
 
 The power recovery, release 1.5, is not signed off. It builds the sources
-with a smaller clock tree and threshold recovery after the ECO stage
+with a smaller clock tree and threshold recovery after the slew stage
 (floorplan notes, Power recovery) in `build/nannygai_lp`, with its own
 configuration `signoff/nannygai_lp.toml` (`nannygai-lp`). Run lp-2 built it
 from release 1.3's function and ended SIGNOFF FAIL on one check: 26 pins of

@@ -78,21 +78,25 @@ if {[dict size $slow] || [llength $hold_ends]} {
 }
 
 # SPLITS
-set changed {}
-foreach net_name [dict keys $slow] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]}
-  if {$net eq "NULL"} {error "SLEW: no net $net_name in the database"}
-  set count [input_count $net]
-  if {$count < 2} {
-    if {[dict get $slow $net_name] > 320} {error "SLEW: net $net_name is over 320 ps with a single load"}
-    puts "SLEW net $net_name: a single load within 20 ps of the limit, left alone"
-    continue
+proc split_slow_nets {slow} {
+  set buffers {}
+  foreach net_name [dict keys $slow] {
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL"} {set net [$::block findNet [string map {[ \\[ ] \\]} $net_name]]}
+    if {$net eq "NULL"} {error "SLEW: no net $net_name in the database"}
+    set count [input_count $net]
+    if {$count < 2} {
+      if {[dict get $slow $net_name] > 320} {error "SLEW: net $net_name is over 320 ps with a single load"}
+      puts "SLEW net $net_name: a single load within 20 ps of the limit, left alone"
+      continue
+    }
+    lassign [split_loads $net [expr {min(16, ($count + 1) / 2)}] slew] loads groups new
+    lappend buffers {*}$new
+    puts "SLEW net $net_name: $loads loads split into $groups groups, each behind a BUFx6f"
   }
-  lassign [split_loads $net [expr {min(16, ($count + 1) / 2)}] slew] loads groups buffers
-  lappend changed {*}$buffers
-  puts "SLEW net $net_name: $loads loads split into $groups groups, each behind a BUFx6f"
+  return $buffers
 }
+set changed [split_slow_nets $slow]
 
 # HOLD BUFFERS
 # Each endpoint under 0 ps of hold gets a HB1xp67 ahead of its pin, at its register, on a net of
@@ -120,55 +124,79 @@ foreach entry $hold_ends {
 }
 
 # ROUTE
-# New cells mean a full detailed route on fresh guides, as in the ECO stage. Every cell that was
-# there before is locked, so legalization moves only the new buffers.
+# New cells are legalized with every other cell locked, so only they move, and every signal wire is
+# routed again on fresh guides, as in the ECO stage.
+proc place_and_route {changed drc} {
+  set moving [dict create]
+  foreach inst $changed {
+    dict set moving [$inst getName] 1
+  }
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  set report [open $drc]
+  set violations [llength [regexp -all -inline {violation type} [read $report]]]
+  close $report
+  puts "SLEW router violations: $violations"
+}
+
+# Extraction of the routed database in a session of its own, read back here
+proc extract_and_read {} {
+  write_db $::out/7_slew.odb
+  set ::env(EXTRACT_DB) $::out/7_slew.odb
+  set ::env(EXTRACT_SPEF) $::out/7_slew.spef
+  exec openroad -exit -no_init $::flow_dir/extract.tcl >& $::out/7_slew.spef.log
+  read_spef $::out/7_slew.spef
+}
+
 if {[llength $changed] == 0} {
   write_db $out/7_slew.odb
   file copy -force $out/7_eco_after.spef $out/7_slew.spef
   puts "SLEW no split and no hold buffer, database unchanged"
   exit
 }
-set moving [dict create]
-foreach inst $changed {
-  dict set moving [$inst getName] 1
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $out/7_slew_drc.rpt -droute_end_iter 64 -verbose 1
-set report [open $out/7_slew_drc.rpt]
-set violations [llength [regexp -all -inline {violation type} [read $report]]]
-close $report
-puts "SLEW router violations: $violations"
-write_db $out/7_slew.odb
-
-# EXTRACTED TIMING AFTER
-set ::env(EXTRACT_DB) $out/7_slew.odb
-set ::env(EXTRACT_SPEF) $out/7_slew.spef
-exec openroad -exit -no_init $flow_dir/extract.tcl >& $out/7_slew.spef.log
-read_spef $out/7_slew.spef
+place_and_route $changed $out/7_slew_drc.rpt
+extract_and_read
 figures "after"
 foreach entry $hold_ends {
   set pin_name [lindex $entry 0]
   set pin [get_pins $pin_name]
   puts [format "SLEW after: %s hold %.1f ps, setup %.1f ps" $pin_name [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+
+# SECOND ROUND
+# The route above moves slews as the ECO stage's does: in run full-16 the scan enable branch
+# net20288 (98 loads) went from under 300 ps to 335.5 ps in it. A net over 300 ps after it is split
+# in the same way and the block routed once more.
+set_max_transition 300 [current_design]
+set slow [slow_nets]
+puts "SLEW after: [dict size $slow] nets over 300 ps: $slow"
+if {[dict size $slow]} {
+  global_route -start_incremental
+  set changed [split_slow_nets $slow]
+  if {[llength $changed]} {
+    place_and_route $changed $out/7_slew_second_drc.rpt
+    extract_and_read
+    figures "after the second round"
+  }
 }
 set_max_transition 320 [current_design]
 set slow [slow_nets]

@@ -330,7 +330,8 @@ The stages are synthesis, floorplan, placement, clock tree, global and
 detailed routing, the ECO stage (timing and slew repair on the extracted
 database, with the clock gate resize of late port registers), the slew
 stage (nets that the ECO stage's route left over 300 ps, and a hold buffer
-ahead of each endpoint that it left under 0 ps of hold), the setup stage
+ahead of each endpoint that it left under 0 ps of hold, then once more the
+nets that its own route left over 300 ps), the setup stage
 (threshold swaps alone on the slew stage's routed database: setup, and the
 clock branch of a gate whose port registers are more than 40 ps late),
 final and GDS.

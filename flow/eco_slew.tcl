@@ -58,10 +58,15 @@ source $flow_dir/net_split.tcl
 # HOLD MISSES
 # The ECO stage repairs hold before its route, and that route can take a hold path below zero on
 # this extraction. Each such endpoint is listed here, with its setup slack at SS, before any edit.
-set hold_ends {}
+# A setup query frees the path ends, so the pins are read first.
+set hold_pins {}
 foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
-  set pin [$path_end pin]
-  lappend hold_ends [list [get_full_name $pin] [sta::time_sta_ui [$path_end slack]] [get_property $pin slack_max]]
+  lappend hold_pins [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+}
+set hold_ends {}
+foreach entry $hold_pins {
+  lassign $entry pin_name hold
+  lappend hold_ends [list $pin_name $hold [get_property [get_pins $pin_name] slack_max]]
 }
 puts "SLEW [llength $hold_ends] endpoints under 0 ps of hold: $hold_ends"
 

@@ -417,8 +417,10 @@ of the setup stage, a threshold recovery after the slew stage:
   the tree and the port buffers, where the extracted setup slack at SS is
   at least 30 ps before and 15 ps after the swap (``flow/vt_recovery.tcl``).
   A swap keeps the footprint, so the routed wires stay, and
-  ``flow/vt_check.tcl`` times the swapped database afresh at both corners
-  and fails below either margin. On run eco1 it kept 6,947 swaps and took
+  ``flow/vt_check.tcl`` times the swapped database afresh at both corners.
+  It fails where the swaps take setup below 15 ps or hold below zero, or
+  below the figure before the swaps where that was already lower, so that
+  a miss of the slew stage's database is left to sign-off. On run eco1 it kept 6,947 swaps and took
   leakage at the tool's default activity from 1.30 to 1.20 mW, with the
   setup WNS at 5.2 ps before and after.
 

@@ -18,10 +18,12 @@ regexp {\nTotal\s+\S+\s+\S+\s+(\S+)} $report -> leakage
 puts [format "RECOVER after: setup WNS %.1f ps, hold WNS %.1f ps, leakage %.4f mW (default activity)" \
   $setup $hold [expr {$leakage * 1e3}]]
 
+# A miss that the database held before the swaps is left to sign-off, so the check fails only where
+# the swaps made setup or hold worse than the margin or the figure before.
 set channel [open $::env(RECOVER_LIST).before]
-set before [string trim [read $channel]]
+lassign [string trim [read $channel]] setup_before hold_before
 close $channel
-if {$setup < min($::env(RECOVER_MARGIN), $before) || $hold < 0.0} {
+if {$setup < min($::env(RECOVER_MARGIN), $setup_before) || $hold < min(0.0, $hold_before)} {
   report_checks -path_delay max -fields {slew cap} -digits 1
-  error "threshold recovery left setup WNS at $setup ps and hold WNS at $hold ps (setup $before ps before)"
+  error "threshold recovery left setup WNS at $setup ps and hold WNS at $hold ps (setup $setup_before ps and hold $hold_before ps before)"
 }

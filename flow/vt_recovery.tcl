@@ -24,11 +24,11 @@ proc figures {label} {
   regexp {\nTotal\s+\S+\s+\S+\s+(\S+)} $report -> leakage
   puts [format "RECOVER %s: setup WNS %.1f ps, hold WNS %.1f ps, leakage %.4f mW (default activity)" \
     $label $setup $hold [expr {$leakage * 1e3}]]
-  return $setup
+  return [list $setup $hold]
 }
-set setup_before [figures before]
+lassign [figures before] setup_before hold_before
 set channel [open $::env(RECOVER_LIST).before w]
-puts $channel $setup_before
+puts $channel [list $setup_before $hold_before]
 close $channel
 
 proc output_slack {inst} {

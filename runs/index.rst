@@ -4,9 +4,9 @@ Runs
 One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
 from the flow's own report (placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on), and from the sign-off
-run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14, full-15). Hold, overflow and DRC
+run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14, full-15, full-16). Hold, overflow and DRC
 columns stay empty until the stages that measure them have run. Cells and
-cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14 and full-15 are the final database's (fillers, taps and
+cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14, full-15 and full-16 are the final database's (fillers, taps and
 macros apart).
 
 .. list-table::
@@ -386,3 +386,36 @@ macros apart).
      - 99,518
      - 14,220
      - full-15.rst
+   * - full-16 (first sign-off)
+     - fefec90, 3b35227
+     - clean ``make signoff`` of release 1.4.1's design at the default thread counts; sign-off SIGNOFF FAIL on ``rebuilt`` (timing models differ from full-15's) and ``electrical`` (``net20288`` at 335.5 ps at SS after the slew stage's route); setup +5.8 ps at SS, hold +10.4 ps at FF, port skew 47.9 ps
+     - +5.8
+     - 0.0
+     - +10.4 (FF)
+     -
+     - 0
+     - 99,510
+     - 14,219
+     - full-16.rst
+   * - full-16
+     - 3c4971e
+     - the same build from the slew stage on, with the stage's second round; ``net20288`` split after its first route; sign-off SIGNOFF FAIL on ``rebuilt`` alone (1,133 entries of the SS model differ from full-15's), listed in ``signoff/pending``; every own check passed
+     - +6.7
+     - 0.0
+     - +10.6 (FF)
+     -
+     - 0
+     - 99,518
+     - 14,220
+     - full-16.rst
+   * - lp-3
+     - fefec90, ef19167
+     - release 1.5's flow on the current sources, the ``nannygai-lp`` half of the same ``make signoff``; stopped in the threshold recovery's check (setup +0.2 ps after the swaps against +0.6 before), with ``wt2_valid_reg/D`` 4.3 ps short of hold after the slew stage; no sign-off
+     - -17.6 (global route)
+     - -0.573 (global route)
+     - -4.3 (FF, slew stage)
+     -
+     - 0
+     -
+     -
+     - lp-3.rst

@@ -34,6 +34,24 @@ register skew is 44.7 ps against 50. The ECO stage resizes the clock gate
 of late port registers, and a setup stage after the slew stage makes
 threshold swaps alone on its routed database.
 
+A clean `make signoff` of the current commit does not rebuild release
+1.4.1's layout. Run full-16 built the design from an empty `build/` at the
+default thread counts (`runs/full-16.rst`). Global routing's repair gives
+other results at another thread count, and full-15's figures are those of
+a 4-thread build, so full-16's layout and timing models differ from the
+release's. Its sign-off ended SIGNOFF FAIL with `rebuilt` alone failed:
+the timing models differ from the committed ones in 1,133 entries at SS
+and 1,235 at FF. That miss stands in `signoff/pending`, and a second
+sign-off run with it listed ended SIGNOFF OPEN. Every other check
+passed, with +6.7 ps of setup at SS, +10.6 ps of hold at FF and 47.2 ps of
+port register skew at SS, and every own check passed. The slew stage got a
+second round in this run, since its own route had taken a scan enable
+branch to 335.5 ps against the 320 ps limit, which failed the first
+sign-off. Release 1.5's build in the same `make signoff` (run lp-3)
+stopped before its sign-off in the threshold recovery's check, because the
+swaps took setup from +0.6 to +0.2 ps, so `make signoff` fails on that
+level (`runs/lp-3.rst`).
+
 Release 1.4 changed the framing rules so that a burst with a single
 framing error that runs long by fewer than 16 beats fills its slot once.
 Run full-14 built it from commit d195252 and signed it off (SIGNOFF PASS,
@@ -139,7 +157,7 @@ where they moved. The sign-off figures are in `runs/signoff.csv`.
 | Framing | with a single error in a burst, the slot fills once if the burst runs long by fewer than 16 beats, and no allowed descriptor order hangs the block if it runs long by fewer than 32 | the rules' cases pass; a later burst's descriptor first after an early last on beat 0 to 14 or a burst long by 1 to 15 beats passes, and each of these hangs on release 1.4's ingest | `test=framing`, `test=resets`, verification notes | met |
 | Coverage | 90% of lines and branches | 98.99% lines, 96.91% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and with `--release`, 30 passed (full-15) | signoff | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and with `--release`, 30 passed (full-15); a clean build of the current commit (full-16) fails `rebuilt` alone, listed in `signoff/pending` | signoff | met by the release, open for a rebuild |
 
 The sign-off reports state the limits of DRC and LVS. The DRC deck runs its
 258 rules on 80 of the die's 399 windows, and markers in 15 rules that stock
@@ -216,13 +234,23 @@ record is `runs/full-4.rst`.
 - Release 1.4.1's timing models moved on every port group against release
   1.4's, by up to 162.8 ps at SS, so the SoC's timing at the ports must be
   run again with its views (integration notes, Release 1.4.1).
+- A clean build does not repeat release 1.4.1's layout (run full-16).
+  Global routing's repair gives other results at another thread count,
+  and detailed placement's mirror optimization mirrors a cell differently
+  from run to run. At fixed thread counts full-16 repeated an earlier build
+  line for line up to the ECO stage. Its timing models differ from the
+  committed ones, which `rebuilt` fails, listed in `signoff/pending`.
 - Setup at SS closes with +4.1 ps, hold at FF with +6.0 ps and the port
   register skew at SS with 44.7 ps against 50. The slew stage routes the
   whole block again after its splits and moved setup by 5.4 ps in
   full-15, which the setup stage recovered by two threshold swaps
-  (`runs/full-15.rst`).
+  (`runs/full-15.rst`). Its route can take another net over the limit, so
+  it splits and routes once more where that happens (full-16), and a net
+  that its second route leaves over the limit is only printed.
 - The ECO stage's list of port registers (434) is narrower than sign-off's
   (708), so its gate resize can miss a late register that sign-off counts.
+  In full-16 sign-off's latest port register, `u_readout0.skid_count[0]_reg`
+  at 47.2 ps against 50, is outside the flow's list.
 - DRC on release 1.4.1's database has drawn 225 of the die's 399 windows in
   five draws, with no violation. 110 windows outside the notch were not
   drawn (note under the targets table). Release 1.4's nine draws reached
@@ -240,9 +268,12 @@ record is `runs/full-4.rst`.
   about 42 dB subbands still fail.
 - Release 1.5, the power recovery, is not signed off. Run lp-2 failed the
   slew limit on `net14969`, a BUFx10 from placement repair with 79 loads
-  (329.4 ps at SS against 320). It carries release 1.3's function and has
-  not been built with release 1.4.1's sources or the slew and setup
-  stages.
+  (329.4 ps at SS against 320), on release 1.3's function. Run lp-3, its
+  first build on the current sources, stopped in the threshold recovery's
+  check, which fails where the swaps make setup worse than the figure
+  before them (+0.2 against +0.6 ps). Its slew stage left
+  `wt2_valid_reg/D` 4.3 ps short of hold after one HB1xp67, and the
+  committed views of `views/lp/` are lp-2's (`runs/lp-3.rst`).
 - Release 1.5 misses three of its own targets, listed in `signoff/pending`:
   hold buffers (1,922 against 1,778), the delay-chain limit (a chain of 16
   against two cells) and, as before, the insertion and spread aims (459.6

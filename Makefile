@@ -62,7 +62,7 @@ GRT_INPUTS       = $(OUT_DIR)/4_cts.odb flow/grt.tcl flow/scenes.tcl flow/platfo
 ROUTE_INPUTS     = $(OUT_DIR)/5_grt.odb flow/route.tcl flow/platform.tcl
 SLEW_INPUTS      = $(OUT_DIR)/7_eco.odb flow/eco_slew.tcl flow/net_split.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 SETUP_INPUTS     = $(OUT_DIR)/7_slew.odb flow/eco_setup.tcl flow/port_clocks.tcl flow/eco_swap.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
-RECOVER_INPUTS   = $(OUT_DIR)/7_slew.odb flow/vt_recovery.tcl flow/vt_check.tcl flow/eco_swap.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
+RECOVER_INPUTS   = $(OUT_DIR)/7_setup.odb flow/vt_recovery.tcl flow/vt_check.tcl flow/eco_swap.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 ECO_INPUTS       = $(OUT_DIR)/6_route.odb flow/eco.tcl flow/port_clocks.tcl flow/net_split.tcl flow/eco_swap.tcl flow/extract.tcl flow/scenes.tcl flow/platform.tcl $(SDC)
 FINAL_INPUTS     = $(FINAL_DB) flow/final.tcl flow/platform.tcl
 GDS_INPUTS       = $(OUT_DIR)/final.def $(OUT_DIR)/final.odb flow/gds.py flow/gds_wires.py
@@ -97,7 +97,7 @@ $(STAMPS)/slew.md5: $(OUT_DIR)/7_eco.odb FORCE
 $(STAMPS)/setup.md5: $(OUT_DIR)/7_slew.odb FORCE
 	$(call stamp,setup,$(SETUP_INPUTS),VT=$(PLACE_VT) THREADS=$(THREADS))
 
-$(STAMPS)/recover.md5: $(OUT_DIR)/7_slew.odb FORCE
+$(STAMPS)/recover.md5: $(OUT_DIR)/7_setup.odb FORCE
 	$(call stamp,recover,$(RECOVER_INPUTS),VT=$(PLACE_VT) MARGIN=$(RECOVER_MARGIN) THREADS=$(THREADS))
 
 $(STAMPS)/final.md5: $(FINAL_DB) FORCE
@@ -158,12 +158,13 @@ $(OUT_DIR)/7_setup.odb: $(STAMPS)/setup.md5
 	$(TIME) $(OPENROAD) -exit -no_init flow/eco_setup.tcl > $(LOGS)/7_setup.log 2>&1 || { grep -v STA- $(LOGS)/7_setup.log | tail -30; exit 1; }
 	@grep '^SETUP' $(LOGS)/7_setup.log; tail -1 $(LOGS)/7_setup.log
 
-# Threshold recovery on the slew stage's extracted database, for a build whose FINAL_DB names it
+# Threshold recovery on the setup stage's database with the slew stage's extraction, for a build
+# whose FINAL_DB names it
 RECOVER_MARGIN ?= 15
 $(OUT_DIR)/7_recovered.odb: $(STAMPS)/recover.md5
-	RECOVER_DB=$(OUT_DIR)/7_slew.odb RECOVER_SPEF=$(OUT_DIR)/7_slew.spef RECOVER_MARGIN=$(RECOVER_MARGIN) RECOVER_LIST=$(OUT_DIR)/7_recovered_swaps.txt \
+	RECOVER_DB=$(OUT_DIR)/7_setup.odb RECOVER_SPEF=$(OUT_DIR)/7_slew.spef RECOVER_MARGIN=$(RECOVER_MARGIN) RECOVER_LIST=$(OUT_DIR)/7_recovered_swaps.txt \
 	  $(TIME) $(OPENROAD) -exit -no_init flow/vt_recovery.tcl > $(LOGS)/7_recover.log 2>&1 || { grep -v STA- $(LOGS)/7_recover.log | tail -30; exit 1; }
-	SWAP_DB=$(OUT_DIR)/7_slew.odb SWAP_LIST=$(OUT_DIR)/7_recovered_swaps.txt SWAP_OUT=$(OUT_DIR)/7_recovered_unchecked.odb \
+	SWAP_DB=$(OUT_DIR)/7_setup.odb SWAP_LIST=$(OUT_DIR)/7_recovered_swaps.txt SWAP_OUT=$(OUT_DIR)/7_recovered_unchecked.odb \
 	  $(OPENROAD) -exit -no_init flow/eco_swap.tcl > $(LOGS)/7_recover_swap.log 2>&1 || { tail -20 $(LOGS)/7_recover_swap.log; exit 1; }
 	RECOVER_OUT=$(OUT_DIR)/7_recovered_unchecked.odb RECOVER_SPEF=$(OUT_DIR)/7_slew.spef RECOVER_MARGIN=$(RECOVER_MARGIN) RECOVER_LIST=$(OUT_DIR)/7_recovered_swaps.txt \
 	  $(OPENROAD) -exit -no_init flow/vt_check.tcl > $(LOGS)/7_recover_check.log 2>&1 || { grep -v STA- $(LOGS)/7_recover_check.log | tail -40; exit 1; }
@@ -320,8 +321,8 @@ check-gating: $(OUT_DIR)/1_synth.odb
 # POWER RECOVERY (RELEASE 1.5, NOT RELEASED)
 # The sources built again in the same outline by the base flow's stage rules in a build folder of
 # its own. It differs in the clock tree (flow/cts_lp.tcl and the settings below) and in threshold
-# recovery after the slew stage, in place of the setup stage. Any base target runs for this build as lp-TARGET (lp-gds, lp-views,
-# lp-check-power and so on).
+# recovery after the setup stage. Any base target runs for this build as lp-TARGET (lp-gds,
+# lp-views, lp-check-power and so on).
 LP_DIR  ?= build/nannygai_lp
 LP_SRC   = $(LP_DIR)/src
 LP_RTL   = $(addprefix $(LP_SRC)/,$(RTL_FILES))

@@ -104,18 +104,26 @@ proc split_slow_nets {slow} {
 set changed [split_slow_nets $slow]
 
 # HOLD BUFFERS
-# Each endpoint under 0 ps of hold gets a HB1xp67 ahead of its pin, at its register, on a net of
+# Each endpoint under 0 ps of hold gets a hold buffer ahead of its pin, at its register, on a net of
 # its own. The resizer is not used here: on the extracted database its hold repair read the ECO
 # stage's miss as met without a change. An endpoint with less than 40 ps of setup at SS is not
-# given the buffer's delay, and stops the stage.
-set hold_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+# given a buffer's delay, and stops the stage.
+# The buffer is sized to the miss: HB1xp67 to HB4xp67 are tried in turn, timed in this session with
+# the new net unrouted, and the first that reads at least 2 ps of hold is kept. A larger one that
+# would leave the endpoint under 15 ps of setup at SS is not taken; the buffer before it stays, and
+# any miss left goes to sign-off. A HB1xp67 gave 12.7 ps at FF for 33.7 ps of setup at SS in run
+# lp-3, where the miss was 17.0 ps.
+set hold_masters {}
+foreach size {1 2 3 4} {
+  lappend hold_masters [[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_R]
+}
 foreach entry $hold_ends {
   lassign $entry pin_name hold setup
   if {$setup < 40.0} {error "SLEW: hold miss at $pin_name ([format %.1f $hold] ps) with [format %.1f $setup] ps of setup"}
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   if {$iterm eq "NULL" || $iterm eq ""} {error "SLEW: hold endpoint $pin_name is not a cell pin"}
   set name "slew_hold_[llength $changed]"
-  set buffer [odb::dbInst_create $block $hold_master ${name}_buffer]
+  set buffer [odb::dbInst_create $block [lindex $hold_masters 0] ${name}_buffer]
   set branch [odb::dbNet_create $block $name]
   [$buffer findITerm A] connect [$iterm getNet]
   $iterm disconnect
@@ -125,7 +133,22 @@ foreach entry $hold_ends {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend changed $buffer
-  puts [format "SLEW hold buffer ${name}_buffer ahead of %s: hold %.1f ps, setup %.1f ps" $pin_name $hold $setup]
+  set pin [get_pins $pin_name]
+  set tried {}
+  foreach master $hold_masters {
+    if {[$buffer getMaster] ne $master} {$buffer swapMaster $master}
+    set hold_now [get_property $pin slack_min]
+    set setup_now [get_property $pin slack_max]
+    lappend tried [format "%s %.1f/%.1f" [$master getName] $hold_now $setup_now]
+    if {$setup_now < 15.0 && $master ne [lindex $hold_masters 0]} {
+      $buffer swapMaster $kept
+      break
+    }
+    set kept $master
+    if {$hold_now >= 2.0} break
+  }
+  puts [format "SLEW hold buffer ${name}_buffer (%s) ahead of %s: hold %.1f ps, setup %.1f ps; hold/setup with each size: %s" \
+    [[$buffer getMaster] getName] $pin_name $hold $setup [join $tried ", "]]
 }
 
 # ROUTE

@@ -5,7 +5,8 @@ source $flow_dir/scenes.tcl
 # THRESHOLD RECOVERY
 # SLVT cells go to LVT and LVT cells to RVT wherever the extracted setup slack allows. A swapped cell
 # keeps its footprint and pins, so the routed wires stay valid and flow/eco_swap.tcl applies the list.
-# The tree's cells and the port buffers keep their threshold, since a swap there moves latencies or
+# It runs on the setup stage's database with the slew stage's extraction, which stays valid since the
+# setup stage swaps thresholds alone. The tree's cells and the port buffers keep their threshold, since a swap there moves latencies or
 # port arcs that the tree and the budgets balanced.
 read_db $::env(RECOVER_DB)
 read_spef $::env(RECOVER_SPEF)
@@ -40,6 +41,24 @@ proc output_slack {inst} {
   return $worst
 }
 
+# A swap changes the cell's input pin capacitance, and so the delay of each cell that drives it. The
+# worst setup slack at those drivers' outputs is read here: in run lp-3 the swaps of cells with 30 ps
+# and more at their own outputs took setup WNS from +0.6 to +0.2 ps through such side loads.
+proc driver_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+      [get_ports -quiet -of_objects $net -filter "direction == input"]]
+    foreach driver $drivers {
+      set slack [get_property $driver slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {set worst $slack}
+    }
+  }
+  return $worst
+}
+
 # CANDIDATES
 # A tree cell is found by walking each clock from its port through buffers and gates.
 array set tree {}
@@ -68,14 +87,16 @@ foreach inst [$block getInsts] {
   set target [$db findMaster ${stem}[expr {$vt eq "SL" ? "L" : "R"}]]
   if {$target eq "NULL"} continue
   set slack [output_slack $inst]
-  if {$slack < 1e9 && $slack >= 2.0 * $margin} {lappend candidates [list $slack $inst [$inst getMaster] $target]}
+  if {$slack < 1e9 && $slack >= 2.0 * $margin && [driver_slack $inst] >= $margin} {
+    lappend candidates [list $slack $inst [$inst getMaster] $target]
+  }
 }
-puts "RECOVER [llength $candidates] cells with at least [expr {2.0 * $margin}] ps of setup slack"
+puts "RECOVER [llength $candidates] cells with at least [expr {2.0 * $margin}] ps of setup slack at their outputs and $margin ps at their drivers'"
 
 # SWAP AND TAKE BACK
-# Every candidate is swapped at once. A swapped cell that then sits on a path under the margin goes
-# back, and this repeats until none does. After a cell has been swapped twice this session's timing
-# is no longer trusted (it read -1222 ps where a fresh session read +5.2 ps on run eco1), so the
+# Every candidate is swapped at once. A swapped cell that then sits on a path under the margin, or
+# whose drivers do, goes back, and this repeats until none does. After a cell has been swapped twice
+# this session's timing is no longer trusted (it read -1222 ps where a fresh session read +5.2 ps on run eco1), so the
 # list is applied and timed again by flow/vt_check.tcl in a session of its own.
 set swapped {}
 foreach entry $candidates {
@@ -88,7 +109,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
   set reverted 0
   foreach entry $swapped {
     lassign $entry slack inst from to
-    if {[output_slack $inst] < $margin} {
+    if {[output_slack $inst] < $margin || [driver_slack $inst] < $margin} {
       $inst swapMaster $from
       incr reverted
     } else {

@@ -398,8 +398,8 @@ buffers: a chain of 13 in front of the 125 ungated registers and chains of
 3 to 11 in front of the unit gates, which bring the shallow branches up to
 the deepest.
 
-Release 1.5 builds the same netlist with ``flow/cts_lp.tcl`` and, in place
-of the setup stage, a threshold recovery after the slew stage:
+Release 1.5 builds the same netlist with ``flow/cts_lp.tcl`` and a
+threshold recovery after the setup stage:
 
 * The tree is built of LVT BUFx6f, leaves included, with the root buffer
   kept. On release 1.2's placed database this took the network from 4.39
@@ -413,16 +413,20 @@ of the setup stage, a threshold recovery after the slew stage:
   ahead, gives up the chain's delay from a budget of more than 500 ps.
   Trial cts-19 moved 25 chains of 51 buffers, and the network at idle fell
   from 0.92 to 0.67 mW with the smaller cells.
-* After the slew stage SLVT cells go to LVT and LVT cells to RVT, away from
-  the tree and the port buffers, where the extracted setup slack at SS is
-  at least 30 ps before and 15 ps after the swap (``flow/vt_recovery.tcl``).
-  A swap keeps the footprint, so the routed wires stay, and
-  ``flow/vt_check.tcl`` times the swapped database afresh at both corners.
-  It fails where the swaps take setup below 15 ps or hold below zero, or
-  below the figure before the swaps where that was already lower, so that
-  a miss of the slew stage's database is left to sign-off. On run eco1 it kept 6,947 swaps and took
-  leakage at the tool's default activity from 1.30 to 1.20 mW, with the
-  setup WNS at 5.2 ps before and after.
+* After the setup stage SLVT cells go to LVT and LVT cells to RVT, away
+  from the tree and the port buffers, where the extracted setup slack at SS
+  is at least 30 ps before and 15 ps after the swap at the cell's outputs,
+  and at least 15 ps at the outputs of its neighbours
+  (``flow/vt_recovery.tcl``): the cells that drive its inputs, whose load
+  the swap changes, the cells of logic within two levels after it, whose
+  output slew the timer takes as the worst over their inputs, and for a
+  register the cells on its clock net, whose clock arrival moves.
+  A swap keeps the footprint, so the routed wires and the slew stage's
+  extraction stay valid, and ``flow/vt_check.tcl`` times the swapped
+  database afresh at both corners. It fails where the swaps take setup
+  below 15 ps or hold below zero, or below the figure before the swaps
+  where that was already lower, so that a miss of the setup stage's
+  database is left to sign-off.
 
 * The smaller tree spreads further, and run lp-1 missed the 50 ps port
   skew limit by far (97.6 ps at SS on a scan chain's end, 52 port
@@ -471,7 +475,22 @@ ones legalized, and every signal wire is routed again on guides from a fresh
 global route. On this router, routing only the changed nets of a routed
 database left over a million markers in two tries. The stage extracts again
 and prints the figures before and after. It also gives underscores to any name with plain brackets, which a SPEF
-escapes so that the name read back matches nothing. The final stage fills
+escapes so that the name read back matches nothing.
+
+The slew stage (``flow/eco_slew.tcl``) works on the ECO stage's routed
+database and its extraction. Each net over 300 ps of slew is split, its
+loads in groups of at most 16 behind a BUFx6f at each group's centre, and
+each endpoint under 0 ps of hold gets a hold buffer ahead of its pin: the
+smallest of HB1xp67 to HB4xp67 that the stage's timing, with the new net
+unrouted, reads at 2 ps of hold or more while the endpoint keeps 15 ps of
+setup at SS. An endpoint with less than 40 ps of setup before the buffer
+stops the stage. The new cells are legalized with every other cell locked,
+the block is routed again in full and extracted, and a net over 300 ps
+after that route is split and routed once more in a second round. The
+setup stage (``flow/eco_setup.tcl``) then makes threshold swaps alone on
+the slew stage's database, for setup slack under 5 ps and for late port
+registers (above), times the result on the same extraction, and stops if
+hold is then under 0 ps. The final stage fills
 every gap with a plain filler of its neighbours' threshold flavour, since the
 sign-off deck wants every row filled, and writes ``final.odb``, ``final.def``
 and the netlist. ``flow/gds.py`` merges the kit's cell layouts into the DEF

@@ -41,10 +41,14 @@ A stage reruns only when the checksum of one of its inputs or settings
 changes (``build/nannygai/stamps``), the thread counts among them.
 ``THREADS`` (6 by default) sets the thread count, ``ROUTE_THREADS`` (8 by
 default) that of detailed routing, and ``LANES`` the lane count given to
-synthesis. The releases are built at the default counts. Detailed
-placement's mirror optimization does not repeat exactly: runs from the same
-inputs have mirrored one cell of about 32,000 differently, and the later
-stages carry that difference on.
+synthesis. The release is built at the default counts, and global
+routing's repair gives other results at other counts. OpenROAD runs with
+address randomization off (``setarch -R``, in ``OPENROAD``): detailed
+placement's mirror optimization visits nets in the order of their heap
+addresses and breaks ties in that order, and with randomization runs from
+the same inputs mirrored one cell of about 32,000 differently, which the
+later stages carried into the hand-off views. Where ``setarch -R`` is
+refused, make warns and runs OpenROAD as it is.
 ``make flow-ci`` places a separate copy (``3_place_ci.odb``) without timing
 and without repair, and runs the floorplan check on it.
 ``make check-floorplan`` runs the same check on ``3_place.odb``.

@@ -19,15 +19,7 @@ GATESIM        ?= scripts/gatesim.py
 PYTHON_EXE     ?= python3
 
 YOSYS    ?= yosys
-# OpenROAD runs with address randomization off. Detailed placement's mirror optimization visits nets
-# in the order of their heap addresses and breaks ties in that order, so with randomization one cell
-# of about 32,000 was mirrored differently from run to run, and the later stages carried the
-# difference into the hand-off views. The scripts' own OpenROAD sessions inherit the setting.
-NO_ASLR := $(shell setarch -R true 2>/dev/null && echo setarch -R)
-ifeq ($(NO_ASLR),)
-$(warning setarch -R is refused here, so OpenROAD runs with address randomization and a build may not repeat)
-endif
-OPENROAD ?= $(NO_ASLR) openroad
+OPENROAD ?= openroad
 STAMPS   := $(OUT_DIR)/stamps
 LOGS     := $(OUT_DIR)/logs
 TIME     := /usr/bin/time -f '%e s elapsed, %M kB peak'

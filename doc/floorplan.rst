@@ -42,13 +42,12 @@ changes (``build/nannygai/stamps``), the thread counts among them.
 ``THREADS`` (6 by default) sets the thread count, ``ROUTE_THREADS`` (8 by
 default) that of detailed routing, and ``LANES`` the lane count given to
 synthesis. The release is built at the default counts, and global
-routing's repair gives other results at other counts. OpenROAD runs with
-address randomization off (``setarch -R``, in ``OPENROAD``): detailed
-placement's mirror optimization visits nets in the order of their heap
-addresses and breaks ties in that order, and with randomization runs from
-the same inputs mirrored one cell of about 32,000 differently, which the
-later stages carried into the hand-off views. Where ``setarch -R`` is
-refused, make warns and runs OpenROAD as it is.
+routing's repair gives other results at other counts. Detailed placement
+runs without its mirror optimization, which visits nets in the order of
+their heap addresses and breaks ties in that order: runs from the same
+inputs mirrored one cell of about 32,000 differently, and the later stages
+could carry that difference into the hand-off views. The optimization
+took 1.5% off the placed wire length.
 ``make flow-ci`` places a separate copy (``3_place_ci.odb``) without timing
 and without repair, and runs the floorplan check on it.
 ``make check-floorplan`` runs the same check on ``3_place.odb``.

@@ -678,6 +678,7 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 repair_both_corners 10
 global_connect
 detailed_placement
-optimize_mirroring
+# No mirror optimization: it breaks ties in the order of the nets' heap addresses, so the same
+# inputs gave one cell of about 32,000 another orientation from run to run.
 check_placement -verbose
 write_db $out/4_cts.odb

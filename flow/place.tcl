@@ -92,7 +92,8 @@ if {!$ci} {
 }
 global_connect
 detailed_placement
-optimize_mirroring
+# No mirror optimization: it breaks ties in the order of the nets' heap addresses, so the same
+# inputs gave one cell of about 32,000 another orientation from run to run.
 check_placement -verbose
 
 # SUPPLY CHECK

@@ -191,6 +191,29 @@ def crop(source, target, start_ns, end_ns, scope, clock_name, pins, watched):
             raise PowerError(f"{source} has no scope {scope}")
         if clock_id is None:
             raise PowerError(f"{source} has no variable {clock_name} in scope {scope}")
+        # OpenSTA's read_vcd takes a word that starts with '#' for a time step, so a real or vector
+        # change of an identifier such as '#s)' stops it ("stoll"). Such identifiers get new ones.
+        used = set()
+        for raw in header:
+            words = raw.split()
+            if words[:1] == [b"$var"]:
+                used.add(words[3])
+        renamed = {}
+        for code in sorted(used):
+            if code.startswith(b"#"):
+                number = len(renamed)
+                while b"q%d_" % number in used:
+                    number += 1
+                renamed[code] = b"q%d_" % number
+                used.add(renamed[code])
+        if renamed:
+            for index, raw in enumerate(header):
+                words = raw.split()
+                if words[:1] == [b"$var"] and words[3] in renamed:
+                    words[3] = renamed[words[3]]
+                    header[index] = b" ".join(words) + b"\n"
+            nets = {name: renamed.get(code, code) for name, code in nets.items()}
+            clock_id = renamed.get(clock_id, clock_id)
         aliases = []
         for name, code in nets.items():
             for pin in pins.get(name, []):
@@ -235,6 +258,9 @@ def crop(source, target, start_ns, end_ns, scope, clock_name, pins, watched):
                     continue
                 if head in b"01xXzZ":
                     key = raw[1:].strip()
+                    if key in renamed:
+                        key = renamed[key]
+                        raw = head + key + b"\n"
                     if inside:
                         counter = counters.get(key)
                         if counter is not None and head in b"01":
@@ -243,7 +269,10 @@ def crop(source, target, start_ns, end_ns, scope, clock_name, pins, watched):
                                 counter[0] += 1
                                 counter[1] += head == b"1"
                 elif head in b"bBrR":
-                    key = raw.split()[1]
+                    value, key = raw.split()[:2]
+                    if key in renamed:
+                        key = renamed[key]
+                        raw = value + b" " + key + b"\n"
                 elif raw.startswith(b"$dumpoff"):
                     dump_off = True
                     if inside:

@@ -6,19 +6,19 @@ nannygai,bench_quarter_start_ns,2886
 nannygai,bench_subband_cycles,312
 nannygai,bench_workload_end_ns,19414
 nannygai,bench_workload_start_ns,9430
-nannygai,cell_area_um2,14219.9
+nannygai,cell_area_um2,14219
 nannygai,core_area_um2,38743.1
 nannygai,die_area_um2,39129.5
 nannygai,excepted_endpoints,584
 nannygai,exceptions,16
-nannygai,hold_slack_ns,0.005951
-nannygai,max_delays_ns,10.2533
+nannygai,hold_slack_ns,0.009986
+nannygai,max_delays_ns,10.2634
 nannygai,period_ns,1
-nannygai,power_mw,30.523
-nannygai,setup_slack_ns,0.004067
+nannygai,power_mw,30.5425
+nannygai,setup_slack_ns,0.009615
 nannygai,synth_cells,93364
 nannygai,timed_endpoints,61696
-nannygai,wire_length_um,604885
+nannygai,wire_length_um,605023
 nannygai-eco1,bench_idle_end_ns,10770
 nannygai-eco1,bench_idle_start_ns,770
 nannygai-eco1,bench_quarter_end_ns,15174

@@ -225,10 +225,10 @@ sign-off command runs can fail any of them. For 9 and 27 no input can, and
 The draw of run full-14 (release 1.4, the default seed) caught 27 of 30
 mutants over all modules and 20 of 20 in control logic, with two more
 proved equivalent. It left 9, 18 and 27, described below. The draws of run
-full-15 (release 1.4.1) and of ``--only lock,design,bench,mutants,coverage``
-on its sources
-caught the same counts and left 9, 18 and 28, where 28 is the mutant that
-the earlier draw numbered 27. No mutant of these draws fell in the refill
+full-15 (release 1.4.1), of run full-17 (release 1.4.2) and of
+``--only lock,design,bench,mutants,coverage`` on their sources caught the
+same counts and left 9, 18 and 28, where 28 is the mutant that the earlier
+draw numbered 27. No mutant of these draws fell in the refill
 logic of ``ngi_ingest``, whose lines and branches the bench covers.
 
 A bench check on signals inside the block cannot be used. The sign-off

@@ -4,9 +4,9 @@ Runs
 One row a run, newest last. WNS and TNS are setup at SS in ``func``. They come
 from the flow's own report (placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on), and from the sign-off
-run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14, full-15, full-16). Hold, overflow and DRC
+run with extracted parasitics where one ran (full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14, full-15, full-16, lp-3b, full-17). Hold, overflow and DRC
 columns stay empty until the stages that measure them have run. Cells and
-cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14, full-15 and full-16 are the final database's (fillers, taps and
+cell area of full-1, full-4, full-7, full-9, full-9b, full-10, full-11, eco1, full-12, full-13, full-14, full-15, full-16, lp-3b and full-17 are the final database's (fillers, taps and
 macros apart).
 
 .. list-table::
@@ -419,3 +419,36 @@ macros apart).
      -
      -
      - lp-3.rst
+   * - lp-3b
+     - 3abe3ac, e18a712
+     - release 1.5's flow from lp-3's ECO database: the slew stage's HB2xp67 closed ``wt2_valid_reg/D`` (+4.3 ps), the setup stage and the guarded threshold recovery (setup +5.1 ps before and after) ran; sign-off SIGNOFF FAIL on ``clocks`` (``inv_fail_reg/CLK`` 70.0 ps at TT) and ``rebuilt``
+     - +5.6
+     - 0.0
+     - +9.4 (FF)
+     -
+     - 0
+     - 99,745
+     - 14,069
+     - lp-3b.rst
+   * - full-17
+     - 33c6a1c, 6ca01bb
+     - clean ``make signoff``, no mirror optimization; sign-off SIGNOFF OPEN with ``rebuilt`` open against release 1.4.1's models, then ``rebuilt`` passed with the new models (40ff7c5); release 1.4.2
+     - +9.6
+     - 0.0
+     - +10.0 (FF)
+     -
+     - 0
+     - 99,514
+     - 14,219
+     - full-17.rst
+   * - lp-4
+     - 33c6a1c
+     - the ``nannygai-lp`` half of the same run; global routing stopped in its setup repair with GRT-0228 (edge usage 65535), the same when run again; no sign-off
+     - -6.2 (global route, when it stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - lp-4.rst

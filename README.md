@@ -15,81 +15,81 @@ The routed layout is in `runs/layout.png`.
 
 ## Status
 
-Release 1.4.1 mends one framing rule of the channel streams. After a burst
-that ended at a last before beat 15 or at a missing last, a next burst for
-the same slot is taken at once, and a mark that it makes waits as a refill
-for the failed subband's release, so a later burst's descriptor may come
-first within the limits that the specification gives under Framing. It is
-release 1.4's function with that ingest, built by a new run of the flow in
-release 1.3's outline with the same ports, pins and pin order. Its
-configuration is `signoff/nannygai.toml`, and its abstract must equal
-release 1.3's byte for byte, which `rebuilt` checks. Run full-15 built it
-with `build/` an empty link. `make signoff` on the final build ended
-**SIGNOFF PASS** (29 checks passed, `lock` and `rebuilt` among them) with
-every own check passed (`runs/full-15.rst`). `--release` on its build
-ended SIGNOFF PASS with 30 checks passed, `lock`, `rebuilt` and `record`
-among them, and a clean clone passed `make ci`. Setup and hold are met in
-both modes at every corner, with +4.1 ps of setup at SS, and the port
-register skew is 44.7 ps against 50. The ECO stage resizes the clock gate
-of late port registers, and a setup stage after the slew stage makes
-threshold swaps alone on its routed database.
+The design is not signed off. No clean `make signoff` has given SIGNOFF
+PASS at both configured levels with every own check passed.
 
-A clean `make signoff` of the current commit does not rebuild release
-1.4.1's layout. Run full-16 built the design from an empty `build/` at the
-default thread counts (`runs/full-16.rst`). Global routing's repair gives
-other results at another thread count, and full-15's figures are those of
-a 4-thread build, so full-16's layout and timing models differ from the
-release's. Its sign-off ended SIGNOFF FAIL with `rebuilt` alone failed:
-the timing models differ from the committed ones in 1,133 entries at SS
-and 1,235 at FF. That miss stands in `signoff/pending`, and a second
-sign-off run with it listed ended SIGNOFF OPEN. Every other check
-passed, with +6.7 ps of setup at SS, +10.6 ps of hold at FF and 47.2 ps of
-port register skew at SS, and every own check passed. The slew stage got a
-second round in this run, since its own route had taken a scan enable
-branch to 335.5 ps against the 320 ps limit, which failed the first
-sign-off. Release 1.5's build in the same `make signoff` (run lp-3)
-stopped before its sign-off in the threshold recovery's check, because the
-swaps took setup from +0.6 to +0.2 ps, so `make signoff` fails on that
-level (`runs/lp-3.rst`).
+The hand-off is release 1.4.2: release 1.4.1's function in release 1.3's
+outline, with the same ports, pins and pin order, built by the current
+flow. Its views in `views/` are those of run full-17, the `nannygai` half
+of a clean `make -k -j2 signoff SIGNOFF_ARGS=--record` from an empty
+`build/` in a fresh clone (`runs/full-17.rst`). The run began at commit
+33c6a1c; its checkout moved to 6ca01bb during detailed routing, a commit
+that changed the power check's dump reader and a run record and no input
+of the build. Its sign-off of `nannygai` ended SIGNOFF OPEN: 28 checks
+passed, and `rebuilt` was open, since it compared release 1.4.1's models,
+a miss that `signoff/pending` then listed. Setup is met with +9.6 ps at SS,
+hold with +10.0 ps at FF, and the port register skew is 49.5 ps against
+50. With release 1.4.2's models committed (40ff7c5), `signoff run --only
+rebuilt` passed on the same build. No clean `make signoff` of the current
+commit has run, so it is not yet shown that a clean build of this commit
+gives the committed views again. Every own check of the base level passed
+on full-17's build: the floorplan check (57.9% utilization of the L, SLVT
+on 1.1% of cells), the gating share (99.10%), the four-state run, the scan
+flush of the eight chains, the clock tree report, the power ratios (idle
+9.9%, quarter load 27.3%) and the Liberty check (every port within 1.2 ps
+at SS and 0.6 ps at FF). `make signoff` itself exited with 2, because the
+power recovery level stopped (below).
 
-Release 1.4 changed the framing rules so that a burst with a single
-framing error that runs long by fewer than 16 beats fills its slot once.
-Run full-14 built it from commit d195252 and signed it off (SIGNOFF PASS,
-and with `--release`; `runs/full-14.rst`).
+Release 1.4.2's flow differs from release 1.4.1's after routing and in
+placement. The ECO stage splits a net over its limit whose loads have no
+near and far group. The slew stage puts a hold buffer, sized to the miss,
+ahead of each endpoint that the ECO stage's route left under 0 ps of hold,
+and splits and routes again any net that its own route left over the slew
+limit. The setup stage speeds the clock branch of a gate whose port
+registers are more than 40 ps late. Detailed placement runs without its
+mirror optimization, which broke ties in the order of heap addresses and
+so mirrored one cell of about 32,000 differently from run to run; the base
+and power recovery levels and a third place stage in another folder then
+wrote the same placement. The stages run on 6 threads; release 1.4.1's
+global route figures are those of a 4-thread build. The views moved
+against release 1.4.1's, so the SoC's timing at the ports must be run
+again with them (integration notes, Release 1.4.2).
 
-Release 1.3 is ECO 1 on release 1.2's database. It changed the inverter's
-pivot floor so that a subband with a layer about 36 to 40 dB below the
-strongest, and sigma^2 below it, passes where release 1.2 failed it (design
-review, G5). Run full-13, a clean `make signoff` in one piece of commit
-6dd1dbd with `build/` an empty link, built release 1.2 and then ECO 1 on it.
-It ended **SIGNOFF PASS** for both configurations (29 and 30 checks passed,
-`lock` among them), and every own check passed at both levels. `--release`
-on its build ended SIGNOFF PASS for both, with 30 and 31 checks passed and
-`lock`, `rebuilt`, `frozen` and `record` among them (`runs/full-13.rst`).
-Releases 1.2 and 1.3 are rebuilt and signed off by `make signoff` at
-commit 6dd1dbd, which holds the ECO's scripts, patch and configuration
-(`nannygai-eco1`). Release 1.4 carries the patch in its sources, so the
-current tree has no ECO level.
+The power recovery, release 1.5 (`nannygai-lp`, not released), has no
+sign-off from the current flow. In the same clean run its global routing
+stopped in timing repair with an error of the global router
+(`GRT-0228`, an edge usage of 65535, the wrap of a 16-bit count below
+zero), the same at a second run from the same database (`runs/lp-4.rst`).
+Its committed views in `views/lp/` are still run lp-2's, of release 1.3's
+function, so `rebuilt` fails on that level. Run lp-3b, release 1.5's flow
+from an earlier ECO database of the same sources, reached sign-off with
+the slew stage's sized hold buffer and a threshold recovery that leaves
+the neighbours of paths under its margin alone, and failed on `clocks`
+(one clock pin at 70.0 ps at TT against 60) and `rebuilt`
+(`runs/lp-3b.rst`).
 
-The power recovery, release 1.5, is not signed off. It builds the sources
-with a smaller clock tree and threshold recovery after the slew stage
-(floorplan notes, Power recovery) in `build/nannygai_lp`, with its own
-configuration `signoff/nannygai_lp.toml` (`nannygai-lp`). Run lp-2 built it
-from release 1.3's function and ended SIGNOFF FAIL on one check: 26 pins of
-one net (`net14969`, a BUFx10 with 79 loads) read up to 329.4 ps of slew at
-SS against the 320 ps limit. Its targets and figures are in their own table
-below (`runs/lp-2.rst`).
+Earlier releases, each signed off in its own run, are in the Releases
+table below. Releases 1.2 and 1.3 are rebuilt by `make signoff` at commit
+6dd1dbd. ECO 1's scripts, patch and configuration (`flow/eco1.tcl`,
+`flow/eco_cones.py`, `scripts/eco_picture.py`, `eco/`,
+`signoff/nannygai_eco1.toml`) stay in the tree for that commit and are
+outside the build, CI and the levels that `make signoff` signs off, since
+release 1.4 carries the patch in its sources.
 
-Two aims of the clock tree, the mean insertion and the register spread, are
-missed in every release and stand in `signoff/pending` with their figures
-and the approaches tried.
+Two aims of the clock tree, the mean insertion and the register spread,
+are missed in every release and stand in
+`signoff/pending` with their figures and the approaches tried.
 
 ## Release 1.5 targets (power recovery)
 
 Release 1.5's own targets, against release 1.3's figures (run eco1, equal
 in full-13). Figures are at SS with the sign-off SPEF and the bench windows
 of release 1.3, from run lp-2 (commit 0e0723e, `runs/lp-2.rst`). Power is
-standard cells only.
+standard cells only. No build of the current flow has reached this
+level's sign-off (run lp-4). Run lp-3b, from an earlier placement, read
+14.58 mW at full load (clock network 3.15), 8.5% at idle and 26.3% at
+quarter load, `power_mw` 29.48, a port register skew of 35.0 ps, and failed
+on one clock pin's slew (`runs/lp-3b.rst`).
 
 | Target | Limit | Release 1.3 | Release 1.5 (lp-2) | Source | Status |
 |---|---|---|---|---|---|
@@ -120,51 +120,51 @@ The SRAM totals (estimates, typical-only SRAM view) are 17.49, 5.01 and
 
 ## Targets and results
 
-Every figure below comes from run full-15, release 1.4.1 (design and flow
-of commit 5e798ec, views of 321188e, `runs/full-15.rst`), unless its row
-names another. Release 1.4's figures (run full-14) stand in parentheses
-where they moved. The sign-off figures are in `runs/signoff.csv`.
+Every figure below comes from run full-17, release 1.4.2 (design and flow
+of commits 33c6a1c and 6ca01bb, views of 40ff7c5, `runs/full-17.rst`),
+unless its row names another. Release 1.4.1's figures (run full-15) stand
+in parentheses where they moved. The sign-off figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | +4.1 ps WNS, 0 TNS (func, SS); TT +119.4 ps, FF +176.7 ps; shift SS +172.5 ps, FF +430.6 ps (release 1.4: +2.0; TT +122.8, FF +176.3; shift SS +47.1, FF +408.4) | signoff slack | met |
+| Core clock at SS | 1.0 GHz, setup slack >= 0 with OCV and 30 ps uncertainty | +9.6 ps WNS, 0 TNS (func, SS); TT +117.3 ps, FF +171.9 ps; shift SS +170.4 ps, FF +431.5 ps (release 1.4.1: +4.1; TT +119.4, FF +176.7; shift SS +172.5, FF +430.6) | signoff slack | met |
 | Register port clock | 250 MHz, asynchronous | met; crossings pass | signoff slack, crossings | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +32.8 ps at SS, +16.5 ps at TT, +6.0 ps at FF, 0 TNS, both modes (release 1.4: +29.3, +17.8, +8.0) | signoff slack | met |
-| Port budgets and skew | port registers within 50 ps of the mean arrival | 44.7 ps worst at SS (`free_slot[10]_reg`), 33.4 at TT, 27.4 at FF (release 1.4: 45.0 at SS) | signoff clocks | met |
-| Clock pin slew | at most 60 ps at TT | 55.5 ps (release 1.4: 47.2) | signoff clocks | met |
-| Slew and capacitance | at most 320 ps | no pin over, worst 287.3 ps at SS and 297.3 ps at FF | signoff electrical | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +34.5 ps at SS, +23.2 ps at TT, +10.0 ps at FF, 0 TNS, both modes (release 1.4.1: +32.8, +16.5, +6.0) | signoff slack | met |
+| Port budgets and skew | port registers within 50 ps of the mean arrival | 49.5 ps worst at SS (`u_readout0.skid_count[0]_reg`), 35.6 at TT, 31.2 at FF (release 1.4.1: 44.7 at SS) | signoff clocks | met |
+| Clock pin slew | at most 60 ps at TT | 54.2 ps (release 1.4.1: 55.5) | signoff clocks | met |
+| Slew and capacitance | at most 320 ps | no pin over, worst 294.9 ps at SS and 308.8 ps at FF (release 1.4.1: 287.3 and 297.3) | signoff electrical | met |
 | RTL against netlist | every register proved | every register paired and proved against the RTL, and against its synthesis (equiv) | signoff rtl, equiv | met |
 | Scan shift | 100 MHz, every flop on a chain | 8 chains (7 x 2,126 to 2,127 on clk, 86 on reg_clk) flushed bit for bit on the final netlist | `make check-scan` | met |
 | Throughput | at most 384 cycles a subband | 312 cycles, also on the final netlist | signoff bench, goals | met |
 | Outline | 39,130 um2 at most (frozen box) | 208.224 x 187.920 um box (39,129.5 um2), notch from x = 124.848 and y = 103.140 um; abstract byte for byte release 1.3's | signoff goals, rebuilt | met |
-| Utilization of the L | 54% at the floorplan | 54.8% at the floorplan, 57.9% final (release 1.4: 54.4%, 57.3%) | `make check-final` | met |
-| Size | about 51,000 cells, ceiling 102,000 | 99,518 placed cells, fillers and taps apart (release 1.4: 97,618); 93,364 synthesized (92,084) | signoff size, final database | met |
-| SLVT share | at most 25% of cells | 1.0%; LVT 12.6%, RVT 86.4% (release 1.4: 1.2%, 12.4%, 86.5%) | `make check-final` | met |
+| Utilization of the L | 54% at the floorplan | 54.8% at the floorplan, 57.9% final | `make check-final` | met |
+| Size | about 51,000 cells, ceiling 102,000 | 99,514 placed cells, fillers and taps apart (release 1.4.1: 99,518); 93,364 synthesized | signoff size, final database | met |
+| SLVT share | at most 25% of cells | 1.1%; LVT 12.6%, RVT 86.3% (release 1.4.1: 1.0%, 12.6%, 86.4%) | `make check-final` | met |
 | Clock gating | at least 92% of flops behind a gate | 99.10% | `make check-gating` | met |
-| Power at full load | (reference) | 15.62 mW standard cells (clock network 4.11); 18.46 mW with the SRAMs (estimate) (release 1.4: 15.69, 4.18, 18.52) | `make check-power` | measured |
-| Power at idle | at most 15% of full load | 9.8% (1.53 mW) standard cells; 12.5% (2.30 mW) with the SRAMs (estimate) (release 1.4: 9.6%, 1.50 mW; 12.3%) | `make check-power` | met |
-| Power at quarter load | at most 40% of full load | 27.2% (4.25 mW) standard cells; 29.5% (5.45 mW) with the SRAMs (estimate) (release 1.4: 27.1%; 29.4%) | `make check-power` | met |
-| Static IR drop | at most 3% per rail | 0.63% (VDD), 0.67% (VSS), with 2 mW per SRAM (release 1.4: 0.62%, 0.66%) | signoff ir | met (estimate: SRAM view) |
-| Clock insertion | aim: mean at most 350 ps at SS | 463 / 505 / 574 ps min / mean / max (release 1.4: 455 / 509 / 579); best mean 437.6 ps with an SLVT tree (cts-10) | `make check-clock-tree` | missed, listed |
-| Register spread | aim: at most 100 ps at SS | 111.0 ps (release 1.4: 124.0, full-4: 103.1, full-1: 165.4) | `make check-clock-tree` | missed, listed |
-| Hold buffers | aim: at most half of full-1's 3,803 | 739 after the tree, 1,771 after global route, 1,771 final (release 1.4: 854, 1,778, 1,779) | flow reports, final database | met |
+| Power at full load | (reference) | 15.64 mW standard cells (clock network 4.12); 18.48 mW with the SRAMs (estimate) (release 1.4.1: 15.62, 4.11, 18.46) | `make check-power` | measured |
+| Power at idle | at most 15% of full load | 9.9% (1.54 mW) standard cells; 12.5% (2.32 mW) with the SRAMs (estimate) (release 1.4.1: 9.8%, 1.53 mW; 12.5%) | `make check-power` | met |
+| Power at quarter load | at most 40% of full load | 27.3% (4.27 mW) standard cells; 29.6% (5.46 mW) with the SRAMs (estimate) (release 1.4.1: 27.2%; 29.5%) | `make check-power` | met |
+| Static IR drop | at most 3% per rail | 0.63% (VDD), 0.67% (VSS), with 2 mW per SRAM | signoff ir | met (estimate: SRAM view) |
+| Clock insertion | aim: mean at most 350 ps at SS | 462 / 504 / 577 ps min / mean / max (release 1.4.1: 463 / 505 / 574); best mean 437.6 ps with an SLVT tree (cts-10) | `make check-clock-tree` | missed, listed |
+| Register spread | aim: at most 100 ps at SS | 114.3 ps (release 1.4.1: 111.0, full-4: 103.1, full-1: 165.4) | `make check-clock-tree` | missed, listed |
+| Hold buffers | aim: at most half of full-1's 3,803 | 739 after the tree, 1,776 after global route, 1,772 HB cells in the final database (release 1.4.1: 739 and 1,771 after global route) | flow reports, final database | met |
 | Tree cells | no dummy loads | 2,052 tree and 175 delay buffers (longest chain 13), 0 dummy loads (release 1.4: 2,106 and 162) | flow reports, `make check-clock-tree` | met |
 | Four-state reset | no control output unknown after reset | none unknown at the 8-cycle minimum; the short-reset and forced-X cases fail as they must | `make check-four-state` | met |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7, nothing in the notch | `make check-final`, signoff routing | met |
-| Routing, DRC, LVS | no violation | 0 router violations; DRC passes on the windows drawn (note below), 37,951 markers in 15 stock rules not judged (release 1.4: 38,380); LVS passes on metal and vias traced to the cell pins, no device extracted; SRAMs as black boxes | signoff routing, drc, lvs | met, partial coverage |
-| Timing views | port slacks within 5 ps of flat timing | every port within 1.3 ps at SS and 0.3 ps at FF (release 1.4: 1.0 and 0.9) | `make check-liberty` | met |
+| Routing, DRC, LVS | no violation | 0 router violations; DRC passes on the windows drawn (note below), 37,970 markers in 15 stock rules not judged (release 1.4.1: 37,951); LVS passes on metal and vias traced to the cell pins, no device extracted; SRAMs as black boxes | signoff routing, drc, lvs | met, partial coverage |
+| Timing views | port slacks within 5 ps of flat timing | every port within 1.2 ps at SS and 0.6 ps at FF (release 1.4.1: 1.3 and 0.3) | `make check-liberty` | met |
 | Weight accuracy | (reference) | worst relative output error 1.01e-3 at layer correlation 0.95 and 6.26e-3 at 0.99; layers 36 dB apart fail 5 of 1000 subbands, the subbands that release 1.3 added within 7.3e-2 (random classes) and 2.0e-1 (weak-path families) | accuracy notes | measured |
 | Framing | with a single error in a burst, the slot fills once if the burst runs long by fewer than 16 beats, and no allowed descriptor order hangs the block if it runs long by fewer than 32 | the rules' cases pass; a later burst's descriptor first after an early last on beat 0 to 14 or a burst long by 1 to 15 beats passes, and each of these hangs on release 1.4's ingest | `test=framing`, `test=resets`, verification notes | met |
 | Coverage | 90% of lines and branches | 98.99% lines, 96.91% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 20 of 20 (100%) | signoff mutants | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and with `--release`, 30 passed (full-15); a clean build of the current commit (full-16) fails `rebuilt` alone, listed in `signoff/pending` | signoff | met by the release, open for a rebuild |
+| Sign-off | SIGNOFF PASS at both levels in one clean `make signoff` | `nannygai`: SIGNOFF OPEN in full-17, 28 checks passed and `rebuilt` open (it compared release 1.4.1's models), then `rebuilt` passed on the same build with release 1.4.2's models committed; `nannygai-lp`: no sign-off of the current flow (lp-4 stopped in global routing) | signoff | missed, not signed off |
 
 The sign-off reports state the limits of DRC and LVS. The DRC deck runs its
 258 rules on 80 of the die's 399 windows, and markers in 15 rules that stock
-blocks also break are not judged (37,951 in full-15). For release 1.4.1 four
-further seeds drew more windows, 225 of the 399 in all, with no violation
-(`runs/full-15.rst`, DRC coverage). 64 windows lie in the notch, and 110
-others were not drawn. The kit has no LVS deck, so LVS
+blocks also break are not judged (37,970 in full-17). On release 1.4.2's
+layout only that draw ran. On release 1.4.1's, five draws covered 225 of
+the 399 windows with no violation (`runs/full-15.rst`, DRC coverage); 64
+windows lie in the notch. The kit has no LVS deck, so LVS
 traced the GDS's metal and vias to the cells' pins and extracted no device.
 `runs/full-11.rst` lists the rules.
 
@@ -174,7 +174,7 @@ that the runs print, with the sign-off SPEF at SS. The standard-cell figures
 decide the specification's ratios. The totals add the six banks and are
 estimates, as are all SRAM path figures, because the SRAM view is typical
 only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
-30.52 mW, because it adds the 2 mW per SRAM that the drop analysis assumes.
+30.54 mW, because it adds the 2 mW per SRAM that the drop analysis assumes.
 `make check-power` prints the activity behind each figure, by unit.
 
 ## Releases
@@ -187,7 +187,8 @@ only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
 | 1.3 | 1e380b7 (design, flow and views; records in later commits) | eco1 (ECO 1 on full-11's database); full-13 (both levels in one piece, of 6dd1dbd) | SIGNOFF PASS in one piece and with `--release` |
 | 1.4 | d195252 (design, flow and views; records in later commits) | full-14 | SIGNOFF PASS and with `--release` |
 | 1.4.1 | 321188e (design, flow and views; records in later commits) | full-15 | SIGNOFF PASS and with `--release` |
-| 1.5 (not released) | 0e0723e (views of lp-2 in `views/lp/`) | lp-2 | SIGNOFF FAIL (electrical: slew on one net) |
+| 1.4.2 | 6ca01bb (design and flow), 40ff7c5 (views) | full-17 | SIGNOFF OPEN (`rebuilt` against release 1.4.1's models); `rebuilt` passed on the same build with the new models; not signed off, since release 1.5's level has no sign-off |
+| 1.5 (not released) | 0e0723e (views of lp-2 in `views/lp/`) | lp-2; lp-3b; lp-4 | lp-2 SIGNOFF FAIL (electrical: slew on one net); lp-3b SIGNOFF FAIL (clocks, rebuilt); lp-4 stopped in global routing |
 
 Release 1.3 is ECO 1, a functional change made on release 1.2's routed
 database without rebuilding the block. The inverter's pivot floor drops to
@@ -231,54 +232,56 @@ record is `runs/full-4.rst`.
   with no gaps or stalls in the cases with the later descriptor first, and
   no run draws random beat sequences. The bench builds two lanes only
   (verification notes).
-- Release 1.4.1's timing models moved on every port group against release
-  1.4's, by up to 162.8 ps at SS, so the SoC's timing at the ports must be
-  run again with its views (integration notes, Release 1.4.1).
-- A clean build does not repeat release 1.4.1's layout (run full-16).
-  Global routing's repair gives other results at another thread count,
-  and detailed placement's mirror optimization mirrors a cell differently
-  from run to run. At fixed thread counts full-16 repeated an earlier build
-  line for line up to the ECO stage. Its timing models differ from the
-  committed ones, which `rebuilt` fails, listed in `signoff/pending`.
-- Setup at SS closes with +4.1 ps, hold at FF with +6.0 ps and the port
-  register skew at SS with 44.7 ps against 50. The slew stage routes the
-  whole block again after its splits and moved setup by 5.4 ps in
-  full-15, which the setup stage recovered by two threshold swaps
-  (`runs/full-15.rst`). Its route can take another net over the limit, so
-  it splits and routes once more where that happens (full-16), and a net
-  that its second route leaves over the limit is only printed.
+- Release 1.4.2's timing models moved against release 1.4.1's, by up to
+  108.7 ps at SS on `ch1_data`, so the SoC's timing at the ports must be
+  run again with its views (integration notes, Release 1.4.2).
+- No clean `make signoff` of the current commit has run. Full-17 built
+  the views that are committed, with the flow and sources of the current
+  commit; that a clean build gives them again rests on the place stage's
+  repeat in three folders and on earlier builds that repeated line for line
+  at fixed thread counts.
+- Setup at SS closes with +9.6 ps, hold at FF with +10.0 ps and the port
+  register skew at SS with 49.5 ps against 50. The slew stage's route took
+  two nets over 300 ps in full-17, which its second round split and routed
+  again; a net that its second route leaves over the limit is only
+  printed.
 - The ECO stage's list of port registers (434) is narrower than sign-off's
   (708), so its gate resize can miss a late register that sign-off counts.
-  In full-16 sign-off's latest port register, `u_readout0.skid_count[0]_reg`
-  at 47.2 ps against 50, is outside the flow's list.
-- DRC on release 1.4.1's database has drawn 225 of the die's 399 windows in
-  five draws, with no violation. 110 windows outside the notch were not
-  drawn (note under the targets table). Release 1.4's nine draws reached
-  268 on its own layout.
+  In full-17 sign-off's latest port register, `u_readout0.skid_count[0]_reg`
+  at 49.5 ps against 50, is outside the flow's list.
+- DRC on release 1.4.2's database has drawn 80 of the die's 399 windows,
+  in the sign-off's default draw, with no violation. Release 1.4.1's five
+  draws reached 225 windows and release 1.4's nine draws 268 on their own
+  layouts.
 - Two clock tree aims stand in `signoff/pending`: the mean insertion
-  (504.7 ps against 350) and the register spread (111.0 ps against 100).
+  (503.9 ps against 350) and the register spread (114.3 ps against 100).
   The tree builder balances unit and gate branches coarsely
   (`runs/full-7.rst`).
-- The clock pin slew at TT is 55.5 ps against 60 (`u_ingest2.entry1_slot[0]`).
+- The clock pin slew at TT is 54.2 ps against 60
+  (`u_gj.result[7].value_q[17]_reg`).
 - Subbands with a layer 36 to 40 dB down, which release 1.2 failed and
   ECO 1's pivot floor passes (G5), carry output errors of up to 2.0e-1,
   above the 1.1e-1 that release 1.2 lets through. The cause is a bit of the
   open group lost when the first rebalancing shift halves an odd
   difference, which the floor does not change (design review, E1). Beyond
   about 42 dB subbands still fail.
-- Release 1.5, the power recovery, is not signed off. Run lp-2 failed the
-  slew limit on `net14969`, a BUFx10 from placement repair with 79 loads
-  (329.4 ps at SS against 320), on release 1.3's function. Run lp-3, its
-  first build on the current sources, stopped in the threshold recovery's
-  check, which fails where the swaps make setup worse than the figure
-  before them (+0.2 against +0.6 ps). Its slew stage left
-  `wt2_valid_reg/D` 4.3 ps short of hold after one HB1xp67, and the
-  committed views of `views/lp/` are lp-2's (`runs/lp-3.rst`).
+- Release 1.5, the power recovery, is not signed off, and the current
+  flow does not build it: in run lp-4 global routing stopped in its setup
+  repair with `GRT-0228`, an edge usage of 65535 in the global router's
+  own count, the same when run again (`runs/lp-4.rst`). Run lp-3b, the
+  same flow from lp-3's ECO database of an earlier placement, failed
+  sign-off on one clock pin (`inv_fail_reg/CLK`, 70.0 ps at TT against 60)
+  and on `rebuilt`; its slew stage closed the hold miss of
+  `wt2_valid_reg/D` with a HB2xp67 (+4.3 ps), and its threshold recovery
+  kept setup at +5.1 ps (`runs/lp-3b.rst`). Run lp-2 failed the slew limit
+  on one net on release 1.3's function. The committed views of
+  `views/lp/` are lp-2's.
 - Release 1.5 misses three of its own targets, listed in `signoff/pending`:
-  hold buffers (1,922 against 1,778), the delay-chain limit (a chain of 16
-  against two cells) and, as before, the insertion and spread aims (459.6
-  and 166.2 ps). The wider spread of the BUFx6f tree is the cause of the
-  extra hold buffers.
+  hold buffers (1,880 after global route in lp-3 and lp-3b against 1,778),
+  the delay-chain limit (a chain of 18 in lp-3b against two cells) and, as
+  before, the insertion and spread aims (459.6 and 166.2 ps in lp-2, a
+  spread of 188.0 ps in lp-3b). The wider spread of the BUFx6f tree is the
+  cause of the extra hold buffers.
 - The leaf-gate test of the power recovery's gate retaps reads a gate's
   direct sinks only, so in lp-2 the unit gates of `u_readout1` and
   `u_readout2` moved with their output gates, and the port register taps
@@ -286,7 +289,7 @@ record is `runs/full-4.rst`.
 - DRC on release 1.5's database has drawn 209 of the die's 399 windows in
   four draws, with no violation (`runs/lp-2.rst`).
 - Four mutants survive with no test at the ports found for them
-  (verification notes, Surviving mutants). The draw of full-15 left three
+  (verification notes, Surviving mutants). The draw of full-17 left three
   of them (9, 18 and 28) and caught every control mutant.
 - The four-state run also passes with resets of 2 to 7 cycles, so it does
   not confirm the 8-cycle minimum. Gate-level runs are zero-delay.
@@ -304,10 +307,11 @@ record is `runs/full-4.rst`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configurations of release 1.4.1 (`nannygai.toml`) and release 1.5 (`nannygai_lp.toml`), locked limits, pending list |
+| `signoff/` | sign-off configurations of release 1.4.2 (`nannygai.toml`) and release 1.5 (`nannygai_lp.toml`), ECO 1's of release 1.3 (run at commit 6dd1dbd), locked limits, pending list |
+| `eco/` | ECO 1 of release 1.3: the patch of RTL, model, generator and vectors and the ECO's design description, which `make` uses at commit 6dd1dbd; the sources now carry the patch |
 | `lp/` | release 1.5's design description for sign-off, and the single-gate-level patch of trials cts-20 to cts-23 |
 | `doc/` | specification, interface, floorplan, constraints, verification, review, accuracy, integration |
-| `views/` | abstract LEF and Liberty models at SS and FF of release 1.4.1, written by `make views` in run full-15 (release 1.4's at commit d195252); release 1.3's in `views/eco1/`; release 1.5's (run lp-2, not signed off) in `views/lp/` |
+| `views/` | abstract LEF and Liberty models at SS and FF of release 1.4.2, written by `make views` in run full-17 (release 1.4.1's at commit 4d95fb7, release 1.4's at commit d195252); release 1.3's in `views/eco1/`; release 1.5's (run lp-2, not signed off) in `views/lp/` |
 | `runs/` | run table, run records, report excerpts, sign-off figures, placement and layout pictures |
 
 ## Tools
@@ -349,14 +353,13 @@ side, and with `-k` a level whose flow stops leaves the other to run to its
 verdict. `make base-signoff` and `make lp-signoff` run one level each.
 
 `LANES` (default 2), `THREADS` (default 6) and `ROUTE_THREADS` (default 8)
-are make variables, and every release is built at the default counts. A
+are make variables, and the release is built at the default counts. A
 stage is rerun when the content of its inputs or settings changes, the
-thread counts among them. The flow does not repeat a layout exactly:
-detailed placement's mirror optimization has mirrored one cell of about
-32,000 differently in runs from the same inputs (full-10 and full-11),
-and the later stages carry the difference on.
-A clean build can then differ from a release's database, and its views from
-the committed ones (open items).
+thread counts among them. Global routing's repair gives other results at
+other thread counts. Detailed placement runs without its mirror
+optimization, which broke ties in the order of heap addresses and so
+mirrored one cell of about 32,000 differently from run to run; three place
+stages of the same inputs in different folders gave the same placement.
 The stages are synthesis, floorplan, placement, clock tree, global and
 detailed routing, the ECO stage (timing and slew repair on the extracted
 database, with the clock gate resize of late port registers), the slew
@@ -365,12 +368,14 @@ ahead of each endpoint that it left under 0 ps of hold, then once more the
 nets that its own route left over 300 ps), the setup stage
 (threshold swaps alone on the slew stage's routed database: setup, and the
 clock branch of a gate whose port registers are more than 40 ps late),
-final and GDS.
-On 6 threads, with 8 for routing, run full-15 took 91 minutes from
-synthesis to detailed routing (global routing 40, detailed routing 29),
-24 minutes for the ECO stage, 23 for the slew stage, 2 for the setup stage
-and 19 for the sign-off run at `SIGNOFF_CORES=8` beside a DRC draw, with
-peaks of 16 to 18 GB in the routing stages.
+final and GDS. The power recovery level runs the setup stage and then its
+threshold recovery before the final stage.
+On 6 threads, with 8 for routing and beside the power recovery level's
+build, run full-17 took 92 minutes from synthesis to detailed routing
+(global routing 39, detailed routing 26), 32 minutes for the ECO stage,
+56 for the slew stage's two rounds, 2 for the setup stage and 42 for the
+sign-off run at the default `SIGNOFF_CORES=4`, with peaks of 16 to 18 GB
+in the routing stages.
 `make pictures` draws `runs/placement.png`, `runs/layout.png` and
 `runs/clock_network.png` from the final database. Release 1.5 builds in
 `build/nannygai_lp` with `make lp-gds`, `make lp-views` and

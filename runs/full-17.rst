@@ -128,6 +128,9 @@ Liberty check                   every port within 1.15 ps at SS and
                                 0.56 ps at FF
 ==============================  ==========================================
 
+``make pictures`` on this build drew ``runs/placement.png``,
+``runs/layout.png`` and ``runs/clock_network.png``.
+
 The top-level ``make -k -j2 signoff`` exited with 2, since the power
 recovery level's flow stopped in global routing (``runs/lp-4.rst``).
 

@@ -14,6 +14,7 @@ ROUTE_THREADS  ?= 8
 SRAM_CLOCK_LEAD    ?= 50
 CTS_SCRIPT     ?= flow/cts.tcl
 CTS_SETTINGS   ?=
+GRT_KEEP_BUFFERS   ?= 0
 FINAL_DB       ?= $(OUT_DIR)/7_setup.odb
 GATESIM        ?= scripts/gatesim.py
 PYTHON_EXE     ?= python3
@@ -24,7 +25,7 @@ STAMPS   := $(OUT_DIR)/stamps
 LOGS     := $(OUT_DIR)/logs
 TIME     := /usr/bin/time -f '%e s elapsed, %M kB peak'
 
-export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DENSITY SRAM_CLOCK_LEAD FINAL_DB
+export DESIGN LANES THREADS PLATFORM_DIR SDC OUT_DIR SYNTH_VT PLACE_VT PLACE_DENSITY SRAM_CLOCK_LEAD FINAL_DB GRT_KEEP_BUFFERS
 export RTL_FILES := $(RTL_FILES)
 
 .DELETE_ON_ERROR:
@@ -81,7 +82,7 @@ $(STAMPS)/cts.md5: $(OUT_DIR)/3_place.odb FORCE
 	$(call stamp,cts,$(CTS_INPUTS),VT=$(PLACE_VT) LEAD=$(SRAM_CLOCK_LEAD)$(if $(CTS_SETTINGS), $(CTS_SETTINGS)) THREADS=$(THREADS))
 
 $(STAMPS)/grt.md5: $(OUT_DIR)/4_cts.odb FORCE
-	$(call stamp,grt,$(GRT_INPUTS),VT=$(PLACE_VT) THREADS=$(THREADS))
+	$(call stamp,grt,$(GRT_INPUTS),VT=$(PLACE_VT) KEEP_BUFFERS=$(GRT_KEEP_BUFFERS) THREADS=$(THREADS))
 
 $(STAMPS)/route.md5: $(OUT_DIR)/5_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_INPUTS),THREADS=$(ROUTE_THREADS))
@@ -338,7 +339,9 @@ $(LP_SRC)/applied: $(LP_PATCHES) $(RTL_FILES) $(wildcard model/*.py tests/cases/
 lp-src: $(LP_SRC)/applied
 LP_CTS  := CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L" CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_L \
   CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=20 CTS_MOVE_CHAINS=1
-LP_VARS  = OUT_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL)" CTS_SCRIPT=flow/cts_lp.tcl CTS_SETTINGS='$(LP_CTS)' \
+# Global routing's setup repair keeps every buffer in this build. In run lp-4 its buffer removal
+# left one gcell edge at a usage of 65535 (GRT-0228) and stopped the stage.
+LP_VARS  = OUT_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL)" CTS_SCRIPT=flow/cts_lp.tcl CTS_SETTINGS='$(LP_CTS)' GRT_KEEP_BUFFERS=1 \
   FINAL_DB=$(LP_DIR)/7_recovered.odb GATESIM=$(LP_SRC)/scripts/gatesim.py MAX_DELAY_CHAIN=2 PICTURE_DIR=runs/lp
 LP_CHECKS := check-final check-gating check-four-state check-scan check-clock-tree check-power power-breakdown check-liberty
 

@@ -40,7 +40,11 @@ global_route -start_incremental
 # Slew and capacitance keep 10% in hand: trial-2's scan enable tree ended 7 ps over the 320 ps limit
 # at FF once extracted.
 repair_design -slew_margin 10 -cap_margin 10
-repair_both_corners 20
+set setup_options {}
+if {$::env(GRT_KEEP_BUFFERS)} {
+  lappend setup_options -skip_buffer_removal
+}
+repair_both_corners 20 $setup_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 stop_on_overflow $congestion

@@ -59,9 +59,9 @@ proc arrival_at {pin scene} {
   return [sta::time_sta_ui [dict get $times clk $scene]]
 }
 
-proc repair_both_corners {hold_margin} {
+proc repair_both_corners {hold_margin {setup_options {}}} {
   set_dont_use $::tree_variants
-  repair_timing -setup -repair_tns 100 -max_passes 200
+  repair_timing -setup -repair_tns 100 -max_passes 200 {*}$setup_options
   # The HB delay cells are freed for hold only. They need far fewer instances than buffers do.
   unset_dont_use {HB*xp67_ASAP7*}
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

@@ -416,6 +416,10 @@ threshold recovery after the setup stage:
   ahead, gives up the chain's delay from a budget of more than 500 ps.
   Trial cts-19 moved 25 chains of 51 buffers, and the network at idle fell
   from 0.92 to 0.67 mW with the smaller cells.
+* Global routing's setup repair runs without buffer removal
+  (``GRT_KEEP_BUFFERS=1``). With it, this build's repair stopped at the
+  same iteration each time with GRT-0228, an edge usage of 65535 on one
+  gcell edge, while the routes of removed buffers were restored.
 * After the setup stage SLVT cells go to LVT and LVT cells to RVT, away
   from the tree and the port buffers, where the extracted setup slack at SS
   is at least 30 ps before and 15 ps after the swap at the cell's outputs,

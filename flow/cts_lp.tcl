@@ -324,8 +324,10 @@ detailed_placement
 # SS on the SPEF with a 45 ps trigger, so any leaf with a clock pin above 40 ps at SS in the
 # estimate is worked on. If its buffer stands more than 10 um (half the cluster diameter) from its
 # sinks' centroid, the buffer moves there. Otherwise the leaf is cloned: the clone hangs on the same
-# parent net, so the depth is unchanged, and takes the half of the sinks farther from the buffer,
-# and the buffer moves to the centroid of the half it keeps. This repeats up to three times.
+# parent net, so the depth is unchanged. The sinks are halved across the longer side of their
+# bounding box, the clone takes the far half and the buffer moves to the centroid of the half it
+# keeps. Halves by distance from the buffer had left sinks 100 um apart on one clone in run lp-5.
+# This repeats up to three times.
 set split 0
 set moved 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -366,12 +368,26 @@ for {set pass 0} {$pass < 3} {incr pass} {
       incr moved
       continue
     }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set vertical [expr {[lindex $ys end] - [lindex $ys 0] > [lindex $xs end] - [lindex $xs 0]}]
     set keyed {}
     foreach iterm $sinks {
       lassign [[$iterm getInst] getLocation] x y
-      lappend keyed [list [expr {abs($x - $bx) + abs($y - $by)}] $iterm $x $y]
+      set along [expr {$vertical ? $y - $by : $x - $bx}]
+      lappend keyed [list $along $iterm $x $y]
     }
     set sorted [lsort -integer -index 0 $keyed]
+    if {abs([lindex $sorted 0 0]) > abs([lindex $sorted end 0])} {
+      set sorted [lreverse $sorted]
+    }
     set half [expr {[llength $keyed] / 2}]
     set near [lrange $sorted 0 [expr {$half - 1}]]
     set far [lrange $sorted $half end]
@@ -657,6 +673,38 @@ foreach bank $banks {
 
 # SCAN REORDER
 source [file dirname [info script]]/scan_reorder.tcl
+estimate_parasitics -placement
+
+# CLOCK DRIVERS
+# The tree builder also hangs registers on nets between buffers, out of the leaf step's reach. In
+# run lp-5 inv_fail_reg sat 50 um from a BUFx6f that also drove 11 leaf buffers, at 85.0 ps at SS
+# in the estimate and 66.4 ps at TT, against the sign-off's 60 ps at TT. Any buffer whose register,
+# gate or bank clock pins read over 45 ps at SS here becomes a BUFx16f, which took that pin to
+# 53.8 ps at SS.
+set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set strengthened 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {[$driver getMaster] eq $strong_master} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    set master [$sink getMaster]
+    if {[$master findMTerm SI] eq "NULL" && ![string match ICG* [$master getName]] && ![$master isBlock]} continue
+    set pin [get_pins [$sink getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= 45.0} continue
+  puts [format "CTS clock driver %s (%s) to BUFx16f, %.1f ps slew at SS" [$driver getName] \
+    [[$driver getMaster] getName] $worst]
+  $driver swapMaster $strong_master
+  incr strengthened
+}
+puts "CTS $strengthened clock drivers strengthened"
+detailed_placement
 estimate_parasitics -placement
 
 # FLOW CHECKS

@@ -451,6 +451,15 @@ threshold recovery after the setup stage:
   well it read -18.7 / +28.8 ps around the mean (scan chain ends apart),
   with 8 gates retapped and 104 port registers on taps of their own, and
   sign-off read a port skew of 35.4 ps at SS.
+* The BUFx6f tree misses the 60 ps clock pin slew at TT where the wire is
+  long. In this tree the leaf step halves a leaf's sinks across the longer
+  side of their box, since halves by distance from the buffer left one
+  clone of run lp-5 with sinks 100 um apart. After the other steps, any
+  tree buffer whose register, gate or bank clock pins read over 45 ps at
+  SS in the estimate becomes a BUFx16f. The tree builder had hung
+  inv_fail_reg 50 um from a BUFx6f that also drove 11 leaf buffers, where
+  it read 85.0 ps at SS and 66.4 ps at TT, and 53.8 ps at SS with a
+  BUFx16f.
 
 The clock gating stays in two levels. A single level with the unit enable
 merged into each row gate (trials cts-20 to cts-23, on a netlist of its own)

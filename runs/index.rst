@@ -452,3 +452,14 @@ macros apart).
      -
      -
      - lp-4.rst
+   * - lp-5
+     - 422474b
+     - the ``nannygai-lp`` half of a clean ``make signoff`` with global routing's setup repair kept from buffer removal; global routing ran through; stopped by hand at detailed routing, since its tree left ``inv_fail_reg/CLK`` at 66.4 ps at TT in the estimate
+     - -2.0 (global route)
+     - -0.007
+     - -12.2 (global route)
+     - 0
+     -
+     -
+     -
+     - lp-5.rst

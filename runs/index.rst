@@ -463,3 +463,14 @@ macros apart).
      -
      -
      - lp-5.rst
+   * - lp-6
+     - ca4e6ac
+     - release 1.5's new tree (geometric leaf halves, BUFx16f where a clock pin reads over 45 ps at SS) from lp-5's placement; ECO stage closed setup and hold on its SPEF, worst clock pin 52.1 ps at TT there; stopped by hand at the slew stage, no sign-off
+     - +9.8 (ECO, extracted)
+     - 0.0
+     - +4.1 (ECO, extracted)
+     - 0
+     - 0
+     -
+     -
+     - lp-6.rst

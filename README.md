@@ -56,17 +56,19 @@ against release 1.4.1's, so the SoC's timing at the ports must be run
 again with them (integration notes, Release 1.4.2).
 
 The power recovery, release 1.5 (`nannygai-lp`, not released), has no
-sign-off from the current flow. In the same clean run its global routing
-stopped in timing repair with an error of the global router
-(`GRT-0228`, an edge usage of 65535, the wrap of a 16-bit count below
-zero), the same at a second run from the same database (`runs/lp-4.rst`).
-Its committed views in `views/lp/` are still run lp-2's, of release 1.3's
-function, so `rebuilt` fails on that level. Run lp-3b, release 1.5's flow
-from an earlier ECO database of the same sources, reached sign-off with
-the slew stage's sized hold buffer and a threshold recovery that leaves
-the neighbours of paths under its margin alone, and failed on `clocks`
-(one clock pin at 70.0 ps at TT against 60) and `rebuilt`
-(`runs/lp-3b.rst`).
+sign-off from the current flow. Its global routing now keeps buffer
+removal out of its setup repair, since that removal stopped run lp-4 with
+an error of the global router (`GRT-0228`, an edge usage of 65535), and
+run lp-5 then ran through the stage (`runs/lp-5.rst`). Its tree now
+halves leaf clusters across their longer side and strengthens any tree
+buffer whose clock pins read over 45 ps at SS, since lp-3b had failed
+sign-off on one clock pin (70.0 ps at TT against 60). Run lp-6 built that
+tree and passed detailed routing and the ECO stage with setup +9.8 ps,
+hold +4.1 ps and a worst clock pin of 52.1 ps at TT on its SPEF, and was
+stopped at the slew stage (`runs/lp-6.rst`). Its committed views in
+`views/lp/` are still run lp-2's, of release 1.3's function, so `rebuilt`
+fails on that level until a build of the current flow has written new
+ones.
 
 Earlier releases, each signed off in its own run, are in the Releases
 table below. Releases 1.2 and 1.3 are rebuilt by `make signoff` at commit
@@ -86,7 +88,7 @@ Release 1.5's own targets, against release 1.3's figures (run eco1, equal
 in full-13). Figures are at SS with the sign-off SPEF and the bench windows
 of release 1.3, from run lp-2 (commit 0e0723e, `runs/lp-2.rst`). Power is
 standard cells only. No build of the current flow has reached this
-level's sign-off (run lp-4). Run lp-3b, from an earlier placement, read
+level's sign-off (runs lp-4 to lp-6). Run lp-3b, from an earlier placement, read
 14.58 mW at full load (clock network 3.15), 8.5% at idle and 26.3% at
 quarter load, `power_mw` 29.48, a port register skew of 35.0 ps, and failed
 on one clock pin's slew (`runs/lp-3b.rst`).
@@ -188,7 +190,7 @@ only (derated 1.40 at SS and 0.75 at FF). The sign-off power check reads
 | 1.4 | d195252 (design, flow and views; records in later commits) | full-14 | SIGNOFF PASS and with `--release` |
 | 1.4.1 | 321188e (design, flow and views; records in later commits) | full-15 | SIGNOFF PASS and with `--release` |
 | 1.4.2 | 6ca01bb (design and flow), 40ff7c5 (views) | full-17 | SIGNOFF OPEN (`rebuilt` against release 1.4.1's models); `rebuilt` passed on the same build with the new models; not signed off, since release 1.5's level has no sign-off |
-| 1.5 (not released) | 0e0723e (views of lp-2 in `views/lp/`) | lp-2; lp-3b; lp-4 | lp-2 SIGNOFF FAIL (electrical: slew on one net); lp-3b SIGNOFF FAIL (clocks, rebuilt); lp-4 stopped in global routing |
+| 1.5 (not released) | 0e0723e (views of lp-2 in `views/lp/`) | lp-2; lp-3b; lp-4 to lp-6 | lp-2 SIGNOFF FAIL (electrical: slew on one net); lp-3b SIGNOFF FAIL (clocks, rebuilt); lp-4 stopped in global routing; lp-5 and lp-6 stopped by hand, no sign-off |
 
 Release 1.3 is ECO 1, a functional change made on release 1.2's routed
 database without rebuilding the block. The inverter's pivot floor drops to
@@ -265,19 +267,16 @@ record is `runs/full-4.rst`.
   open group lost when the first rebalancing shift halves an odd
   difference, which the floor does not change (design review, E1). Beyond
   about 42 dB subbands still fail.
-- Release 1.5, the power recovery, is not signed off, and the current
-  flow does not build it: in run lp-4 global routing stopped in its setup
-  repair with `GRT-0228`, an edge usage of 65535 in the global router's
-  own count, the same when run again (`runs/lp-4.rst`). Run lp-3b, the
-  same flow from lp-3's ECO database of an earlier placement, failed
-  sign-off on one clock pin (`inv_fail_reg/CLK`, 70.0 ps at TT against 60)
-  and on `rebuilt`; its slew stage closed the hold miss of
-  `wt2_valid_reg/D` with a HB2xp67 (+4.3 ps), and its threshold recovery
-  kept setup at +5.1 ps (`runs/lp-3b.rst`). Run lp-2 failed the slew limit
-  on one net on release 1.3's function. The committed views of
-  `views/lp/` are lp-2's.
+- Release 1.5, the power recovery, is not signed off, and no build of the
+  current flow has reached its views and sign-off. Run lp-6, with the
+  current tree, reached the slew stage (`runs/lp-6.rst`). Run lp-3b, the
+  flow before the tree's changes from an earlier placement, failed sign-off
+  on one clock pin (`inv_fail_reg/CLK`, 70.0 ps at TT against 60) and on
+  `rebuilt` (`runs/lp-3b.rst`). Run lp-2 failed the slew limit on one net
+  on release 1.3's function. The committed views of `views/lp/` are
+  lp-2's.
 - Release 1.5 misses three of its own targets, listed in `signoff/pending`:
-  hold buffers (1,880 after global route in lp-3 and lp-3b against 1,778),
+  hold buffers (1,895 after global route in lp-6 against 1,778),
   the delay-chain limit (a chain of 18 in lp-3b against two cells) and, as
   before, the insertion and spread aims (459.6 and 166.2 ps in lp-2, a
   spread of 188.0 ps in lp-3b). The wider spread of the BUFx6f tree is the
@@ -368,8 +367,9 @@ ahead of each endpoint that it left under 0 ps of hold, then once more the
 nets that its own route left over 300 ps), the setup stage
 (threshold swaps alone on the slew stage's routed database: setup, and the
 clock branch of a gate whose port registers are more than 40 ps late),
-final and GDS. The power recovery level runs the setup stage and then its
-threshold recovery before the final stage.
+final and GDS. The power recovery level runs global routing's setup
+repair without buffer removal, and the setup stage and then its threshold
+recovery before the final stage.
 On 6 threads, with 8 for routing and beside the power recovery level's
 build, run full-17 took 92 minutes from synthesis to detailed routing
 (global routing 39, detailed routing 26), 32 minutes for the ECO stage,

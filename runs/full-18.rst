@@ -81,3 +81,9 @@ Scan                            8 chains (7 x 2,126 to 2,127 on clk, 86 on
 Clock tree at SS                clk insertion 462.1 / 503.9 / 576.5 ps,
                                 spread 114.3 ps
 ==============================  ==========================================
+Power, standard cells at SS     15.643 mW full (clock network 4.117),
+                                idle 9.9%, quarter 27.3%
+Liberty check                   passes at SS and FF
+==============================  ==========================================
+
+Every own check passed, with full-17's figures.

@@ -58,9 +58,12 @@ so a clean build of this commit gives the committed views again.
 Sign-off
 --------
 
-``signoff run signoff/nannygai.toml --record`` ran with ``rebuilt``,
-``lock`` and the other checks against the committed views and the locked
-limits (``runs/full-18/signoff_excerpt.txt``).
+``signoff run signoff/nannygai.toml --record`` ran against the committed
+views and the locked limits. When this record was written it had passed 25
+checks, ``lock``, ``rebuilt``, ``slack``, ``clocks``, ``electrical``,
+``ir`` and ``routing`` among them, and failed none, with DRC, antennas,
+the mutants and the record still running; its verdict is therefore not
+recorded here (``runs/full-18/signoff_excerpt.txt`` holds the lines read).
 
 Own checks
 ----------

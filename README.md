@@ -25,9 +25,10 @@ and again, byte for byte, by run full-18, the `nannygai` half of a clean
 `make -k -j2 signoff SIGNOFF_ARGS=--record` from an empty `build/` in a
 fresh clone at commit 422474b (`runs/full-18.rst`). Full-18 repeated every
 flow figure of full-17, and its sign-off of `nannygai` passed `rebuilt`
-against the committed views. Its sign-off run of `nannygai` had passed 21 checks, `lock` and
-`rebuilt` among them, and failed none, when this was written, with the
-mutants and the layout checks still running. Setup is met with +9.6 ps at
+against the committed views. Its sign-off run of `nannygai` had passed 25 checks, `lock`,
+`rebuilt`, `slack`, `clocks` and `electrical` among them, and failed none
+when this was written, with DRC, antennas and the mutants still running, so
+its verdict is not recorded here. Setup is met with +9.6 ps at
 SS, hold with +10.0 ps at FF, and the port register skew is 49.5 ps
 against 50 (full-17's figures, which full-18 repeated). Every own check of the base level passed on
 full-18's build, with full-17's figures: the floorplan check (57.9%
